@@ -1,0 +1,28 @@
+// ============================================================================
+// fakeram_256x64.sv : behavioural model of the accumulator bank SRAM
+// ============================================================================
+
+// Written from the macro's LEF pins. A read returns the word on rd_out after
+// the clock edge and holds it until the next read; a write leaves rd_out as
+// it was.
+module fakeram_256x64 (
+  input  logic         clk,
+  input  logic         ce_in,
+  input  logic         we_in,
+  input  logic [7:0]   addr_in,
+  input  logic [63:0]  wd_in,
+  output logic [63:0]  rd_out
+);
+
+  logic [63:0] memory [256];
+
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in) begin
+      memory[addr_in] <= wd_in;
+    end
+    if (ce_in && !we_in) begin
+      rd_out <= memory[addr_in];
+    end
+  end
+
+endmodule

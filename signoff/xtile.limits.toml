@@ -1,0 +1,24 @@
+kind = "block"
+kit = "asap7"
+cells = 38000
+[limits]
+ir_drop_pct = 1.0
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+[power]
+macro_mw.fakeregfile_64x64 = 2.0
+macro_mw.fakeram7_64x28 = 0.5
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.941
+uncertainty_ns = [0.008, 0.028]
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.028]
+[[goal]]
+figure = "macro_area_um2"
+min = 555
