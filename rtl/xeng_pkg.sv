@@ -58,6 +58,10 @@ package xeng_pkg;
 
   localparam int RECORD_BITS = $bits(record_t);
 
+  // A record port leaves out the bank bits of the bin, which the port number
+  // gives.
+  localparam int PORT_RECORD_BITS = RECORD_BITS - 3;
+
   // Tile pair of a slot
   function automatic logic [3:0] slot_ant_p(input int slot);
     int kind;

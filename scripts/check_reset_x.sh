@@ -9,7 +9,7 @@ shift
 mkdir -p "$out"
 
 # Compile
-if ! iverilog -g2012 -o "$out/reset_x.vvp" -s xeng_reset_x_tb "$@" \
+if ! iverilog -g2012 -gsupported-assertions -o "$out/reset_x.vvp" -s xeng_reset_x_tb "$@" \
     tests/reset_x/xeng_reset_x_tb.sv >"$out/compile.log" 2>&1; then
   cat "$out/compile.log"
   echo "RESET-X FAIL: compile"

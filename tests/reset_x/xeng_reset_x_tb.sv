@@ -57,7 +57,8 @@ module xeng_reset_x_tb;
 
   // Control outputs
   task automatic sample(input string phase);
-    if ($isunknown({in_ready, vis_valid, reg_ack})) begin
+    // Icarus misjudges $isunknown on a concatenation, so each is tested alone
+    if ($isunknown(in_ready) || $isunknown(vis_valid) || $isunknown(reg_ack)) begin
       unknown = unknown + 1;
       $display("unknown control output %s at %0t: in_ready=%b vis_valid=%b reg_ack=%b",
                phase, $time, in_ready, vis_valid, reg_ack);
