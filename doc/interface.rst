@@ -54,6 +54,10 @@ inside the block:
   (section 5.5).
 * A register access that has been requested on the register port is held.
   It is carried out, and acknowledged, only after the core reset has ended.
+  An access whose result was taken before the core reset took effect is
+  still acknowledged, which can happen up to three ``rclk`` cycles after
+  ``rst_n`` is asserted, because the core reset can be shorter than one
+  ``rclk`` period.
   An access that the core reset interrupts (for example a table read whose
   reply is cleared) is carried out again from the start after the reset
   ends. Every access is therefore carried out exactly once, after the reset,

@@ -20,8 +20,8 @@ on.
 Every partition port except ``clk`` and ``scan_en`` is driven by a
 flip-flop and received by a flip-flop, so no combinational path passes
 through a partition boundary. Each partition synchronizes nothing: its
-``rst_n`` comes from a register stage in the top level and is used
-synchronously.
+``rst_n`` comes from a register stage in the top level, is registered once
+more at the partition's port, and is used synchronously.
 
 The sizing parameter ``LANES`` (package ``xeng_pkg``, planned 17, accepted
 12 to 34) sets the lanes per tile. A block takes PASSES = ceil(34 / LANES)
@@ -36,12 +36,15 @@ s mod LANES.
 
 The update ports (tile to accumulator) and the record ports (accumulator to
 top) are valid/ready links in which ready is registered at both ends. The
-sender may send a word in any cycle in which its registered copy of ready
-is high, and needs no other condition. A word is therefore sent up to three
-cycles after the receiver lowers ready. To lose nothing and still carry one
-word per cycle, each receiver has a queue of 4 entries (its port register
-counts as the first) and drives ready high only while at least 3 entries
-are free. An assertion in the receiver fails on a write to a full queue.
+sender drives valid from a flip-flop that it loads from its registered copy
+of ready, so the loop holds four flip-flops (ready out, ready in, valid out,
+port register) and up to four words arrive after the receiver lowers ready.
+To lose nothing and still carry one word per cycle, each receiver has a
+queue of 4 entries (its port register counts as the first) and drives ready
+high only while the queue will be empty after this cycle's pop. An
+assertion in the receiver fails on a write to a full queue. A bank makes at
+most one record every two cycles, so its record port sends at most every
+other cycle, which keeps the top's receive queues within 3 entries.
 
 The broadcast link (top to tiles) follows the same idea: ``bc_ready`` from
 a tile is high only while the tile can store at least 6 more vectors than it
@@ -74,8 +77,9 @@ on update port k, so records carry array antennas.
 2.3 Record word
 ---------------
 
-A record port carries ``rec_data`` (100 bits, type ``record_t``), which is
-``vis_data[99:0]`` of the interface (section 4.2 there).
+A record port carries ``rec_data`` (97 bits), which is ``vis_data[99:0]``
+of the interface (section 4.2 there) without bits [74:72]. Those bits are
+the bank number, which the top inserts from the number of the port.
 
 3 Tile (``xtile``)
 ==================
@@ -118,8 +122,10 @@ Port              Dir   Width  Function
 The block buffer is two 64x64 1R1W register files side by side, 128 bits
 wide: the first holds ``bc_data[63:0]`` and the second ``bc_data[127:64]``.
 Rows 0 to 31 are one half and rows 32 to 63 the other. Vector s of a block
-is written to row s of the half being filled. When that half is full and
-the other half has finished both passes, the halves swap. Passes run back
+is written to row s of the half being filled. The buffer is used as a ring
+of 64 rows: a row is free once the last pass has read it, so the next block
+can be written into a half that is still in its last pass. ``bc_ready`` is
+high while the rows held and the port register add up to at most 58. Passes run back
 to back, so a block takes exactly 64 cycles at LANES = 17 and the tile
 never stalls the rated input by itself. Each half keeps the channel of its
 block and whether its frame starts a base period.
@@ -203,7 +209,7 @@ Port                 Dir   Width  Function
 ``upK_data``         in    66     update word (2.2)
 ``recB_valid``       out   1      record valid from bank B (B = 0 to 7)
 ``recB_ready``       in    1      top can take records from bank B (2.1)
-``recB_data``        out   100    record word (2.3)
+``recB_data``        out   97     record word (2.3)
 ``stall``            out   1      an update waits for a bank this cycle
 ``idle``             out   1      no update or record held
 ``scan_en``          in    1      scan shift enable
