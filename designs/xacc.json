@@ -55,7 +55,17 @@
     "instance": "dut.u_acc",
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=rollover",
+      "+test=backpressure +seed=2",
+      "+test=bank_conflict",
+      "+test=flush +seed=3",
+      "+test=core_reset",
+      "+test=port_reset",
+      "+test=registers",
+      "+test=cadence",
+      "+test=pause +seed=4",
+      "+test=sof_error"
     ],
     "timescale": "1ns/1ps"
   },

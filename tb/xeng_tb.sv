@@ -1,0 +1,1381 @@
+// ============================================================================
+// xeng_tb.sv : self-checking top-level testbench of the X-engine slice
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module xeng_tb;
+  import xeng_tb_pkg::*;
+
+  // ==========================================================================
+  // Ports and design
+  // ==========================================================================
+  logic         clk;
+  logic         rst_n;
+  logic         in_valid;
+  logic         in_ready;
+  logic         in_sof;
+  logic [127:0] in_data;
+  logic         vis_valid;
+  logic         vis_ready;
+  logic [127:0] vis_data;
+  logic         rclk;
+  logic         rrst_n;
+  logic         reg_req;
+  logic         reg_we;
+  logic [11:0]  reg_addr;
+  logic [31:0]  reg_wdata;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+  logic         scan_en;
+  logic [7:0]   scan_in;
+  logic [7:0]   scan_out;
+
+  xeng dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (in_valid),
+    .in_ready  (in_ready),
+    .in_sof    (in_sof),
+    .in_data   (in_data),
+    .vis_valid (vis_valid),
+    .vis_ready (vis_ready),
+    .vis_data  (vis_data),
+    .rclk      (rclk),
+    .rrst_n    (rrst_n),
+    .reg_req   (reg_req),
+    .reg_we    (reg_we),
+    .reg_addr  (reg_addr),
+    .reg_wdata (reg_wdata),
+    .reg_ack   (reg_ack),
+    .reg_rdata (reg_rdata),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out)
+  );
+
+  // ==========================================================================
+  // Settings
+  // ==========================================================================
+  localparam real RCLK_PERIOD_NS = 8.0;
+  localparam int  ACCESS_LIMIT   = 3000;
+  localparam int  ERROR_LIMIT    = 25;
+  localparam real HOST_DELAY_NS  = 1.0;
+
+  string       test_name = "workload";
+  int unsigned seed      = 1;
+  real         period_ns = 0.941;
+
+  // Inputs change a fifth of a period after the edge, so that flops on
+  // gated clocks, which Verilator may evaluate after the bench's own
+  // assignments, still see the old value.
+  real         drive_delay_ns = 0.188;
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+  // The core period is split into whole picoseconds so that one period is
+  // exactly the requested value.
+  initial begin
+    int  period_ps;
+    real high_ns;
+    real low_ns;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.941;
+    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    drive_delay_ns = period_ps / 5 / 1000.0;
+    high_ns   = (period_ps / 2) / 1000.0;
+    low_ns    = (period_ps - period_ps / 2) / 1000.0;
+    clk = 1'b0;
+    forever begin
+      #(low_ns);
+      clk = 1'b1;
+      #(high_ns);
+      clk = 1'b0;
+    end
+  end
+
+  initial begin
+    rclk = 1'b0;
+    #1.3;
+    forever begin
+      #(RCLK_PERIOD_NS / 2.0);
+      rclk = 1'b1;
+      #(RCLK_PERIOD_NS / 2.0);
+      rclk = 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+  int          errors = 0;
+  longint      cycle  = 0;
+
+  random_source data_rng;
+  random_source valid_rng;
+  random_source ready_rng;
+  random_source host_rng;
+  random_source plan_rng;
+
+  // Input driver
+  bit          drive_on        = 0;
+  int          drive_valid_pct = 100;
+  int          drive_pos       = 0;
+  int          drive_stop_at   = 0;
+  bit          drive_jump      = 0;
+  int          drive_jump_to   = 0;
+  bit          sof_flip [int];
+
+  // Output driver
+  int          ready_pct  = 100;
+  bit          ready_hold = 0;
+
+  // Port tallies since the last core reset
+  int unsigned vectors_taken = 0;
+  int unsigned records_seen  = 0;
+  int unsigned stalls_low    = 0;
+  int unsigned stalls_high   = 0;
+  int          enable_windows = 0;
+  int unsigned taken_in_port_reset = 0;
+  longint      sof_cycles  [$];
+  longint      sof_vectors [$];
+  realtime     sof_times   [$];
+
+  // ENABLE as known from the register port
+  bit          enable_off = 1;
+  bit          enable_on  = 0;
+
+  // Reset tracking
+  int          core_low_edges  = 0;
+  int          core_high_edges = 0;
+  bit          core_reset_seen = 0;
+  bit          core_quiet      = 0;
+  realtime     core_assert_time  = 0;
+  realtime     core_release_time = 0;
+  int          port_low_edges  = 0;
+  int          port_high_edges = 0;
+  bit          port_reset_seen = 0;
+
+  // Output hold rule
+  bit           output_hold = 0;
+  logic [127:0] output_held = '0;
+
+  // Register handshake
+  bit          request_seen = 0;
+  bit          ack_seen     = 0;
+  bit          request_acked = 0;
+  realtime     last_ack_time = 0;
+
+  // ==========================================================================
+  // Reference model
+  // ==========================================================================
+  logic [31:0]  table_shadow [TILES][TABLE_WORDS];
+  int           pair_i   [BASELINES];
+  int           pair_j   [BASELINES];
+  int           block_re [BASELINES];
+  int           block_im [BASELINES];
+  int           bin_re     [BINS];
+  int           bin_im     [BINS];
+  int           bin_period [BINS];
+  bit           bin_valid  [BINS];
+  logic [127:0] expected   [BINS][$];
+  int           expected_count = 0;
+  int           expected_total = 0;
+  bit           model_aligned = 0;
+  int           model_n = 0;
+  int           model_last_frame = 0;
+  int           model_base_frames = 1;
+  bit           model_sof_error = 0;
+  bit           cfg_error_expected = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    $display("[%0.3f ns] ERROR %s", $realtime, message);
+    if (errors >= ERROR_LIMIT) begin
+      $display("run %s stopped after %0d errors", test_name, errors);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endfunction
+
+  function automatic void expect_record(int bin, int baseline, bit flush);
+    expected[bin].push_back(make_record(bin_re[bin], bin_im[bin], bin, pair_i[baseline],
+                                        pair_j[baseline], flush, bin_period[bin]));
+    expected_count++;
+    expected_total++;
+  endfunction
+
+  // One block of channel c in frame f has been taken
+  function automatic void model_block(int channel, int frame);
+    logic [31:0] word;
+    int          merge;
+    int          cadence;
+    int          start;
+    int          bin;
+    for (int k = 0; k < BASELINES; k++) begin
+      word = table_shadow[k / SLOTS][k % SLOTS];
+      if (!word[18])
+        continue;
+      merge   = int'(word[13:11]);
+      cadence = int'(word[17:14]) + 1;
+      start   = ((frame / model_base_frames) / cadence) * cadence;
+      bin     = int'(word[10:0]) + (channel >> merge);
+      if (frame == start * model_base_frames && channel % (1 << merge) == 0) begin
+        if (bin_valid[bin])
+          expect_record(bin, k, 1'b0);
+        bin_re[bin]     = block_re[k];
+        bin_im[bin]     = block_im[k];
+        bin_period[bin] = start;
+        bin_valid[bin]  = 1'b1;
+      end else begin
+        if (!bin_valid[bin])
+          fail($sformatf("model: bin %0d updated before its first update", bin));
+        bin_re[bin] += block_re[k];
+        bin_im[bin] += block_im[k];
+      end
+    end
+    model_last_frame = frame;
+  endfunction
+
+  function automatic void model_take(logic [127:0] data, logic sof);
+    int re [ANTENNAS];
+    int im [ANTENNAS];
+    int sample;
+    if (!model_aligned) begin
+      if (!sof)
+        return;
+      model_aligned = 1'b1;
+      model_n = 0;
+    end else if (sof != (model_n % FRAME == 0)) begin
+      model_sof_error = 1'b1;
+    end
+    for (int a = 0; a < ANTENNAS; a++) begin
+      re[a] = int'($signed(data[8 * a + 4 +: 4]));
+      im[a] = int'($signed(data[8 * a +: 4]));
+    end
+    sample = model_n % SAMPLES;
+    for (int k = 0; k < BASELINES; k++) begin
+      if (sample == 0) begin
+        block_re[k] = 0;
+        block_im[k] = 0;
+      end
+      block_re[k] += re[pair_i[k]] * re[pair_j[k]] + im[pair_i[k]] * im[pair_j[k]];
+      block_im[k] += im[pair_i[k]] * re[pair_j[k]] - re[pair_i[k]] * im[pair_j[k]];
+    end
+    if (sample == SAMPLES - 1)
+      model_block((model_n / SAMPLES) % CHANNELS, model_n / FRAME);
+    model_n++;
+  endfunction
+
+  // Records of a flush, taken with ENABLE clear so that the model is final
+  function automatic void model_flush();
+    logic [31:0] word;
+    int          cadence;
+    int          start;
+    int          first;
+    int          count;
+    count = expected_total;
+    for (int k = 0; k < BASELINES; k++) begin
+      word = table_shadow[k / SLOTS][k % SLOTS];
+      if (!word[18])
+        continue;
+      cadence = int'(word[17:14]) + 1;
+      start   = ((model_last_frame / model_base_frames) / cadence) * cadence;
+      first   = int'(word[10:0]);
+      for (int bin = first; bin < first + (CHANNELS >> word[13:11]); bin++) begin
+        if (bin_valid[bin])
+          expect_record(bin, k, bin_period[bin] == start);
+        bin_valid[bin] = 1'b0;
+      end
+    end
+    for (int bin = 0; bin < BINS; bin++)
+      bin_valid[bin] = 1'b0;
+    model_aligned = 1'b0;
+    $display("[%0.3f ns] flush expects %0d records", $realtime, expected_total - count);
+  endfunction
+
+  function automatic void model_reset();
+    for (int bin = 0; bin < BINS; bin++) begin
+      bin_valid[bin] = 1'b0;
+      expected[bin].delete();
+    end
+    expected_count      = 0;
+    model_aligned       = 1'b0;
+    model_n             = 0;
+    model_base_frames   = 1;
+    model_sof_error     = 1'b0;
+    cfg_error_expected  = 1'b0;
+    vectors_taken       = 0;
+    records_seen        = 0;
+    stalls_low          = 0;
+    stalls_high         = 0;
+    enable_windows      = 0;
+    enable_off          = 1'b1;
+    enable_on           = 1'b0;
+    sof_cycles.delete();
+    sof_vectors.delete();
+    sof_times.delete();
+  endfunction
+
+  function automatic void receive(logic [127:0] record);
+    int bin;
+    int found;
+    bin = int'(record[74:64]);
+    records_seen++;
+    if (expected[bin].size() == 0) begin
+      fail($sformatf("unexpected record: %s", describe(record)));
+      return;
+    end
+    if (record !== expected[bin][0]) begin
+      found = -1;
+      for (int index = 1; index < expected[bin].size() && found < 0; index++)
+        if (record === expected[bin][index])
+          found = index;
+      if (found > 0)
+        fail($sformatf("record out of period order: %s, expected first %s", describe(record),
+                       describe(expected[bin][0])));
+      else
+        fail($sformatf("record mismatch: seen %s, expected %s", describe(record),
+                       describe(expected[bin][0])));
+    end
+    void'(expected[bin].pop_front());
+    expected_count--;
+  endfunction
+
+  // ==========================================================================
+  // Core clock: input driver, output monitor, reset checks
+  // ==========================================================================
+  always @(posedge clk) begin
+    cycle++;
+
+    // reset windows
+    if (!rst_n) begin
+      core_low_edges++;
+      core_high_edges = 0;
+      if (core_low_edges >= 4)
+        core_reset_seen = 1'b1;
+    end else begin
+      core_low_edges = 0;
+      if (core_high_edges < 1000000)
+        core_high_edges++;
+    end
+    core_quiet = core_reset_seen && ((!rst_n && core_low_edges >= 4) || (rst_n && core_high_edges <= 4));
+    if (core_reset_seen) begin
+      if ($isunknown({in_ready, vis_valid}))
+        fail("in_ready or vis_valid unknown after reset");
+      if (core_quiet && (in_ready || vis_valid))
+        fail($sformatf("in_ready %b vis_valid %b during core reset", in_ready, vis_valid));
+      if (rst_n && core_high_edges == 1)
+        model_reset();
+    end
+
+    // input link
+    if (core_reset_seen && in_valid && in_ready) begin
+      if (enable_off)
+        fail("vector taken while ENABLE is clear");
+      if (!rrst_n)
+        taken_in_port_reset++;
+      if (in_sof) begin
+        sof_cycles.push_back(cycle);
+        sof_vectors.push_back(longint'(vectors_taken));
+        sof_times.push_back($realtime);
+      end
+      vectors_taken++;
+      model_take(in_data, in_sof);
+    end
+    if (core_reset_seen && in_valid && !in_ready) begin
+      if (enable_on)
+        stalls_low++;
+      if (!enable_off)
+        stalls_high++;
+    end
+    if (!in_valid || (in_ready && core_reset_seen)) begin
+      if (drive_jump) begin
+        drive_pos  = drive_jump_to;
+        drive_jump = 1'b0;
+      end
+      if (drive_on && drive_pos < drive_stop_at && valid_rng.below(100) < drive_valid_pct) begin
+        in_valid <= #(drive_delay_ns) 1'b1;
+        in_data  <= #(drive_delay_ns) data_rng.vector();
+        in_sof   <= #(drive_delay_ns) (drive_pos % FRAME == 0) ^ sof_flip.exists(drive_pos);
+        drive_pos++;
+      end else begin
+        in_valid <= #(drive_delay_ns) 1'b0;
+        in_sof   <= #(drive_delay_ns) 1'b0;
+      end
+    end
+
+    // visibility output
+    if (core_reset_seen && vis_valid && vis_ready)
+      receive(vis_data);
+    if (core_reset_seen && output_hold && rst_n && core_high_edges > 4) begin
+      if (!vis_valid)
+        fail("vis_valid fell before the record was taken");
+      else if (vis_data !== output_held)
+        fail("vis_data changed while vis_valid was high and vis_ready low");
+    end
+    output_hold = core_reset_seen && rst_n && vis_valid && !vis_ready;
+    output_held = vis_data;
+    vis_ready <= #(drive_delay_ns) !ready_hold && ready_rng.below(100) < ready_pct;
+  end
+
+  // ==========================================================================
+  // Register clock: handshake and reset checks
+  // ==========================================================================
+  always @(posedge rclk) begin
+    if (!rrst_n) begin
+      port_low_edges++;
+      port_high_edges = 0;
+      if (port_low_edges >= 4)
+        port_reset_seen = 1'b1;
+    end else begin
+      port_low_edges = 0;
+      if (port_high_edges < 1000000)
+        port_high_edges++;
+    end
+    if (port_reset_seen) begin
+      if ($isunknown(reg_ack))
+        fail("reg_ack unknown after reset");
+      if (!rrst_n && port_low_edges >= 4 && reg_ack)
+        fail("reg_ack high during register-port reset");
+      if (!rst_n && core_reset_seen && reg_ack
+          && $realtime - core_assert_time > 3.0 * period_ns + 3.0 * RCLK_PERIOD_NS)
+        fail("reg_ack high during core reset");
+      if (rrst_n && port_high_edges > 1) begin
+        if (reg_req && !request_seen)
+          request_acked = 1'b0;
+        if (reg_ack && !ack_seen) begin
+          if (!reg_req)
+            fail("reg_ack rose without a request");
+          else if (request_acked)
+            fail("second reg_ack for one request");
+          request_acked = 1'b1;
+        end
+        if (!reg_ack && ack_seen && reg_req && rst_n)
+          fail("reg_ack fell while reg_req was high");
+      end
+    end
+    request_seen = reg_req;
+    ack_seen     = reg_ack;
+  end
+
+  // ==========================================================================
+  // Register host
+  // ==========================================================================
+  // An access that a register-port reset interrupts is abandoned, as the
+  // host's own logic would be reset with it. Requests change 1 ns after the
+  // rclk edge because Verilator lets a flop see a value that a suspended
+  // task assigns on the same edge.
+  task automatic reg_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit done);
+    int waited;
+    done  = 1'b0;
+    rdata = '0;
+    while (!rrst_n)
+      @(posedge rclk);
+    @(posedge rclk);
+    #(HOST_DELAY_NS);
+    reg_req   = 1'b1;
+    reg_we    = write;
+    reg_addr  = addr;
+    reg_wdata = write ? wdata : host_rng.next();
+    waited = 0;
+    forever begin
+      @(posedge rclk);
+      if (!rrst_n) begin
+        #(HOST_DELAY_NS);
+        reg_req = 1'b0;
+        return;
+      end
+      if (reg_ack)
+        break;
+      waited++;
+      if (waited > ACCESS_LIMIT) begin
+        fail($sformatf("no reg_ack for access to %h", addr));
+        reg_req = 1'b0;
+        return;
+      end
+    end
+    rdata = reg_rdata;
+    last_ack_time = $realtime;
+    #(HOST_DELAY_NS);
+    reg_req = 1'b0;
+    waited = 0;
+    do begin
+      @(posedge rclk);
+      waited++;
+      if (waited > ACCESS_LIMIT) begin
+        fail($sformatf("reg_ack stuck high after access to %h", addr));
+        return;
+      end
+    end while (reg_ack && rrst_n);
+    done = 1'b1;
+  endtask
+
+  task automatic reg_write(input logic [11:0] addr, input logic [31:0] data);
+    logic [31:0] unused;
+    bit          done;
+    reg_access(1'b1, addr, data, unused, done);
+    if (!done)
+      fail($sformatf("write to %h not completed", addr));
+  endtask
+
+  task automatic reg_read(input logic [11:0] addr, output logic [31:0] data);
+    bit done;
+    reg_access(1'b0, addr, '0, data, done);
+    if (!done)
+      fail($sformatf("read of %h not completed", addr));
+  endtask
+
+  task automatic reg_expect(input logic [11:0] addr, input logic [31:0] value, input string what,
+                            input logic [31:0] mask = '1);
+    logic [31:0] data;
+    reg_read(addr, data);
+    if ((data & mask) !== (value & mask))
+      fail($sformatf("%s: read %h at %h, expected %h (mask %h)", what, data, addr, value, mask));
+  endtask
+
+  task automatic error_expect(input string what);
+    reg_expect(ADDR_ERROR, {30'b0, cfg_error_expected, model_sof_error}, what);
+  endtask
+
+  task automatic clear_errors();
+    reg_write(ADDR_ERROR, 32'h3);
+    cfg_error_expected = 1'b0;
+    model_sof_error    = 1'b0;
+  endtask
+
+  task automatic table_write(input int tile, input int slot, input logic [31:0] word);
+    reg_write(table_address(tile, slot), word);
+    table_shadow[tile][slot] = word;
+  endtask
+
+  // A refused write changes nothing and sets CFG_ERR
+  task automatic refused_write(input logic [11:0] addr, input logic [31:0] data,
+                               input logic [31:0] unchanged, input string what);
+    reg_write(addr, data);
+    cfg_error_expected = 1'b1;
+    error_expect({what, ": CFG_ERR"});
+    reg_expect(addr, unchanged, {what, ": value kept"});
+    reg_write(ADDR_ERROR, 32'h2);
+    cfg_error_expected = 1'b0;
+  endtask
+
+  // ==========================================================================
+  // Control steps
+  // ==========================================================================
+  task automatic set_enable(input bit on);
+    if (on) begin
+      enable_off = 1'b0;
+      enable_windows++;
+    end else begin
+      enable_on = 1'b0;
+    end
+    reg_write(ADDR_CTRL, {31'b0, on});
+    if (on)
+      enable_on = 1'b1;
+    else
+      enable_off = 1'b1;
+  endtask
+
+  task automatic start_flush();
+    if (!enable_off)
+      fail("bench: flush requested with ENABLE set");
+    model_flush();
+    reg_write(ADDR_CTRL, 32'h2);
+  endtask
+
+  task automatic wait_idle(input string what);
+    logic [31:0] status;
+    int          polls;
+    int          listed;
+    polls = 0;
+    do begin
+      reg_read(ADDR_STATUS, status);
+      polls++;
+      if (polls > 3000) begin
+        fail($sformatf("%s: STATUS stays %h", what, status));
+        break;
+      end
+    end while (!status[STATUS_IDLE] || status[STATUS_FLUSH_BUSY]);
+    repeat (64)
+      @(posedge clk);
+    if (expected_count != 0) begin
+      fail($sformatf("%s: %0d expected records not seen", what, expected_count));
+      listed = 0;
+      for (int bin = 0; bin < BINS && listed < 6; bin++)
+        if (expected[bin].size() != 0) begin
+          $display("  missing %s", describe(expected[bin][0]));
+          listed++;
+        end
+    end
+    $display("[%0.3f ns] %s: idle, %0d records so far", $realtime, what, records_seen);
+  endtask
+
+  // Point the driver at a stream position once its current word is taken
+  task automatic stream_from(input int position);
+    drive_jump_to = position;
+    drive_jump    = 1'b1;
+  endtask
+
+  task automatic run_to(input int position);
+    drive_stop_at = position;
+    drive_on      = 1'b1;
+    while (drive_jump || drive_pos < position || in_valid)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_model(input int position);
+    while (!(model_aligned && model_n >= position))
+      @(posedge clk);
+  endtask
+
+  function automatic int next_frame_start();
+    return (drive_pos / FRAME + 1) * FRAME;
+  endfunction
+
+  task automatic core_reset_pulse(input int cycles);
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    core_assert_time = $realtime;
+    enable_on = 1'b0;
+    repeat (cycles)
+      @(posedge clk);
+    #(period_ns * 0.6);
+    rst_n = 1'b1;
+    core_release_time = $realtime;
+  endtask
+
+  task automatic port_reset_pulse(input int cycles);
+    @(posedge rclk);
+    #2.7;
+    rrst_n = 1'b0;
+    repeat (cycles)
+      @(posedge rclk);
+    #3.1;
+    rrst_n = 1'b1;
+  endtask
+
+  // ==========================================================================
+  // Tables
+  // ==========================================================================
+  function automatic table_plan random_plan(int use_pct, int merge_low, int merge_high,
+                                            int cadences [$]);
+    table_plan plan = new();
+    for (int k = 0; k < BASELINES; k++) begin
+      plan.en[k]      = plan_rng.below(100) < use_pct;
+      plan.merge[k]   = merge_low + plan_rng.below(merge_high - merge_low + 1);
+      plan.cadence[k] = cadences[plan_rng.below(cadences.size())];
+    end
+    if (!plan.place_fit())
+      fail("table builder found no placement");
+    return plan;
+  endfunction
+
+  function automatic void check_plan(table_plan plan, bit legal);
+    int load;
+    load = plan.worst_bank_load();
+    $display("table: %0d baselines in use, %0d bins, worst bank load %0d per block",
+             plan.in_use(), plan.total_bins(), load);
+    if (!plan.pools_disjoint())
+      fail("table builder made overlapping pools");
+    if (legal && load > BANK_LIMIT)
+      fail($sformatf("table breaks the bank rule: %0d updates per block in one bank", load));
+    if (!legal && load <= BANK_LIMIT)
+      fail("bank rule check accepted a table that breaks it");
+  endfunction
+
+  task automatic load_plan(table_plan plan);
+    for (int k = 0; k < BASELINES; k++)
+      table_write(k / SLOTS, k % SLOTS, plan.word(k));
+    error_expect("after table load");
+  endtask
+
+  // ==========================================================================
+  // Judging
+  // ==========================================================================
+  task automatic report_rate(input string name, input int first, input int last, input bit figure);
+    longint cycles;
+    longint vectors;
+    int     frames;
+    frames = last - first;
+    if (sof_cycles.size() <= last) begin
+      fail($sformatf("%s: only %0d frame starts seen", name, sof_cycles.size()));
+      return;
+    end
+    cycles  = sof_cycles[last] - sof_cycles[first];
+    vectors = sof_vectors[last] - sof_vectors[first];
+    if (vectors != longint'(FRAME * frames))
+      fail($sformatf("%s: %0d vectors between frame starts %0d and %0d", name, vectors, first, last));
+    $display("%s over frames %0d to %0d: %0d cycles for %0d vectors", name, first, last, cycles, vectors);
+    if (figure)
+      $display("FIGURE %s %0.3f", name, real'(cycles) / real'(vectors));
+    else
+      $display("%s %0.3f", name, real'(cycles) / real'(vectors));
+  endtask
+
+  // Bounds from the ENABLE writes, with a few cycles for the port flops
+  task automatic check_input_stalls();
+    logic [31:0] value;
+    int unsigned slack;
+    slack = 6 * enable_windows + 6;
+    reg_read(ADDR_INPUT_STALLS, value);
+    $display("INPUT_STALLS %0d, port count %0d to %0d", value, stalls_low, stalls_high);
+    if (value + slack < stalls_low || value > stalls_high + slack)
+      fail($sformatf("INPUT_STALLS %0d outside %0d to %0d", value, stalls_low, stalls_high));
+  endtask
+
+  task automatic check_counters();
+    logic [31:0] value;
+    reg_expect(ADDR_VECTORS, vectors_taken, "VECTORS");
+    reg_expect(ADDR_RECORDS, records_seen, "RECORDS");
+    reg_read(ADDR_QUEUE, value);
+    $display("QUEUE %0d now, %0d highest", value[7:0], value[23:16]);
+    if (value[7:0] != 0 || int'(value[23:16]) > QUEUE_DEPTH || value[15:8] != 0 || value[31:24] != 0)
+      fail($sformatf("QUEUE reads %h at rest", value));
+    reg_expect(ADDR_STATUS, 32'h1, "STATUS at rest");
+    reg_expect(ADDR_CTRL, 32'h0, "CTRL at rest");
+    error_expect("ERROR at rest");
+  endtask
+
+  // Return every open period, then judge
+  task automatic finish_run();
+    if (!enable_off)
+      set_enable(1'b0);
+    ready_hold = 1'b0;
+    start_flush();
+    wait_idle("end of run");
+    check_counters();
+    repeat (200)
+      @(posedge clk);
+    if (expected_count != 0)
+      fail($sformatf("%0d records still expected", expected_count));
+    $display("run %s: %0d vectors, %0d records, %0d errors", test_name, vectors_taken,
+             records_seen, errors);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+  task automatic test_workload();
+    table_plan plan = random_plan(94, 0, 4, '{1, 1, 1, 2});
+    check_plan(plan, 1'b1);
+    load_plan(plan);
+    drive_valid_pct = 100;
+    ready_pct       = 100;
+    stream_from(FRAME - 3);
+    set_enable(1'b1);
+    run_to(FRAME + 4 * FRAME + 320);
+    report_rate("cycles_per_vector", 1, 4, 1'b1);
+    $display("FIGURE steady_start_ns %0.1f", sof_times[1]);
+    $display("FIGURE steady_end_ns %0.1f", sof_times[4]);
+    set_enable(1'b0);
+    check_input_stalls();
+    finish_run();
+  endtask
+
+  // Every baseline in use and dumping on channel 0 of every frame
+  task automatic test_rollover();
+    table_plan plan = new();
+    int        merges [$];
+    int        pick;
+    int        swap;
+    repeat (20) merges.push_back(0);
+    repeat (40) merges.push_back(1);
+    repeat (50) merges.push_back(2);
+    repeat (26) merges.push_back(3);
+    for (int k = BASELINES - 1; k > 0; k--) begin
+      pick = plan_rng.below(k + 1);
+      swap = merges[k];
+      merges[k] = merges[pick];
+      merges[pick] = swap;
+    end
+    for (int k = 0; k < BASELINES; k++) begin
+      plan.en[k]      = 1'b1;
+      plan.merge[k]   = merges[k];
+      plan.cadence[k] = 1;
+    end
+    if (!plan.place())
+      fail("table builder found no placement");
+    check_plan(plan, 1'b1);
+    load_plan(plan);
+    drive_valid_pct = 100;
+    ready_pct       = 100;
+    stream_from(FRAME - 3);
+    set_enable(1'b1);
+    run_to(FRAME + 3 * FRAME + 320);
+    report_rate("rollover_cycles_per_vector", 1, 3, 1'b1);
+    finish_run();
+  endtask
+
+  task automatic test_backpressure();
+    logic [31:0] value;
+    table_plan   plan = random_plan(80, 0, 4, '{1, 1, 2});
+    check_plan(plan, 1'b1);
+    load_plan(plan);
+    drive_valid_pct = 70;
+    ready_pct       = 60;
+    stream_from(FRAME - 2);
+    set_enable(1'b1);
+    drive_stop_at = FRAME + 3 * FRAME + 330;
+    drive_on      = 1'b1;
+
+    // long stall across the first rollover
+    wait_model(FRAME - 6 * SAMPLES);
+    ready_hold = 1'b1;
+    repeat (800)
+      @(posedge clk);
+    reg_read(ADDR_QUEUE, value);
+    $display("QUEUE %0d with vis_ready low, %0d highest", value[7:0], value[23:16]);
+    if (value[7:0] == 0 || int'(value[7:0]) > QUEUE_DEPTH || int'(value[23:16]) > QUEUE_DEPTH)
+      fail($sformatf("QUEUE reads %h while vis_ready is held low", value));
+    ready_hold = 1'b0;
+
+    // second stall in mid-frame
+    wait_model(2 * FRAME + 10 * SAMPLES);
+    ready_hold = 1'b1;
+    repeat (1500)
+      @(posedge clk);
+    ready_hold = 1'b0;
+
+    run_to(drive_stop_at);
+    set_enable(1'b0);
+    check_input_stalls();
+    finish_run();
+  endtask
+
+  // Forty small pools in bank 0 give forty updates per block there
+  task automatic test_bank_conflict();
+    logic [31:0] value;
+    table_plan   plan = new();
+    for (int k = 0; k < BASELINES; k++) begin
+      plan.cadence[k] = 1;
+      if (k % SLOTS >= 6 && k % SLOTS < 16) begin
+        plan.en[k]        = 1'b1;
+        plan.merge[k]     = 4;
+        plan.bank_hint[k] = 0;
+      end else if (plan_rng.below(100) < 50) begin
+        plan.en[k]        = 1'b1;
+        plan.merge[k]     = 1 + plan_rng.below(3);
+        plan.bank_hint[k] = 1 + plan_rng.below(BANKS - 1);
+      end
+    end
+    if (!plan.place())
+      fail("table builder found no placement");
+    check_plan(plan, 1'b0);
+    load_plan(plan);
+    drive_valid_pct = 100;
+    ready_pct       = 100;
+    stream_from(FRAME - 3);
+    set_enable(1'b1);
+    run_to(FRAME + 2 * FRAME + 330);
+    report_rate("bank_conflict_cycles_per_vector", 0, 2, 1'b0);
+    set_enable(1'b0);
+    reg_read(ADDR_UPDATE_STALLS, value);
+    $display("UPDATE_STALLS %0d", value);
+    if (value == 0)
+      fail("UPDATE_STALLS stays 0 with a table that breaks the bank rule");
+    finish_run();
+  endtask
+
+  task automatic test_flush();
+    logic [31:0] value;
+    table_plan   plan = random_plan(75, 0, 4, '{1, 2, 3, 4});
+    check_plan(plan, 1'b1);
+    load_plan(plan);
+    drive_valid_pct = 100;
+    ready_pct       = 100;
+
+    // first period: channels 0 to 9 and part of channel 10
+    stream_from(FRAME - 5);
+    set_enable(1'b1);
+    run_to(FRAME + 10 * SAMPLES + 7);
+    set_enable(1'b0);
+    start_flush();
+    wait_idle("flush in the first period");
+    reg_expect(ADDR_STATUS, 32'h1, "STATUS after flush");
+
+    // later period, flushed while vis_ready is low
+    ready_pct = 85;
+    stream_from(3 * FRAME - 4);
+    set_enable(1'b1);
+    run_to(3 * FRAME + 3 * FRAME + 10 * SAMPLES + 11);
+    set_enable(1'b0);
+    ready_hold = 1'b1;
+    repeat (400)
+      @(posedge clk);
+    start_flush();
+    reg_read(ADDR_CTRL, value);
+    if (value != 32'h2)
+      fail($sformatf("CTRL reads %h during a flush held by vis_ready", value));
+    reg_write(ADDR_CTRL, 32'h2);
+    cfg_error_expected = 1'b1;
+    error_expect("flush request during a flush");
+    ready_hold = 1'b0;
+    wait_idle("flush in a later period");
+    clear_errors();
+    error_expect("ERROR cleared");
+    finish_run();
+  endtask
+
+  task automatic test_core_reset();
+    logic [31:0] value;
+    table_plan   plan = random_plan(90, 0, 4, '{1, 1, 2});
+    int          start;
+    check_plan(plan, 1'b1);
+    load_plan(plan);
+    reg_write(ADDR_BASE_FRAMES, 32'h0);
+    cfg_error_expected = 1'b1;
+    error_expect("BASE_FRAMES of 0");
+    drive_valid_pct = 100;
+    ready_pct       = 70;
+    stream_from(FRAME - 2);
+    set_enable(1'b1);
+    drive_stop_at = 64 * FRAME;
+    drive_on      = 1'b1;
+
+    // reset while records flow and a table read waits
+    wait_model(FRAME + 3 * SAMPLES + 10);
+    value = '0;
+    fork
+      reg_read(table_address(2, 17), value);
+      begin
+        while (!reg_req)
+          @(posedge clk);
+        @(posedge rclk);
+        repeat (4)
+          @(posedge clk);
+        core_reset_pulse(14);
+      end
+    join
+    if (value !== table_shadow[2][17])
+      fail($sformatf("table read across a core reset returns %h, expected %h", value,
+                     table_shadow[2][17]));
+    if (last_ack_time < core_release_time)
+      fail("table read acknowledged before the core reset ended");
+    reg_expect(ADDR_ERROR, 32'h0, "ERROR after core reset");
+    reg_expect(ADDR_CTRL, 32'h0, "CTRL after core reset");
+    reg_expect(ADDR_BASE_FRAMES, 32'h1, "BASE_FRAMES after core reset");
+    reg_expect(ADDR_STATUS, 32'h1, "STATUS after core reset");
+
+    // new stream, discarded up to its frame start
+    start = next_frame_start();
+    stream_from(start - 3);
+    set_enable(1'b1);
+    wait_model(FRAME + 500);
+
+    // reset with the register port idle, then an access in its first cycle
+    core_reset_pulse(12);
+    reg_expect(ADDR_VECTORS, 32'h0, "VECTORS in the first access after core reset");
+    reg_expect(ADDR_RECORDS, 32'h0, "RECORDS after core reset");
+    start = next_frame_start();
+    stream_from(start - 3);
+    set_enable(1'b1);
+    run_to(start + FRAME + 10 * SAMPLES);
+    finish_run();
+  endtask
+
+  task automatic test_port_reset();
+    logic [31:0] value;
+    logic [31:0] old_word;
+    logic [31:0] new_word;
+    bit          done;
+    table_plan   plan = random_plan(90, 0, 4, '{1, 2});
+    check_plan(plan, 1'b1);
+    load_plan(plan);
+    old_word = 32'h0004_0123;
+    new_word = 32'h0006_4567 & 32'h0007_F7FF;
+    table_write(1, 40, old_word);
+    drive_valid_pct = 90;
+    ready_pct       = 70;
+    stream_from(FRAME - 2);
+    set_enable(1'b1);
+    drive_stop_at = FRAME + 3 * FRAME + 330;
+    drive_on      = 1'b1;
+
+    // reset in the middle of a table write
+    wait_model(700);
+    taken_in_port_reset = 0;
+    fork
+      reg_access(1'b1, table_address(1, 40), new_word, value, done);
+      begin
+        repeat (2)
+          @(posedge rclk);
+        port_reset_pulse(12);
+      end
+    join
+    if (done)
+      $display("table write completed before the register-port reset");
+    value = '0;
+    reg_read(table_address(1, 40), value);
+    if (value !== old_word && value !== new_word)
+      fail($sformatf("table word after an abandoned write reads %h", value));
+    table_write(1, 40, new_word);
+    reg_expect(table_address(1, 40), new_word, "table word written again");
+    if (taken_in_port_reset == 0)
+      fail("no vector taken during the register-port reset");
+
+    // reset with the port idle, then an access in its first cycle
+    wait_model(FRAME + 900);
+    port_reset_pulse(10);
+    reg_expect(ADDR_ID, ID_VALUE, "ID in the first access after register-port reset");
+    reg_read(ADDR_VECTORS, value);
+    if (value > vectors_taken || value == 0)
+      fail($sformatf("VECTORS reads %0d with %0d taken", value, vectors_taken));
+    $display("%0d vectors taken during register-port resets", taken_in_port_reset);
+
+    run_to(drive_stop_at);
+    finish_run();
+  endtask
+
+  // Slots 34 to 63 are sampled to keep the run short
+  function automatic bit table_slot_checked(int slot);
+    return slot < SLOTS || slot == 34 || slot == 35 || slot == 40 || slot == 47 || slot == 48
+           || slot == 55 || slot == 62 || slot == 63;
+  endfunction
+
+  task automatic test_registers();
+    logic [31:0] value;
+    logic [31:0] word;
+    logic [31:0] kept;
+    int unsigned taken_first;
+    table_plan   plan;
+    logic [11:0] unlisted [$] = '{12'h00A, 12'h00F, 12'h0AB, 12'h0FF, 12'h200, 12'h3C5, 12'h800, 12'hFFF};
+
+    // reset values
+    reg_expect(ADDR_CTRL,          32'h0, "CTRL reset");
+    reg_expect(ADDR_STATUS,        32'h1, "STATUS reset");
+    reg_expect(ADDR_ERROR,         32'h0, "ERROR reset");
+    reg_expect(ADDR_BASE_FRAMES,   32'h1, "BASE_FRAMES reset");
+    reg_expect(ADDR_VECTORS,       32'h0, "VECTORS reset");
+    reg_expect(ADDR_RECORDS,       32'h0, "RECORDS reset");
+    reg_expect(ADDR_INPUT_STALLS,  32'h0, "INPUT_STALLS reset");
+    reg_expect(ADDR_UPDATE_STALLS, 32'h0, "UPDATE_STALLS reset");
+    reg_expect(ADDR_QUEUE,         32'h0, "QUEUE reset");
+    foreach (unlisted[index])
+      reg_expect(unlisted[index], 32'h0, "unlisted address");
+
+    // writes that do nothing
+    foreach (unlisted[index]) begin
+      reg_write(unlisted[index], 32'hFFFF_FFFF);
+      reg_expect(unlisted[index], 32'h0, "unlisted address after write");
+    end
+    error_expect("writes to unlisted addresses");
+    reg_write(ADDR_ID, 32'h0);
+    reg_expect(ADDR_ID, ID_VALUE, "ID after write");
+    reg_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    reg_expect(ADDR_STATUS, 32'h1, "STATUS after write");
+    for (logic [11:0] addr = ADDR_VECTORS; addr <= ADDR_QUEUE; addr++) begin
+      reg_write(addr, 32'hFFFF_FFFF);
+      reg_expect(addr, 32'h0, "counter after write");
+    end
+    reg_write(ADDR_ERROR, 32'h3);
+
+    // BASE_FRAMES
+    reg_write(ADDR_BASE_FRAMES, 32'd7);
+    reg_expect(ADDR_BASE_FRAMES, 32'd7, "BASE_FRAMES");
+    reg_write(ADDR_BASE_FRAMES, 32'd256);
+    reg_expect(ADDR_BASE_FRAMES, 32'd256, "BASE_FRAMES");
+    refused_write(ADDR_BASE_FRAMES, 32'd257, 32'd256, "BASE_FRAMES of 257");
+    refused_write(ADDR_BASE_FRAMES, 32'd511, 32'd256, "BASE_FRAMES of 511");
+    reg_write(ADDR_BASE_FRAMES, 32'd0);
+    cfg_error_expected = 1'b1;
+    error_expect("BASE_FRAMES of 0");
+    reg_expect(ADDR_BASE_FRAMES, 32'd256, "BASE_FRAMES kept");
+
+    // W1C
+    reg_write(ADDR_ERROR, 32'h0);
+    error_expect("ERROR after writing 0");
+    reg_write(ADDR_ERROR, 32'h1);
+    error_expect("ERROR after clearing SOF_ERR alone");
+    reg_write(ADDR_ERROR, 32'h2);
+    cfg_error_expected = 1'b0;
+    error_expect("ERROR after clearing CFG_ERR");
+    reg_write(ADDR_BASE_FRAMES, 32'd1);
+    reg_expect(ADDR_BASE_FRAMES, 32'd1, "BASE_FRAMES");
+
+    // all four tables, with a few of the slots that have no effect
+    plan = random_plan(60, 0, 4, '{1, 2});
+    check_plan(plan, 1'b1);
+    for (int tile = 0; tile < TILES; tile++)
+      for (int slot = 0; slot < TABLE_WORDS; slot++) begin
+        if (!table_slot_checked(slot))
+          continue;
+        if (slot < SLOTS) begin
+          word = plan.word(tile * SLOTS + slot);
+        end else begin
+          word = '0;
+          word[13:11] = 3'(plan_rng.below(5));
+          word[10:0]  = 11'(plan_rng.below(BINS - (CHANNELS >> word[13:11]) + 1));
+          word[17:14] = 4'(plan_rng.below(16));
+          word[18]    = plan_rng.below(2) == 1;
+        end
+        table_write(tile, slot, word);
+      end
+    error_expect("table writes");
+    for (int tile = 0; tile < TILES; tile++)
+      for (int slot = 0; slot < TABLE_WORDS; slot++)
+        if (table_slot_checked(slot))
+          reg_expect(table_address(tile, slot), table_shadow[tile][slot],
+                     $sformatf("table %0d slot %0d", tile, slot));
+
+    // table words that are refused
+    kept = table_shadow[3][5];
+    refused_write(table_address(3, 5), 32'h0000_2800 | 32'd3,   kept, "MERGE of 5");
+    refused_write(table_address(3, 5), 32'h0000_3800,           kept, "MERGE of 7");
+    refused_write(table_address(3, 5), 32'h0004_0000 | 32'd2041, kept, "pool past bin 2047");
+    refused_write(table_address(3, 5), 32'h0004_2000 | 32'd2047, kept, "merged pool past bin 2047");
+    refused_write(table_address(3, 5), 32'h0008_0000,           kept, "bit 19 set");
+    refused_write(table_address(3, 5), 32'h0800_0010,           kept, "bit 27 set");
+    refused_write(table_address(3, 5), 32'h8004_0000,           kept, "bit 31 set");
+
+    // words at the edge of the pool, in slots without effect
+    table_write(0, 50, 32'h0000_0000 | 32'd2016);
+    table_write(0, 51, 32'h0004_2000 | 32'd2046);
+    table_write(0, 52, 32'h0007_9800 | 32'd2040);
+    error_expect("pools ending at bin 2047");
+    for (int slot = 50; slot <= 52; slot++)
+      reg_expect(table_address(0, slot), table_shadow[0][slot], "pool ending at bin 2047");
+
+    // CTRL
+    set_enable(1'b1);
+    reg_expect(ADDR_CTRL, 32'h1, "CTRL.ENABLE");
+    refused_write(ADDR_CTRL, 32'h3, 32'h1, "flush with ENABLE set");
+    set_enable(1'b0);
+    reg_expect(ADDR_CTRL, 32'h0, "CTRL cleared");
+
+    // counters with traffic
+    drive_valid_pct = 80;
+    ready_pct       = 75;
+    stream_from(FRAME - 3);
+    set_enable(1'b1);
+    drive_stop_at = FRAME + FRAME + 9 * SAMPLES + 5;
+    drive_on      = 1'b1;
+    wait_model(700);
+    taken_first = vectors_taken;
+    reg_read(ADDR_VECTORS, value);
+    if (value + 8 < taken_first || value > vectors_taken)
+      fail($sformatf("VECTORS reads %0d while %0d to %0d were taken", value, taken_first, vectors_taken));
+    reg_expect(ADDR_STATUS, 32'h4, "STATUS.ALIGNED", 32'h4);
+    reg_read(ADDR_QUEUE, value);
+    if (int'(value[7:0]) > QUEUE_DEPTH || int'(value[23:16]) > QUEUE_DEPTH)
+      fail($sformatf("QUEUE reads %h", value));
+    run_to(drive_stop_at);
+    finish_run();
+  endtask
+
+  // Every merge with every cadence, for base periods of one and two frames
+  task automatic test_cadence();
+    table_plan plan = new();
+    int        used = 0;
+    int        start;
+    for (int k = 0; k < BASELINES; k++) begin
+      plan.en[k] = plan_rng.below(100) < 88;
+      if (plan.en[k]) begin
+        plan.merge[k]   = used % 5;
+        plan.cadence[k] = 1 + (used / 5) % 4;
+        used++;
+      end
+    end
+    if (!plan.place_fit())
+      fail("table builder found no placement");
+    check_plan(plan, 1'b1);
+    load_plan(plan);
+    drive_valid_pct = 100;
+    ready_pct       = 90;
+
+    stream_from(FRAME - 2);
+    set_enable(1'b1);
+    run_to(FRAME + 5 * FRAME + 10 * SAMPLES + 3);
+    set_enable(1'b0);
+    start_flush();
+    wait_idle("base period of one frame");
+
+    reg_write(ADDR_BASE_FRAMES, 32'd2);
+    model_base_frames = 2;
+    reg_expect(ADDR_BASE_FRAMES, 32'd2, "BASE_FRAMES");
+    start = next_frame_start();
+    stream_from(start - 3);
+    set_enable(1'b1);
+    run_to(start + 4 * FRAME + 10 * SAMPLES + 4);
+    finish_run();
+  endtask
+
+  task automatic test_pause();
+    int unsigned count;
+    table_plan   plan = random_plan(90, 0, 4, '{1, 1, 2});
+    check_plan(plan, 1'b1);
+    load_plan(plan);
+    drive_valid_pct = 85;
+    ready_pct       = 80;
+    stream_from(FRAME - 2);
+    set_enable(1'b1);
+    drive_stop_at = FRAME + 3 * FRAME + 330;
+    drive_on      = 1'b1;
+
+    // pause inside a block
+    wait_model(FRAME + 12 * SAMPLES + 13);
+    set_enable(1'b0);
+    count = vectors_taken;
+    repeat (300)
+      @(posedge clk);
+    reg_expect(ADDR_VECTORS, count, "VECTORS while disabled");
+    reg_expect(ADDR_STATUS, 32'h4, "STATUS.ALIGNED while disabled", 32'h4);
+    set_enable(1'b1);
+
+    // pause near a block boundary
+    wait_model(2 * FRAME + 20 * SAMPLES);
+    set_enable(1'b0);
+    count = vectors_taken;
+    repeat (150)
+      @(posedge clk);
+    reg_expect(ADDR_VECTORS, count, "VECTORS while disabled");
+    set_enable(1'b1);
+
+    run_to(drive_stop_at);
+    set_enable(1'b0);
+    check_input_stalls();
+    finish_run();
+  endtask
+
+  task automatic test_sof_error();
+    table_plan plan = random_plan(85, 0, 4, '{1, 2});
+    check_plan(plan, 1'b1);
+    load_plan(plan);
+    drive_valid_pct = 100;
+    ready_pct       = 90;
+    sof_flip[FRAME + FRAME + 5 * SAMPLES + 3] = 1'b1;
+    sof_flip[FRAME + 2 * FRAME]               = 1'b1;
+    stream_from(FRAME - 6);
+    set_enable(1'b1);
+    drive_stop_at = FRAME + 3 * FRAME + 330;
+    drive_on      = 1'b1;
+
+    wait_model(600);
+    error_expect("no SOF_ERR before a misplaced in_sof");
+    reg_expect(ADDR_STATUS, 32'h4, "STATUS.ALIGNED", 32'h4);
+
+    // in_sof high in mid-frame
+    wait_model(FRAME + 5 * SAMPLES + 3 + 40);
+    if (!model_sof_error)
+      fail("bench: misplaced in_sof not sent");
+    error_expect("SOF_ERR from in_sof in mid-frame");
+    reg_write(ADDR_ERROR, 32'h2);
+    error_expect("SOF_ERR kept by a write of CFG_ERR");
+    reg_write(ADDR_ERROR, 32'h1);
+    model_sof_error = 1'b0;
+    error_expect("SOF_ERR cleared");
+
+    // in_sof low on a frame start
+    wait_model(2 * FRAME + 40);
+    if (!model_sof_error)
+      fail("bench: missing in_sof not sent");
+    error_expect("SOF_ERR from a missing in_sof");
+    reg_write(ADDR_ERROR, 32'h1);
+    model_sof_error = 1'b0;
+
+    run_to(drive_stop_at);
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Main sequence
+  // ==========================================================================
+  initial begin
+    realtime limit_ns;
+
+    rst_n     = 1'b0;
+    rrst_n    = 1'b0;
+    in_valid  = 1'b0;
+    in_sof    = 1'b0;
+    in_data   = '0;
+    vis_ready = 1'b0;
+    reg_req   = 1'b0;
+    reg_we    = 1'b0;
+    reg_addr  = '0;
+    reg_wdata = '0;
+    scan_en   = 1'b0;
+    scan_in   = '0;
+
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    data_rng  = new(seed, 1);
+    valid_rng = new(seed, 2);
+    ready_rng = new(seed, 3);
+    host_rng  = new(seed, 4);
+    plan_rng  = new(seed, 5);
+    for (int k = 0; k < BASELINES; k++) begin
+      pair_i[k] = antenna_i(k);
+      pair_j[k] = antenna_j(k);
+    end
+    for (int tile = 0; tile < TILES; tile++)
+      for (int slot = 0; slot < TABLE_WORDS; slot++)
+        table_shadow[tile][slot] = '0;
+    model_reset();
+
+    case (test_name)
+      "workload":      limit_ns = 100000;
+      "rollover":      limit_ns = 100000;
+      "backpressure":  limit_ns = 150000;
+      "bank_conflict": limit_ns = 100000;
+      "flush":         limit_ns = 100000;
+      "core_reset":    limit_ns = 100000;
+      "port_reset":    limit_ns = 100000;
+      "registers":     limit_ns = 200000;
+      "cadence":       limit_ns = 150000;
+      "pause":         limit_ns = 100000;
+      "sof_error":     limit_ns = 100000;
+      default: begin
+        $display("unknown test %s", test_name);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    endcase
+    $display("run %s, seed %0d, clk %0.3f ns, rclk %0.3f ns", test_name, seed, period_ns,
+             RCLK_PERIOD_NS);
+
+    fork
+      begin
+        #(limit_ns);
+        fail($sformatf("watchdog at %0.0f ns", limit_ns));
+        $display("BENCH FAIL");
+        $finish;
+      end
+    join_none
+
+    // both resets, then an access in the first cycle after the core reset
+    repeat (12)
+      @(posedge rclk);
+    #1.1;
+    rrst_n = 1'b1;
+    repeat (16)
+      @(posedge clk);
+    #(period_ns * 0.4);
+    rst_n = 1'b1;
+    core_release_time = $realtime;
+    reg_expect(ADDR_ID, ID_VALUE, "ID in the first access after reset");
+
+    case (test_name)
+      "workload":      test_workload();
+      "rollover":      test_rollover();
+      "backpressure":  test_backpressure();
+      "bank_conflict": test_bank_conflict();
+      "flush":         test_flush();
+      "core_reset":    test_core_reset();
+      "port_reset":    test_port_reset();
+      "registers":     test_registers();
+      "cadence":       test_cadence();
+      "pause":         test_pause();
+      "sof_error":     test_sof_error();
+      default:         ;
+    endcase
+  end
+
+endmodule
