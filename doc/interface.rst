@@ -225,7 +225,8 @@ The 2048 bins are held in eight banks of 256, and bin bits [10:8] select
 the bank. Each block (32 vectors of one channel) brings one update for each
 slot in use. A bank can take 32 updates per block at the rated input, so
 the full rate of one vector every two cycles is kept only while every bank
-receives at most 28 updates from any block. A table that breaks this rule
+receives at most 20 updates from any block. The margin between 20 and 32
+absorbs the bunching of updates from four tiles that run in step. A table that breaks this rule
 still produces correct records, more slowly: the input link stalls, and
 ``UPDATE_STALLS`` counts the cycles in which an update waits. Dumps may be
 bunched in any way, for example every baseline rolling over on channel 0;

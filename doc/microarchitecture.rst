@@ -220,15 +220,25 @@ Port                 Dir   Width  Function
 4.2 Crossbar and arbitration
 ----------------------------
 
-Each update port registers its update at the edge and queues it (2.1).
-The head of each port queue requests the bank that BIN[10:8] selects. Each
-bank has a round-robin arbiter over the four ports. A bank refuses a grant
-one or three cycles after its previous grant, so it can grant at gaps of 2
-or of 4 and more, and an idle bank grants at once. A FIRST update with RET
-is granted only when a slot of the bank's record buffer is free, and the
-slot is reserved at the grant. While no slot is free the bank still grants
-updates without RET. ``stall`` is high in a cycle in which some port queue
-head is not granted.
+Each update port registers its update at the edge and queues it in an
+8-entry queue (its port register counts as the first entry) whose ready
+follows the credit rule (2.1) with four entries of margin. The queue is not
+first-in first-out. Each cycle a port offers its oldest entry whose bank can
+grant this cycle, where only the oldest entry for each bank in the port may
+be offered, so the order of updates to one bank from one port is kept. Each
+bank has a round-robin arbiter over the ports that offer it an entry, and a
+port receives at most one grant a cycle. A bank refuses a grant one or
+three cycles after its previous grant, so it can grant at gaps of 2 or of 4
+and more, and an idle bank grants at once. A FIRST update with RET can be
+offered only when a slot of its bank's record buffer is free, and the slot
+is reserved at the grant. While no slot is free the bank still grants
+updates without RET from other ports. ``stall`` is high in a cycle in which
+some port queue holds an entry and receives no grant.
+
+Taking the head of each queue only, as a first-in first-out queue would,
+lets a busy bank at one head block the other banks' updates behind it. The
+four tiles run in step, so this loses up to a fifth of the rate with legal
+tables.
 
 4.3 Bank pipeline
 -----------------
@@ -259,8 +269,11 @@ record-buffer slot.
 4.4 Record buffer
 -----------------
 
-Each bank has a record buffer of 8 entries and its own record port to the
-top. Records leave in the order that they were made.
+Each bank has a record buffer of 12 entries and its own record port to the
+top. Records leave in the order that they were made. A rollover of every
+baseline on channel 0 brings about 17 records to each bank in one block,
+while the scheduler at the top takes one record a cycle from all eight
+banks, so most of the burst waits here.
 
 5 Top level (``xeng``)
 ======================
