@@ -28,9 +28,47 @@ ci:
 check-reset-x:
 	bash scripts/check_reset_x.sh build/reset_x $(RTL_ALL) $(MODELS) $(SIM_CELLS)
 
-# Murphi models of the update protocol and the bank pipeline (outside CI)
-model:
-	bash scripts/run_murphi.sh build/murphi
+# ============================================================================
+# Reference model and Murphi models
+# ============================================================================
+
+MODEL_BUILD := build/model
+
+.PHONY: model-check model-faults model-murphi model-tables
+
+# The Murphi models run outside CI; they need the Debian package rumur.
+model: model-check model-murphi
+
+model-check:
+	mkdir -p $(MODEL_BUILD)
+	python3 model/xeng_model.py check | tee $(MODEL_BUILD)/check.log; test $${PIPESTATUS[0]} -eq 0
+
+# Every self-check of the model must fail on its bad input
+model-faults:
+	mkdir -p $(MODEL_BUILD)
+	for fault in slots known flush rule credit bypass records window review; do \
+	  if python3 model/xeng_model.py check --fault $$fault > $(MODEL_BUILD)/fault_$$fault.log; then \
+	    echo "fault $$fault was not caught"; exit 1; \
+	  fi; \
+	done
+
+$(MODEL_BUILD)/murphi/%: murphi/%.m
+	mkdir -p $(@D)
+	rumur $< --output $@.c
+	cc -O2 -mcx16 -o $@ $@.c -lpthread
+
+# The verifier exits non-zero on an error, a deadlock or a failed invariant.
+model-murphi: $(MODEL_BUILD)/murphi/bank_pipeline $(MODEL_BUILD)/murphi/update_protocol
+	$(MODEL_BUILD)/murphi/bank_pipeline > $(MODEL_BUILD)/murphi/bank_pipeline.log || (tail -n 60 $(MODEL_BUILD)/murphi/bank_pipeline.log; exit 1)
+	grep -A2 "State Space" $(MODEL_BUILD)/murphi/bank_pipeline.log
+	$(MODEL_BUILD)/murphi/update_protocol > $(MODEL_BUILD)/murphi/update_protocol.log || (tail -n 60 $(MODEL_BUILD)/murphi/update_protocol.log; exit 1)
+	grep -A2 "State Space" $(MODEL_BUILD)/murphi/update_protocol.log
+
+# Regenerates the committed tables in tests/cases from the model
+model-tables:
+	for kind in legal rollover illegal worst split straddle; do \
+	  python3 model/xeng_model.py table --kind $$kind --out tests/cases/table_$$kind.hex; \
+	done
 
 # ============================================================================
 # Flow

@@ -184,7 +184,7 @@ def table_lines(tables):
 
 
 def read_table_file(path):
-    words = [int(line.split()[0], 16) for line in open(path) if line.strip()]
+    words = [int(line.split()[0], 16) for line in open(path) if line.strip() and not line.startswith("//")]
     if len(words) != TILES * TABLE_ROWS:
         raise ValueError("%s: %d words, expected %d" % (path, len(words), TILES * TABLE_ROWS))
     return [words[tile * TABLE_ROWS:(tile + 1) * TABLE_ROWS] for tile in range(TILES)]
