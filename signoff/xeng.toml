@@ -10,6 +10,51 @@ synth = "build/xeng/1_synth.v"
 odb   = "build/xeng/6_final.odb"
 gds   = "build/xeng/6_final.gds"
 
+# ============================================================================
+# Port budgets beyond the specification's
+# ============================================================================
+
+# The ready of each link keeps its link's budget.
+[[timing.port]]
+name      = "in_ready"
+modes     = ["func"]
+output_ns = [0.0, 0.380]
+
+[[timing.port]]
+name     = "vis_ready"
+modes    = ["func"]
+input_ns = [0.0, 0.470]
+
+# Scan shift keeps the functional budgets, which are tighter than shift needs.
+[[timing.port]]
+name      = "in_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+
+[[timing.port]]
+name      = "vis_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name       = "reg_*"
+modes      = ["shift"]
+input_pct  = [0.0, 45.0]
+output_pct = [0.0, 45.0]
+
+# Scan ports take half the period each way.
+[[timing.port]]
+name       = "scan_*"
+input_pct  = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
 [[mode]]
 name = "func"
 sdc  = ["constraints/xeng.sdc"]

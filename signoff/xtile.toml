@@ -10,6 +10,19 @@ synth = "build/xtile/1_synth.v"
 odb   = "build/xtile/6_final.odb"
 gds   = "build/xtile/6_final.gds"
 
+# ============================================================================
+# Port budgets
+# ============================================================================
+
+# Each signal port leaves 35% of the period inside the partition and 65% to
+# the other partition and the top-level route between them.
+[[timing.port]]
+name       = "*"
+input_pct  = [0.0, 65.0]
+output_pct = [0.0, 65.0]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 4
+
 [[mode]]
 name = "func"
 sdc  = ["constraints/xtile.sdc"]
