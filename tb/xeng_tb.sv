@@ -138,6 +138,10 @@ module xeng_tb;
   int unsigned stalls_high   = 0;
   int          enable_windows = 0;
   int unsigned taken_in_port_reset = 0;
+  longint      last_take_cycle = 0;
+  longint      open_record_cycle = 0;
+  longint      request_cycle = 0;
+  longint      flush_request_cycle = 0;
   longint      sof_cycles  [$];
   longint      sof_vectors [$];
   realtime     sof_times   [$];
@@ -323,6 +327,8 @@ module xeng_tb;
     int found;
     bin = int'(record[74:64]);
     records_seen++;
+    if (!record[83])
+      open_record_cycle = cycle;
     if (expected[bin].size() == 0) begin
       fail($sformatf("unexpected record: %s", describe(record)));
       return;
@@ -382,6 +388,7 @@ module xeng_tb;
         sof_times.push_back($realtime);
       end
       vectors_taken++;
+      last_take_cycle = cycle;
       model_take(in_data, in_sof);
     end
     if (core_reset_seen && in_valid && !in_ready) begin
@@ -476,6 +483,7 @@ module xeng_tb;
       @(posedge rclk);
     @(posedge rclk);
     #(HOST_DELAY_NS);
+    request_cycle = cycle;
     reg_req   = 1'b1;
     reg_we    = write;
     reg_addr  = addr;
@@ -584,6 +592,7 @@ module xeng_tb;
       fail("bench: flush requested with ENABLE set");
     model_flush();
     reg_write(ADDR_CTRL, 32'h2);
+    flush_request_cycle = request_cycle;
   endtask
 
   task automatic wait_idle(input string what);
@@ -661,15 +670,47 @@ module xeng_tb;
   // ==========================================================================
   // Tables
   // ==========================================================================
-  function automatic table_plan random_plan(int use_pct, int merge_low, int merge_high,
-                                            int cadences [$]);
+  function automatic table_plan random_settings(int use_pct, int merge_low, int merge_high,
+                                                int cadences [$]);
     table_plan plan = new();
     for (int k = 0; k < BASELINES; k++) begin
       plan.en[k]      = plan_rng.below(100) < use_pct;
       plan.merge[k]   = merge_low + plan_rng.below(merge_high - merge_low + 1);
       plan.cadence[k] = cadences[plan_rng.below(cadences.size())];
     end
+    return plan;
+  endfunction
+
+  function automatic table_plan random_plan(int use_pct, int merge_low, int merge_high,
+                                            int cadences [$]);
+    table_plan plan = random_settings(use_pct, merge_low, merge_high, cadences);
     if (!plan.place_fit())
+      fail("table builder found no placement");
+    return plan;
+  endfunction
+
+  // Every baseline in use, with a given number of pools of each merge
+  function automatic table_plan mixed_plan(int counts [5], int cadences [$]);
+    table_plan plan = new();
+    int        merges [$];
+    int        pick;
+    int        swap;
+    for (int merge = 0; merge < 5; merge++)
+      repeat (counts[merge]) merges.push_back(merge);
+    if (merges.size() != BASELINES)
+      fail($sformatf("bench: merge mix holds %0d baselines", merges.size()));
+    for (int k = BASELINES - 1; k > 0; k--) begin
+      pick = plan_rng.below(k + 1);
+      swap = merges[k];
+      merges[k] = merges[pick];
+      merges[pick] = swap;
+    end
+    for (int k = 0; k < BASELINES; k++) begin
+      plan.en[k]      = 1'b1;
+      plan.merge[k]   = merges[k];
+      plan.cadence[k] = cadences[plan_rng.below(cadences.size())];
+    end
+    if (!plan.place())
       fail("table builder found no placement");
     return plan;
   endfunction
@@ -764,8 +805,9 @@ module xeng_tb;
   // ==========================================================================
   // Runs
   // ==========================================================================
+  // Every baseline in use, with six banks at the bank rule's limit
   task automatic test_workload();
-    table_plan plan = random_plan(94, 0, 4, '{1, 1, 1, 2});
+    table_plan plan = mixed_plan('{27, 27, 27, 27, 28}, '{1, 1, 1, 2});
     check_plan(plan, 1'b1);
     load_plan(plan);
     drive_valid_pct = 100;
@@ -783,27 +825,7 @@ module xeng_tb;
 
   // Every baseline in use and dumping on channel 0 of every frame
   task automatic test_rollover();
-    table_plan plan = new();
-    int        merges [$];
-    int        pick;
-    int        swap;
-    repeat (20) merges.push_back(0);
-    repeat (40) merges.push_back(1);
-    repeat (50) merges.push_back(2);
-    repeat (26) merges.push_back(3);
-    for (int k = BASELINES - 1; k > 0; k--) begin
-      pick = plan_rng.below(k + 1);
-      swap = merges[k];
-      merges[k] = merges[pick];
-      merges[pick] = swap;
-    end
-    for (int k = 0; k < BASELINES; k++) begin
-      plan.en[k]      = 1'b1;
-      plan.merge[k]   = merges[k];
-      plan.cadence[k] = 1;
-    end
-    if (!plan.place())
-      fail("table builder found no placement");
+    table_plan plan = mixed_plan('{20, 40, 50, 26, 0}, '{1});
     check_plan(plan, 1'b1);
     load_plan(plan);
     drive_valid_pct = 100;
@@ -815,9 +837,33 @@ module xeng_tb;
     finish_run();
   endtask
 
+  // Two pools of every tile fill bank 5 with merge 0 and a cadence of 1, so
+  // every block brings first updates with return from four tiles to it
   task automatic test_backpressure();
     logic [31:0] value;
-    table_plan   plan = random_plan(80, 0, 4, '{1, 1, 2});
+    logic [31:0] stalls_first;
+    logic [31:0] stalls_last;
+    longint      first_start;
+    longint      first_end;
+    longint      last_start;
+    longint      last_end;
+    longint      stalls;
+    int unsigned taken;
+    int unsigned held;
+    int          waited;
+    int          k;
+    int          bank_slots [2] = '{6, 19};
+    table_plan   plan = random_settings(80, 0, 4, '{1, 1, 2});
+    for (int tile = 0; tile < TILES; tile++)
+      foreach (bank_slots[index]) begin
+        k = tile * SLOTS + bank_slots[index];
+        plan.en[k]        = 1'b1;
+        plan.merge[k]     = 0;
+        plan.cadence[k]   = 1;
+        plan.bank_hint[k] = 5;
+      end
+    if (!plan.place_fit())
+      fail("table builder found no placement");
     check_plan(plan, 1'b1);
     load_plan(plan);
     drive_valid_pct = 70;
@@ -838,12 +884,53 @@ module xeng_tb;
       fail($sformatf("QUEUE reads %h while vis_ready is held low", value));
     ready_hold = 1'b0;
 
-    // second stall in mid-frame
+    // several thousand cycles of vis_ready low, until the buffers are full
+    // and the input stays stalled
     wait_model(2 * FRAME + 10 * SAMPLES);
     ready_hold = 1'b1;
-    repeat (1500)
+    repeat (2500)
       @(posedge clk);
+    // Each read samples the counter between its request and its
+    // acknowledge, which bounds the cycles between the two samples.
+    taken       = vectors_taken;
+    held        = stalls_high;
+    first_start = cycle;
+    reg_read(ADDR_INPUT_STALLS, stalls_first);
+    first_end   = cycle;
+    repeat (3000)
+      @(posedge clk);
+    last_start  = cycle;
+    reg_read(ADDR_INPUT_STALLS, stalls_last);
+    last_end    = cycle;
+    held        = stalls_high - held;
+    stalls      = longint'(stalls_last - stalls_first);
+    reg_read(ADDR_QUEUE, value);
+    $display("vis_ready low for %0d cycles: %0d vectors taken in the last %0d, INPUT_STALLS up by %0d, QUEUE %0d",
+             last_end - first_start + 2500, vectors_taken - taken, last_end - first_start, stalls,
+             value[7:0]);
+    if (vectors_taken != taken || held != last_end - first_start)
+      fail($sformatf("input not stalled: %0d vectors taken, %0d of %0d cycles stalled with vis_ready low",
+                     vectors_taken - taken, held, last_end - first_start));
+    if (stalls + 4 < last_start - first_end || stalls > last_end - first_start + 4)
+      fail($sformatf("INPUT_STALLS up by %0d between samples %0d to %0d cycles apart", stalls,
+                     last_start - first_end, last_end - first_start));
+    if (value[7:0] == 0 || int'(value[7:0]) > QUEUE_DEPTH)
+      fail($sformatf("QUEUE reads %h while the input stalls", value));
+
+    // the stream recovers once vis_ready returns
+    if (drive_pos >= drive_stop_at)
+      fail("bench: stream ended before vis_ready returned");
     ready_hold = 1'b0;
+    taken  = vectors_taken;
+    waited = 0;
+    while (vectors_taken == taken && waited < 3000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (vectors_taken == taken)
+      fail("input still stalled 3000 cycles after vis_ready returned");
+    else
+      $display("input resumed %0d cycles after vis_ready returned", waited);
 
     run_to(drive_stop_at);
     set_enable(1'b0);
@@ -885,9 +972,27 @@ module xeng_tb;
     finish_run();
   endtask
 
+  // Three pools straddle two banks: bins 254 to 257, 1020 to 1027 and
+  // 1791 to 1792
   task automatic test_flush();
     logic [31:0] value;
-    table_plan   plan = random_plan(75, 0, 4, '{1, 2, 3, 4});
+    int          start;
+    longint      last_vector;
+    int          straddle_base    [3] = '{254, 1020, 1791};
+    int          straddle_merge   [3] = '{3, 2, 4};
+    int          straddle_cadence [3] = '{1, 2, 3};
+    int          k;
+    table_plan   plan = random_settings(75, 0, 4, '{1, 2, 3, 4});
+    for (int index = 0; index < 3; index++) begin
+      k = (index + 1) * SLOTS + 7 + 5 * index;
+      plan.en[k]      = 1'b1;
+      plan.fixed[k]   = 1'b1;
+      plan.base[k]    = straddle_base[index];
+      plan.merge[k]   = straddle_merge[index];
+      plan.cadence[k] = straddle_cadence[index];
+    end
+    if (!plan.place_fit())
+      fail("table builder found no placement");
     check_plan(plan, 1'b1);
     load_plan(plan);
     drive_valid_pct = 100;
@@ -922,6 +1027,22 @@ module xeng_tb;
     wait_idle("flush in a later period");
     clear_errors();
     error_expect("ERROR cleared");
+
+    // flush straight after the last block of a frame
+    start = next_frame_start();
+    stream_from(start - 4);
+    set_enable(1'b1);
+    run_to(start + 2 * FRAME);
+    last_vector = last_take_cycle;
+    set_enable(1'b0);
+    start_flush();
+    wait_idle("flush after the last block of a frame");
+    $display("flush requested %0d cycles after the last vector, last record with FLUSH 0 at %0d cycles",
+             flush_request_cycle - last_vector, open_record_cycle - last_vector);
+    // Every open period has been reached by the end of a frame, so the flush
+    // returns FLUSH 1 only and any later FLUSH 0 record comes from the stream.
+    if (open_record_cycle <= flush_request_cycle)
+      fail("flush requested after the last block's records, so it met no update in flight");
     finish_run();
   endtask
 

@@ -17,7 +17,7 @@ package xeng_tb_pkg;
   localparam int BINS       = 2048;
   localparam int BANKS      = 8;
   localparam int BANK_BINS  = 256;
-  localparam int BANK_LIMIT = 28;
+  localparam int BANK_LIMIT = 20;
   localparam int CHANNELS   = 32;
   localparam int SAMPLES    = 32;
   localparam int FRAME      = CHANNELS * SAMPLES;
@@ -145,14 +145,14 @@ package xeng_tb_pkg;
   // --------------------------------------------------------------------------
   // Table builder
   // --------------------------------------------------------------------------
-  // Baselines are indexed tile * SLOTS + slot. Pools are placed largest first
-  // into the first bank with room, so no pool crosses a bank and each pool
-  // sends exactly one update per block to its own bank.
+  // Baselines are indexed tile * SLOTS + slot. A free pool never crosses a
+  // bank, so it sends exactly one update per block to its own bank.
   class table_plan;
     bit en        [BASELINES];
     int merge     [BASELINES];
     int cadence   [BASELINES];
     int bank_hint [BASELINES];
+    bit fixed     [BASELINES];
     int base      [BASELINES];
 
     function new();
@@ -161,6 +161,7 @@ package xeng_tb_pkg;
         merge[k]     = 0;
         cadence[k]   = 1;
         bank_hint[k] = -1;
+        fixed[k]     = 0;
         base[k]      = 0;
       end
     endfunction
@@ -184,46 +185,88 @@ package xeng_tb_pkg;
       return count;
     endfunction
 
-    // Bank hints ignore the per-bank slot limit, which is how a table that
-    // breaks the bank rule is made on purpose.
+    // A fixed pool keeps its base and gives up the rest of its first bank
+    // above it, and the start of the next bank when it straddles the two.
+    // Hinted pools ignore the per-bank slot limit, which is how a table that
+    // breaks the bank rule is made on purpose. The other pools go largest
+    // first to the bank with the most free bins per free slot, so that the
+    // small pools at the end still find a slot.
     function bit place();
-      int used  [BANKS];
+      int low   [BANKS];
+      int high  [BANKS];
       int slots [BANKS];
+      int first;
+      int last;
       int bank;
       for (int b = 0; b < BANKS; b++) begin
-        used[b]  = 0;
+        low[b]   = 0;
+        high[b]  = BANK_BINS;
         slots[b] = 0;
       end
+
+      // fixed pools
+      for (int k = 0; k < BASELINES; k++) begin
+        if (!en[k] || !fixed[k])
+          continue;
+        first = base[k];
+        last  = base[k] + pool_size(k) - 1;
+        if (last >= BINS)
+          return 0;
+        bank = first / BANK_BINS;
+        slots[bank] += 1;
+        if (high[bank] > first % BANK_BINS)
+          high[bank] = first % BANK_BINS;
+        if (last / BANK_BINS != bank) begin
+          bank = last / BANK_BINS;
+          slots[bank] += 1;
+          if (low[bank] < last % BANK_BINS + 1)
+            low[bank] = last % BANK_BINS + 1;
+        end
+      end
+
+      // hinted pools
+      for (int k = 0; k < BASELINES; k++) begin
+        if (!en[k] || fixed[k] || bank_hint[k] < 0)
+          continue;
+        bank = bank_hint[k];
+        if (high[bank] - low[bank] < pool_size(k))
+          return 0;
+        base[k] = bank * BANK_BINS + low[bank];
+        low[bank]   += pool_size(k);
+        slots[bank] += 1;
+      end
+
+      // free pools
       for (int size = CHANNELS; size >= 1; size = size / 2) begin
         for (int k = 0; k < BASELINES; k++) begin
-          if (!en[k] || pool_size(k) != size)
+          if (!en[k] || fixed[k] || bank_hint[k] >= 0 || pool_size(k) != size)
             continue;
           bank = -1;
-          if (bank_hint[k] >= 0) begin
-            if (used[bank_hint[k]] + size <= BANK_BINS)
-              bank = bank_hint[k];
-          end else begin
-            for (int b = 0; b < BANKS && bank < 0; b++)
-              if (used[b] + size <= BANK_BINS && slots[b] < BANK_LIMIT)
-                bank = b;
+          for (int b = 0; b < BANKS; b++) begin
+            if (slots[b] >= BANK_LIMIT || high[b] - low[b] < size)
+              continue;
+            if (bank < 0 || (high[b] - low[b]) * (BANK_LIMIT - slots[bank])
+                            > (high[bank] - low[bank]) * (BANK_LIMIT - slots[b]))
+              bank = b;
           end
           if (bank < 0)
             return 0;
-          base[k] = bank * BANK_BINS + used[bank];
-          used[bank]  += size;
+          base[k] = bank * BANK_BINS + low[bank];
+          low[bank]   += size;
           slots[bank] += 1;
         end
       end
       return 1;
     endfunction
 
-    // Coarsen merges until the pools fit the banks
+    // Coarsen free pools until the pools fit the banks
     function bit place_fit();
       int pick;
       while (!place()) begin
         pick = -1;
         for (int k = 0; k < BASELINES; k++)
-          if (en[k] && merge[k] < 4 && (pick < 0 || merge[k] < merge[pick]))
+          if (en[k] && !fixed[k] && bank_hint[k] < 0 && merge[k] < 4
+              && (pick < 0 || merge[k] < merge[pick]))
             pick = k;
         if (pick < 0)
           return 0;
