@@ -15,7 +15,8 @@ only the requirements and the plan. They worked concrete cases through it
 (area and pin counts against the floorplan, budgets across boundaries and
 corners, the clock and power plans, and the design's own hazards) and
 reported only faults that they could show with a failing case. A second
-review of the plan, with the same rules, found the cases in rows 14 to 17.
+review of the plan, with the same rules, found the cases in rows 14 to 17. Row 18 was found later by the
+reference model's rate model and given the same treatment.
 
 2 Findings
 ==========
@@ -39,18 +40,19 @@ tool is named.
        with m = 4 at pool bases 0, 2, 4 and so on put 128 updates of a
        block into bank 0, so the input runs at 8 cycles per vector.
      - high
-     - The specification states the bank rule (at most 28 updates per bank
-       and block). The reference model packs tables to it, and
+     - The specification states the bank rule (at most 20 updates per bank
+       and block; the rate model found stalls at 28, because four tiles in
+       step bunch their updates). The reference model packs tables to it, and
        UPDATE_STALLS counts the cost of a table that breaks it. The
        requirement's class of tables is listed as a known limitation, not
        eased.
-     - ``illegal_table``; reference model ``check``
+     - ``bank_conflict``; reference model ``check``
    * - 2
      - Every baseline rolls over on channel 0 with m = 4 and D = 1: 136
        first updates meet a queue that takes 64 per block, and two-entry
        record buffers stall the input for 21 to 29 cycles each time.
      - high
-     - Record slots are reserved at the grant, the record buffers hold 8,
+     - Record slots are reserved at the grant, the record buffers hold 12,
        and accumulates from other ports are still granted.
      - ``rollover``; reference model ``check``
    * - 3
@@ -95,7 +97,7 @@ tool is named.
      - medium
      - The ``clk``-side handshake state belongs to the register-port
        reset.
-     - ``core_reset``, ``reg_reset``
+     - ``core_reset``, ``port_reset``
    * - 9
      - Applied to ``scan_en``, the rule that every partition port is
        registered stops a shift partway.
@@ -165,3 +167,13 @@ tool is named.
        cycles, and an access that a core reset interrupts is repeated
        after it.
      - ``core_reset``
+   * - 18
+     - Found by the rate model: with each bank taking only the head of each
+       port queue, a busy bank at one head blocks the updates behind it for
+       other banks, and four tiles in step lose up to a fifth of the rate
+       (2.148 cycles per vector on a realistic legal table, 3.84 on a
+       slot-major one).
+     - high
+     - Update queues of 8 entries that offer the oldest entry for each bank,
+       not only the head.
+     - ``workload``, ``rollover``; reference model ``check``
