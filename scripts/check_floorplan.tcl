@@ -226,6 +226,72 @@ if {[dict exists $target_edges $level]} {
   }
 }
 
+# Signal pins of one layer on one edge stand at least a track apart, and
+# none sits under or beside a supply strap of its layer that runs away from
+# its edge, which would block its access
+set straps_by_layer {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia]} continue
+      dict lappend straps_by_layer [[$box getTechLayer] getName] \
+        [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+
+set crowded 0
+set blocked 0
+set along_edge {}
+foreach port [$block getBTerms] {
+  if {[$port getSigType] in {POWER GROUND}} continue
+  set edge [pin_edge $port]
+  foreach pin [$port getBPins] {
+    foreach box [$pin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      set pitch [[$box getTechLayer] getPitch]
+      if {$edge in {top bottom}} {
+        set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+      } else {
+        set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      dict lappend along_edge "$edge $layer" $centre
+      if {![dict exists $straps_by_layer $layer]} continue
+      foreach strap [dict get $straps_by_layer $layer] {
+        lassign $strap x0 y0 x1 y1
+        if {$edge in {top bottom} && $y1 - $y0 > $x1 - $x0 &&
+            $centre > $x0 - $pitch && $centre < $x1 + $pitch} {
+          incr blocked
+        } elseif {$edge in {left right} && $x1 - $x0 > $y1 - $y0 &&
+                  $centre > $y0 - $pitch && $centre < $y1 + $pitch} {
+          incr blocked
+        }
+      }
+    }
+  }
+}
+dict for {key centres} $along_edge {
+  set pitch    [[$tech findLayer [lindex $key 1]] getPitch]
+  set previous ""
+  foreach centre [lsort -integer $centres] {
+    if {$previous ne "" && $centre - $previous < $pitch} {
+      incr crowded
+    }
+    set previous $centre
+  }
+}
+if {$crowded} {
+  fail "$crowded pins closer than a track to their neighbour"
+} else {
+  pass "pins at least a track apart"
+}
+if {$blocked} {
+  fail "$blocked pins beside a supply strap of their layer"
+} else {
+  pass "every pin clear of the supply straps"
+}
+
 # ============================================================================
 # Macros: orientation and keep-out
 # ============================================================================
@@ -272,6 +338,9 @@ foreach inst [$block getInsts] {
   } else {
     pass "keep-out of $least_halo um around macro $name"
   }
+}
+if {!$macros_seen && [llength $macros]} {
+  fail "no macro in the placed design"
 }
 if {$macro_halo < $least_halo} {
   fail "the flow's macro keep-out is $macro_halo um, target $least_halo um"

@@ -1,0 +1,104 @@
+# ============================================================================
+# flow.mk : synthesis and placement stages of each level
+# ============================================================================
+
+# Four threads everywhere, so that a run repeats exactly
+FLOW_THREADS  := 4
+FLOW_OPENROAD := openroad -no_init -exit -threads $(FLOW_THREADS)
+
+# The platform sets DONT_USE_CELLS itself, so the flop without a scan twin
+# is added on the command line.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+FLOW_PARTITIONS := xacc xtile
+
+# RTL files named in a level's synthesis settings
+flow_rtl = $(shell sed -n 's|^ *\(rtl/[A-Za-z0-9_]*\.sv\).*|\1|p' flow/$(1)/config.mk)
+
+# ============================================================================
+# Stage rules
+# ============================================================================
+
+# A stage's inputs by content. The stamp is rewritten only when a hash
+# changes, so the dates that make compares follow the content.
+# $(1) level, $(2) stage, $(3) input files
+define flow_stamp
+build/$(1)/$(2).inputs: $(3) flow-always
+	@mkdir -p build/$(1)
+	@sha256sum $(3) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# Synthesis through OpenROAD-flow-scripts, results under build/LEVEL/orfs.
+# Only the netlist is made: the stages read it afresh, and at the top the
+# hardened blocks have no views yet.
+# $(1) level
+define flow_synth
+$(call flow_stamp,$(1),1_synth,$(wildcard flow/$(1)/*.mk flow/$(1)/canonicalize.tcl) constraints/$(1).sdc $(call flow_rtl,$(1)))
+
+build/$(1)/1_synth.v: build/$(1)/1_synth.inputs
+	rm -rf $$@ build/$(1)/orfs
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=build/$(1)/orfs \
+	  NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	  build/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v \
+	  > build/$(1)/1_synth.log 2>&1 || (tail -30 build/$(1)/1_synth.log; exit 1)
+	cp build/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v $$@
+	@grep -A3 'Chip area' build/$(1)/orfs/reports/asap7/$(1)/base/synth_stat.txt
+
+.PHONY: $(1)-synth
+$(1)-synth: build/$(1)/1_synth.v
+endef
+
+# One OpenROAD stage: reads the previous database, writes its own
+# $(1) level, $(2) stage, $(3) target name, $(4) script, $(5) previous output
+define flow_stage
+$(call flow_stamp,$(1),$(2),$(5) $(4) $(FLOW_SCRIPTS) flow/$(1)/settings.tcl constraints/$(1).sdc)
+
+build/$(1)/$(2).odb: build/$(1)/$(2).inputs
+	rm -f $$@
+	FLOW_LEVEL=$(1) $(FLOW_OPENROAD) $(4) > build/$(1)/$(2).log 2>&1 || (tail -30 build/$(1)/$(2).log; exit 1)
+	@cat build/$(1)/reports/$(2).txt
+
+.PHONY: $(1)-$(3)
+$(1)-$(3): build/$(1)/$(2).odb
+endef
+
+# Scripts that every stage reads
+FLOW_SCRIPTS := flow/common.tcl flow/slice.tcl flow/scan_stitch.tcl
+
+# ============================================================================
+# Partitions
+# ============================================================================
+
+define flow_partition
+$(call flow_synth,$(1))
+$(call flow_stage,$(1),2_1_floorplan,floorplan,flow/$(1)/floorplan.tcl,build/$(1)/1_synth.v)
+$(call flow_stage,$(1),2_2_scan,scan,flow/scan_swap.tcl,build/$(1)/2_1_floorplan.odb)
+$(call flow_stage,$(1),2_3_pdn,pdn,flow/pdn.tcl,build/$(1)/2_2_scan.odb)
+$(call flow_stage,$(1),3_1_global_place,global-place,flow/global_place.tcl,build/$(1)/2_3_pdn.odb)
+$(call flow_stage,$(1),3_2_repair,repair,flow/repair.tcl,build/$(1)/3_1_global_place.odb)
+$(call flow_stage,$(1),3_3_detail_place,place,flow/detail_place.tcl,build/$(1)/3_2_repair.odb)
+
+.PHONY: $(1)-check-floorplan
+$(1)-check-floorplan: build/$(1)/3_3_detail_place.odb
+	FLOW_LEVEL=$(1) $(FLOW_OPENROAD) scripts/check_floorplan.tcl > build/$(1)/check_floorplan.log 2>&1 \
+	  || (cat build/$(1)/check_floorplan.log; exit 1)
+	@grep -E '^(PASS|FAIL)' build/$(1)/check_floorplan.log
+
+.PHONY: flow-clean-$(1)
+flow-clean-$(1):
+	rm -rf build/$(1)
+endef
+
+$(foreach level,$(FLOW_PARTITIONS),$(eval $(call flow_partition,$(level))))
+
+# ============================================================================
+# Top level
+# ============================================================================
+
+# Synthesis only, until the partitions' views exist
+$(eval $(call flow_synth,xeng))
+
+.PHONY: flow-always
+flow-always:

@@ -1,0 +1,20 @@
+# ============================================================================
+# settings.tcl : accumulator partition settings shared by the stages
+# ============================================================================
+
+# Views
+set macros {fakeram_256x64}
+set blocks {}
+
+# Routing layers
+set min_layer M2
+set max_layer M6
+
+# Keep-out around each bank, in um
+set macro_halo 2.0
+
+# Scan chains, each from scan_in[k] to scan_out[k], with its clock
+set scan_chains {0 clk 1 clk}
+
+# Flops that may not end a chain
+set scan_last_avoid {}

@@ -1,0 +1,21 @@
+# ============================================================================
+# settings.tcl : slice top-level settings shared by the stages
+# ============================================================================
+
+# Views: the output queue register files and the hardened partitions
+set macros {fakeregfile_128x64}
+set blocks {xtile xacc}
+
+# Routing layers
+set min_layer M2
+set max_layer M7
+
+# Keep-out around each macro and partition, in um
+set macro_halo 2.0
+
+# Chains that the top stitches from its own flops, with their clocks. Chains
+# 0 to 5 run through the partitions.
+set scan_chains {6 clk 7 rclk}
+
+# A chain must not end on a synchronizer's first stage
+set scan_last_avoid {*stage1*}

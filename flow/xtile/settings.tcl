@@ -1,0 +1,20 @@
+# ============================================================================
+# settings.tcl : cross-multiply tile settings shared by the stages
+# ============================================================================
+
+# Views
+set macros {fakeregfile_64x64 fakeram7_64x28}
+set blocks {}
+
+# Routing layers
+set min_layer M2
+set max_layer M5
+
+# Keep-out around each SRAM, in um
+set macro_halo 2.0
+
+# Scan chain from scan_in to scan_out, with its clock
+set scan_chains {0 clk}
+
+# Flops that may not end a chain
+set scan_last_avoid {}
