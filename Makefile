@@ -76,5 +76,14 @@ model-tables:
 
 include flow/flow.mk
 
+# ============================================================================
+# Pictures
+# ============================================================================
+
+# The README's picture of the placed tile
+doc/images/xtile_place.png: build/xtile/3_3_detail_place.odb scripts/layout_picture.tcl
+	mkdir -p $(@D)
+	LAYOUT_DB=$< LAYOUT_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -gui -no_init scripts/layout_picture.tcl
+
 clean:
 	rm -rf build/*

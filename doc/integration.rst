@@ -1,0 +1,66 @@
+..
+   ============================================================================
+   integration.rst : notes for placing the slice on the chip
+   ============================================================================
+
+==================================
+X-engine slice: integration notes
+==================================
+
+1 Placement on the chip
+=======================
+
+The slice is a 318.0 x 238.5 um block. Its input link enters on the west
+edge from the corner-turn buffer, its visibility output leaves on the east
+edge toward the packetizer, and its register port is on the south edge. The
+chip's clock spine must tap ``clk`` at the southwest corner.
+
+2 Timing at the boundary
+========================
+
+The budgets below hold at the slice's ports. Each counts from the mean clock
+arrival at the slice's port registers, so the spine must deliver ``clk`` to
+the corner-turn buffer, the slice and the packetizer with matched latency.
+
+===========================  ==========================================
+Ports                        Budget outside the slice
+===========================  ==========================================
+``in_*`` (and ``in_ready``)  380 ps
+``vis_*`` (and ``vis_ready``)  470 ps
+``reg_*``                    45% of the ``rclk`` period each way
+``scan_*``                   half of the period each way
+===========================  ==========================================
+
+``rclk`` is asynchronous to ``clk``. ``scan_en`` is not registered and must
+be held low in functional operation.
+
+3 Power
+=======
+
+VDD and VSS are on M8 and M9 straps, which the chip's bumps feed. The slice
+is designed for 2.1 W/mm2 and is allowed 2% of static drop at its top
+level, on top of the 1% inside each partition.
+
+4 Hand-off views
+================
+
+``make`` builds each view from the committed sources. The following table
+lists them with their state at this release.
+
+============  ==========================================  ===================
+View          Made by                                     State
+============  ==========================================  ===================
+Netlist       synthesis and the flow's stages             through detailed
+                                                          placement of the
+                                                          partitions
+SDC           ``constraints/<level>.sdc``                 all levels and modes
+LEF, Liberty  abstracts of the routed partitions          not built yet
+GDS, SPEF     routed database                             not built yet
+============  ==========================================  ===================
+
+5 Scan
+======
+
+The slice has eight chains, listed in the specification's section 6. The
+chains invert, because the kit's scan flip-flop has only an inverted output.
+Chain 7 shifts on ``rclk``.

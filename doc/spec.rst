@@ -1,0 +1,289 @@
+..
+   ============================================================================
+   spec.rst : specification, floorplan and clocking of the slice
+   ============================================================================
+
+=================================
+X-engine slice: specification
+=================================
+
+1 Design
+========
+
+The X-engine slice is one of 16 frequency-slice correlators of a radio-array
+correlator ASIC. It correlates 16 single-polarization antennas over a
+32-channel slice in ASAP7 at 1.0625 GHz (941 ps). Four identical
+cross-multiply tiles (``xtile``) form the 136 baselines, one accumulator
+partition (``xacc``) holds 2,048 complex accumulators in eight SRAM banks
+behind a crossbar, and the top level (``xeng``) broadcasts the input, merges
+dump records into a 128-entry output queue and holds the register port. The
+tiles and the accumulator are hardened partitions. There are 22 SRAMs.
+
+The specification consists of this document and three more, each cited by
+title:
+
+* *X-engine slice: interface* gives ports, registers and all behaviour seen
+  at the boundary, fully enough to verify from.
+* *X-engine slice: microarchitecture* gives the partitions, their ports, the
+  credit rule on partition links and the pipelines.
+* *X-engine slice: design review* lists the faults found in the plan and
+  the fix for each.
+
+Integration notes for the chip are in *X-engine slice: integration notes*.
+
+2 Sizes
+=======
+
+``LANES`` sets the lanes per tile (planned 17, accepted 12 to 34). A block of
+32 vectors takes ceil(34 / LANES) passes of 32 cycles, so 17 lanes give 64
+cycles per block, exactly the rated input of one vector every two cycles.
+Fewer lanes miss the rate.
+
+The cell counts at the first synthesis of each level are compared below with
+the estimates of the requirements and the ceilings of the sign-off limits
+(1.5 times the planned cells). They come from the flow's synthesis at the
+slow corner (``make <level>-synth``).
+
+=========  ========  ===============  ===============  ====================
+Level      Estimate  First synthesis  Sign-off plan    Ceiling (1.5 x plan)
+=========  ========  ===============  ===============  ====================
+xtile      19,000    22,197           38,000           57,000
+xacc       22,000    35,990           44,000           66,000
+xeng       12,000    11,112           24,000           36,000
+=========  ========  ===============  ===============  ====================
+
+The tiles are 17% over the estimate, mainly in the lanes. The accumulator is
+64% over, and about half of it is the record buffers. The 8-entry update
+queues and 12-entry record buffers that the rate model requires (section
+8) add about 14,000 cells more, so the slice as a whole is about 150,000
+cells against the requirement's 110,000. This is listed as a known
+limitation in section 9.
+
+3 Clocks and resets
+===================
+
+3.1 Clocks
+----------
+
+The slice has two clocks, listed below with their modes.
+
+=========  ============  ============  =====================================
+Clock      Functional    Scan shift    Source
+=========  ============  ============  =====================================
+``clk``    941 ps        10 ns         chip clock spine, southwest corner
+``rclk``   8 ns          10 ns         register bus, asynchronous to clk
+=========  ============  ============  =====================================
+
+Setup is timed at SS (0.63 V, 100 C) and hold at FF, with 5% derates early
+and late on cells and nets, 10% on the SRAMs, which have only a typical
+view, 28 ps of setup uncertainty and 8 ps of hold uncertainty.
+
+3.2 Clock distribution
+----------------------
+
+The clock spine taps the slice at its southwest corner, far from most of the
+tiles and banks. A top-level trunk runs from the corner along the south
+channel and the west strip to balanced taps at each partition's clock pin.
+The insertion delay from the corner to any flip-flop or macro clock pin must
+be at most 595 ps with the late derate, and the skew at most 100 ps. The
+budget is split as follows.
+
+==========================  ===========  ====================================
+Segment                     Budget       Reason
+==========================  ===========  ====================================
+top trunk to partition pin  250 ps       about 300 um from the corner to the
+                                         farthest tile
+partition tree              310 ps       derated, so that the sum is 560 ps
+margin                      35 ps        skew between trunk taps
+==========================  ===========  ====================================
+
+Port budgets count from the mean clock arrival at the port registers, which
+the chip's clock spine delivers alike to the slice and to its neighbours.
+The insertion delay therefore does not consume the 380 ps input delay or the
+470 ps output delay. What binds at the ports is the spread of the port
+registers about their mean, which sign-off holds to 30 ps.
+
+3.3 Resets
+----------
+
+Each reset is synchronized in its own domain and used synchronously,
+because the kit's scan flip-flops have no asynchronous reset. The core reset
+reaches each partition through a register stage in the top and is
+registered again at the partition's port. The ``clk``-side state of the
+register handshake belongs to the register-port reset.
+
+3.4 Crossings
+-------------
+
+Only the register port crosses between the clocks. A request flag goes from
+``rclk`` to ``clk`` and an acknowledge flag back, each through a two-stage
+synchronizer, and the address, write data and read data cross as held
+data qualified by those flags. Each crossing keeps a bound of one
+destination period in the constraints (``set_max_delay
+-ignore_clock_latency`` with no hold check).
+
+4 Floorplan
+===========
+
+4.1 Outline
+-----------
+
+The outline is a 4:3 rectangle of 318.0 x 238.5 um. It was redrawn from the
+first synthesis with each partition at its utilization target (tiles 54%,
+accumulator 46%, counting cells and macros over the core), and it is fixed
+at RTL freeze. The regions are listed below, from the south.
+
+=======================  ===============  ===============  =================
+Region                   x (um)           y (um)           Contents
+=======================  ===============  ===============  =================
+West strip               0 to 8           0 to 238.5       input pins at mid
+                                                           height, input and
+                                                           broadcast
+                                                           registers
+Tiles 2 and 3            8 to 151,        0 to 50.2        pins on the north
+                         163 to 306                        edge
+South channel            8 to 306         50.2 to 62.2     broadcast, update
+                                                           links, clock trunk
+Accumulator              8 to 268         62.2 to 176.1    crossbar at the
+                                                           centre, banks in
+                                                           one row
+Queue region             280 to 318       62.2 to 176.1    scheduler, queue
+                                                           macros, vis pins
+                                                           on the east edge
+North channel            8 to 306         176.1 to 188.1   broadcast and
+                                                           update links
+Tiles 0 and 1            8 to 151,        188.1 to 238.3   pins on the south
+                         163 to 306                        edge
+Register port            151 to 163       0 to 50.2        reg pins on the
+                                                           south edge,
+                                                           synchronizers
+=======================  ===============  ===============  =================
+
+Each tile is 143.0 x 50.2 um and the accumulator 260.0 x 113.9 um. The
+channels between partitions are 12 um. The derivation is kept in the flow's
+slice settings, which recompute each partition's height from its
+synthesized area.
+
+4.2 Partitions
+--------------
+
+In the accumulator the eight banks stand in one row across its middle, four
+each side of a 24 um crossbar, the western four mirrored so that every pin
+edge faces the crossbar. Each bank's pipeline sits in the gap on its pin
+side. The update ports of tiles 0 and 1 are on the north edge and those of
+tiles 2 and 3 on the south edge, each under its tile's update pins. The
+record ports face the queue region on the east edge, in bank order from the
+south. The farthest bank is about 110 um from the crossbar, which the
+crossbar output register and the bank input register cover in two cycles.
+
+In a tile the two block-buffer register files stand side by side and the
+table beside them. The signal pins are on the edge that faces the
+accumulator. Pins are placed on tracks clear of the power straps.
+
+Every SRAM has a 2 um keep-out. Routing layers are M1 to M5 in the tiles,
+M1 to M6 in the accumulator and M1 to M7 at the top, with M8 and M9 for
+power.
+
+5 Power grid
+============
+
+The grid is designed for 2.1 W/mm2: 46 mW of SRAMs at the requirement's
+estimates (3 mW a bank, 2 mW a block-buffer file, 2 mW a queue file, 0.5 mW
+a table) and about 55 mW of logic over the first plan's 0.057 mm2. The 3%
+static drop is shared as 2% for the top and 1% inside each partition,
+because the drops add. The partitions carry M5 straps (tiles) or M5 and M6
+straps (accumulator) over rows and SRAMs. The top grid is on M8 and M9, fed
+at rows of points along each M9 strap under the chip's bumps.
+
+6 Test
+======
+
+Every flip-flop is a scan flip-flop. The flow swaps each flip-flop for the
+kit's scan flip-flop after the floorplan and stitches the chains by location
+after global placement. The scan flip-flop has only an inverted output, so
+the chains invert. Clock gates are ICG cells whose test enable is
+``scan_en``. ``scan_en`` is held at 0 in functional mode and at 1 in shift
+mode by case analysis, and it is the only partition port besides ``clk``
+that is not registered. The chains are listed below.
+
+=======  ===========  ========  ========================================
+Chain    Clock        Level     Flip-flops
+=======  ===========  ========  ========================================
+0 to 3   ``clk``      tile t    all of tile t
+4, 5     ``clk``      xacc      half of the accumulator each
+6        ``clk``      xeng      the top's ``clk`` domain
+7        ``rclk``     xeng      the top's ``rclk`` domain
+=======  ===========  ========  ========================================
+
+7 Verification
+==============
+
+The Python reference model maps vectors, tables and commands to records
+(interface sections 4 and 5), checks the baseline cover, and holds a
+cycle-level rate model of the data path with the stated buffer sizes. Two
+Murphi models check the update and record protocol (ownership of record
+slots, loss, duplication, order and deadlock) and the bank pipeline (the
+gap rule, the single bypass, the single SRAM port).
+
+The self-checking top-level testbench is written from the interface
+document. Its runs are listed below.
+
+==================  ========================================================
+Run                 Purpose
+==================  ========================================================
+``workload``        sustained stream of all baselines; prints
+                    ``FIGURE cycles_per_vector`` over frames 1 to 4
+``rollover``        every baseline dumps on channel 0
+``backpressure``    random valid and ready, long ``vis_ready`` stalls
+``bank_conflict``   a table that breaks the bank rule
+``flush``           flushes in the first and in later periods, in mid-frame
+                    and after a frame's last block
+``core_reset``      core reset alone in mid-traffic and during an access
+``port_reset``      register-port reset alone in mid-access
+``registers``       register map, refused writes, tables of all tiles
+``cadence``         merges 0 to 4 with cadences 1 to 4, BASE_FRAMES 1 and 2
+``pause``           ENABLE cleared and set in mid-frame
+``sof_error``       misplaced ``in_sof``
+==================  ========================================================
+
+The project's own checks cover what sign-off does not measure: a four-state
+simulation in Icarus in which no control output is unknown after reset
+(``make check-reset-x``), the floorplan and scan check on the placed
+partitions (``make <level>-check-floorplan``), and the model's self-checks
+(``make model-check``).
+
+8 Rates and buffer sizes
+========================
+
+The rate model of the reference model sets the sizes below. Its figures come
+from ``python3 model/xeng_model.py check``.
+
+=============================  ======  ====================================
+Buffer                         Size    Reason
+=============================  ======  ====================================
+tile result buffer             2 x 17  two passes; peak 27 in the model
+update receive queue           8       four words in flight, and room to
+                                       pass a busy bank
+record buffer per bank         12      rollover burst of about 17 records
+                                       a bank while the scheduler takes one
+                                       a cycle from eight banks
+record receive queue           4       four words in flight
+output queue                   128     ``vis_ready`` stalls
+=============================  ======  ====================================
+
+With these sizes and at most 20 updates per bank and block, every table
+that the model's search produced runs at 2.000 cycles per vector, the
+rollover table included.
+
+9 Known limitations
+===================
+
+* The requirement asks for the full rate for any table whose dumps average
+  at most one record a cycle. No fixed map of bins to banks can carry every
+  such table, so the rate is kept only for tables that keep the bank rule
+  of interface section 5.3. Other tables give correct records more slowly.
+* The scheduler writes one record a cycle, which equals the output rate, so
+  the output queue fills only while ``vis_ready`` is low. A rollover burst
+  waits in the record buffers instead.
+* The slice is about 150,000 cells against the requirement's 110,000
+  (section 2).

@@ -1,0 +1,90 @@
+# georgetown-xeng: X-engine slice
+
+The X-engine slice is one of 16 frequency-slice correlators of a radio-array
+correlator ASIC, in ASAP7 at 1.0625 GHz (941 ps). It correlates 16
+single-polarization antennas over a 32-channel slice: four hardened
+cross-multiply tiles form the 136 baselines, a hardened accumulator
+partition integrates them in eight SRAM banks behind a crossbar, and the top
+level broadcasts the input, queues the finished visibilities and holds the
+register port. It has 22 SRAMs.
+
+**The design is not signed off.** The partitions are synthesized and placed;
+clock trees, routing, GDS and the full sign-off runs are the next work (see
+*Open items*).
+
+![Placed cross-multiply tile](doc/images/xtile_place.png)
+
+*The cross-multiply tile after detailed placement (143.0 x 50.2 um): the two
+block-buffer register files and the baseline table on the north edge, power
+and ground nets hidden. Made by `scripts/layout_picture.tcl`.*
+
+## Targets and results
+
+The table gives each target of the requirements against what has been
+measured so far, with the run that measured it. Runs are recorded in
+`runs/`.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Core clock at SS with OCV | 941 ps | xtile +24.2 ps, xacc +6.6 ps worst setup slack after detailed placement (estimated wires); top not placed | `runs/2026-12-22-partitions.rst` |
+| Throughput | 2.000 cycles per vector | see *Open items* | testbench `workload` |
+| Update latency | 6 cycles | 6 cycles in simulation of the RTL; no script on a routed netlist yet | |
+| Insertion delay, skew | 595 ps, 100 ps | not measured (no clock tree yet) | |
+| Utilization | tiles 54%, accumulator 46% | floorplan 54.2% and 46.4%; placed 58.9% and 51.1% | `runs/2026-12-22-partitions.rst` |
+| SLVT share | at most 28% | xtile 10.9%, xacc 4.2% after placement | `runs/2026-12-22-partitions.rst` |
+| Static IR drop | 3% (2% top, 1% partitions) | not measured | |
+| Cells | about 110,000 | xtile 22,197 (x4), xacc 35,990, top 11,112 at first synthesis | `runs/2026-12-22-partitions.rst` |
+| Constraints | limits files | early sign-off passes at every level | CI |
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file; SRAMs, clock gates and synchronizers behind wrappers |
+| `models/` | behavioural models of the SRAM macros, written from their LEF pins |
+| `tb/` | self-checking top-level testbench |
+| `model/` | Python reference model: records, baseline cover, rate model, table packer |
+| `murphi/` | Murphi models of the update protocol and the bank pipeline |
+| `constraints/` | SDC of each level, both modes |
+| `flow/` | synthesis settings and the flow's own OpenROAD stages |
+| `signoff/` | sign-off configuration of each level, with the locked limits |
+| `scripts/` | the project's own checks and CI |
+| `tests/` | test inputs and fault patches |
+| `doc/` | specification, interface, microarchitecture, design review, integration notes |
+| `runs/` | table of runs and a record of each run that decided something |
+
+## Tools
+
+The project needs the installed `signoff` command (the project's sign-off),
+OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, OpenROAD,
+Yosys with `read_slang`, Verilator, Icarus Verilog, Python 3 with NumPy, and
+for `make model` the Debian package `rumur`.
+
+## Use
+
+The test command is:
+
+    make ci
+
+It runs, in about 10 minutes on 15 cores: `signoff run --only
+lock,design,bench` at every level, the reference model's self-checks, the
+four-state reset check, synthesis of every level and the accumulator's flow
+through placement, `signoff run --early` at every level and the floorplan
+check. It ends with a line `N passed, N failed`.
+
+Other targets: `make <level>-synth`, `make <level>-place` and the stages
+between them (see `flow/flow.mk`), `make <level>-check-floorplan`,
+`make model` (reference model and Murphi models), `make model-faults`,
+`make check-reset-x`.
+
+## Open items
+
+* Throughput: the committed accumulator takes only the head of each update
+  queue, and the workload measures 2.384 cycles per vector. The
+  specification now asks for 8-entry queues that offer the oldest entry per
+  bank and 12-entry record buffers, which the rate model shows to hold
+  2.000.
+* Clock tree, routing, GDS, hand-off views and full sign-off runs at every
+  level; scan shift simulation; flat timing; insertion, latency and IR
+  scripts.
+* Size is over the estimates (specification, section 2).
