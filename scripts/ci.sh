@@ -42,7 +42,11 @@ signoff_step() {
 # Function: testbench, design rules and the reference model
 # ============================================================================
 
-for level in xeng xtile xacc; do
+# Mutants are drawn over every module from the top, where the bench stands.
+signoff_step "$out/bench-xeng.log" signoff/xeng.toml -j 4 \
+  --only lock,design,bench,mutants --out "$out/signoff-xeng" >"$out/bench-xeng.summary" 2>&1 &
+pid_bench_xeng=$!
+for level in xtile xacc; do
   signoff_step "$out/bench-$level.log" signoff/$level.toml -j 2 \
     --only lock,design,bench --out "$out/signoff-$level" >"$out/bench-$level.summary" 2>&1 &
   eval "pid_bench_$level=$!"

@@ -107,3 +107,13 @@ lib  = { slow = "build/xacc/views/xacc_slow.lib", typical = "build/xacc/views/xa
 scheme = "reset"
 from   = ["rst_n", "rrst_n"]
 reason = "outside resets, each synchronized in its own domain"
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the flow swaps in scan flip-flops after the floorplan and stitches the chains after global placement; the RTL ties scan_out low"
