@@ -39,9 +39,11 @@ top) are valid/ready links in which ready is registered at both ends. The
 sender drives valid from a flip-flop that it loads from its registered copy
 of ready, so the loop holds four flip-flops (ready out, ready in, valid out,
 port register) and up to four words arrive after the receiver lowers ready.
-To lose nothing and still carry one word per cycle, each receiver has a
-queue of 4 entries (its port register counts as the first) and drives ready
-high only while the queue will be empty after this cycle's pop. An
+To lose nothing, each receiver drives ready high only while at least four
+of its places (its port register included) will be free after this cycle's
+push and pop. The update receive queues have 8 places (4.2), and the record
+receive queues at the top have 4, so their ready is high only while they
+will be empty after this cycle's pop. An
 assertion in the receiver fails on a write to a full queue. A bank makes at
 most one record every two cycles, so its record port sends at most every
 other cycle, which keeps the top's receive queues within 3 entries.

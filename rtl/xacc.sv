@@ -65,16 +65,16 @@ module xacc
   logic             up_valid     [TILES];
   logic             up_ready     [TILES];
   update_t          up_data      [TILES];
-  logic             head_valid   [TILES];
-  logic [BANKS-1:0] head_request [TILES];
-  logic             head_record  [TILES];
-  logic             head_first   [TILES];
-  logic [7:0]       head_row     [TILES];
-  logic [27:0]      head_sum     [TILES];
-  logic [24:0]      head_meta    [TILES];
-  logic [TILES-1:0] pop;
+  logic [BANKS-1:0] offer_bank   [TILES];
+  logic             offer_record [TILES];
+  logic             offer_first  [TILES];
+  logic [7:0]       offer_row    [TILES];
+  logic [27:0]      offer_sum    [TILES];
+  logic [24:0]      offer_meta   [TILES];
+  logic [TILES-1:0] granted;
   logic [TILES-1:0] holding;
-  logic [TILES-1:0] waiting;
+  logic [BANKS-1:0] open_next;
+  logic [BANKS-1:0] open_record_next;
 
   // Banks
   logic             cross_valid  [BANKS];
@@ -109,46 +109,47 @@ module xacc
     xacc_queue #(
       .PORT (k)
     ) u_queue (
-      .clk          (clk),
-      .rst_n        (reset_n),
-      .scan_en      (scan_en),
-      .up_valid     (up_valid[k]),
-      .up_ready     (up_ready[k]),
-      .up_data      (up_data[k]),
-      .head_valid   (head_valid[k]),
-      .head_request (head_request[k]),
-      .head_record  (head_record[k]),
-      .head_first   (head_first[k]),
-      .head_row     (head_row[k]),
-      .head_sum     (head_sum[k]),
-      .head_meta    (head_meta[k]),
-      .pop          (pop[k])
+      .clk              (clk),
+      .rst_n            (reset_n),
+      .scan_en          (scan_en),
+      .up_valid         (up_valid[k]),
+      .up_ready         (up_ready[k]),
+      .up_data          (up_data[k]),
+      .open_next        (open_next),
+      .open_record_next (open_record_next),
+      .offer_bank       (offer_bank[k]),
+      .offer_record     (offer_record[k]),
+      .offer_first      (offer_first[k]),
+      .offer_row        (offer_row[k]),
+      .offer_sum        (offer_sum[k]),
+      .offer_meta       (offer_meta[k]),
+      .granted          (granted[k]),
+      .holding          (holding[k])
     );
-
-    assign holding[k] = head_valid[k];
-    assign waiting[k] = head_valid[k] & !pop[k];
   end
 
   // Crossbar
   xacc_crossbar u_crossbar (
-    .clk          (clk),
-    .rst_n        (reset_n),
-    .scan_en      (scan_en),
-    .head_request (head_request),
-    .head_record  (head_record),
-    .head_first   (head_first),
-    .head_row     (head_row),
-    .head_sum     (head_sum),
-    .head_meta    (head_meta),
-    .pop          (pop),
-    .cross_valid  (cross_valid),
-    .cross_record (cross_record),
-    .cross_first  (cross_first),
-    .cross_row    (cross_row),
-    .cross_sum    (cross_sum),
-    .cross_meta   (cross_meta),
-    .record_sent  (rec_valid),
-    .busy         (cross_busy)
+    .clk              (clk),
+    .rst_n            (reset_n),
+    .scan_en          (scan_en),
+    .offer_bank       (offer_bank),
+    .offer_record     (offer_record),
+    .offer_first      (offer_first),
+    .offer_row        (offer_row),
+    .offer_sum        (offer_sum),
+    .offer_meta       (offer_meta),
+    .granted          (granted),
+    .open_next        (open_next),
+    .open_record_next (open_record_next),
+    .cross_valid      (cross_valid),
+    .cross_record     (cross_record),
+    .cross_first      (cross_first),
+    .cross_row        (cross_row),
+    .cross_sum        (cross_sum),
+    .cross_meta       (cross_meta),
+    .record_sent      (rec_valid),
+    .busy             (cross_busy)
   );
 
   // Banks
@@ -205,7 +206,7 @@ module xacc
       stall <= 1'b0;
       idle  <= 1'b1;
     end else begin
-      stall <= |waiting;
+      stall <= |(holding & ~granted);
       idle  <= !(|holding) & !cross_busy & !(|bank_busy);
     end
   end

@@ -11,48 +11,68 @@ module xacc_arbiter
   input  logic [TILES-1:0] request,
   input  logic [TILES-1:0] record,
   output logic [TILES-1:0] grant,
+  output logic             open_next,
+  output logic             open_record_next,
 
   input  logic             record_sent,
   output logic             reserved
 );
 
-  localparam int SLOTS_BITS = 4;
+  localparam int         RECORD_SLOTS = 12;
+  localparam logic [3:0] LAST_SLOT    = 4'(RECORD_SLOTS);
+  localparam logic [3:0] SECOND_LAST  = 4'(RECORD_SLOTS - 1);
 
-  logic [3:1]            granted_ago;
-  logic                  open;
-  logic [SLOTS_BITS-1:0] slots_reserved;
-  logic                  slot_free;
-  logic [TILES-1:0]      eligible;
-  logic [TILES-1:0]      after_last;
-  logic [TILES-1:0]      masked;
-  logic [TILES-1:0]      pick;
-  logic [TILES-1:0]      lowest;
-  logic                  granted;
-  logic                  granted_record;
-
-  // Gap rule
-  assign open = !granted_ago[1] & !granted_ago[3];
-
-  // Record slot check
-  assign slot_free = !slots_reserved[SLOTS_BITS-1];
-  assign eligible  = request & ~(record & {TILES{!slot_free}});
+  logic [3:1]       granted_ago;
+  logic [TILES-1:0] after_last;
+  logic [3:0]       slots_reserved;
+  logic [TILES-1:0] ahead [TILES];
+  logic             granted;
+  logic             granted_record;
+  logic             slot_free_next;
+  logic [3:0]       reserved_without;
+  logic [3:0]       reserved_with;
 
   // Round robin from the port after the last grant
-  assign masked = eligible & after_last;
-  assign pick   = (masked != '0) ? masked : eligible;
-
   always_comb begin
-    lowest = '0;
-    for (int k = TILES - 1; k >= 0; k--) begin
-      if (pick[k]) begin
-        lowest = TILES'(1) << k;
+    for (int k = 0; k < TILES; k++) begin
+      for (int m = 0; m < TILES; m++) begin
+        if (after_last[m] == after_last[k]) begin
+          ahead[k][m] = (m < k);
+        end else begin
+          ahead[k][m] = after_last[m];
+        end
       end
     end
   end
 
-  assign grant          = lowest & {TILES{open}};
-  assign granted        = |grant;
+  // Requests come only from ports that saw this bank open, so the grant
+  // needs no gap or slot check of its own.
+  always_comb begin
+    for (int k = 0; k < TILES; k++) begin
+      grant[k] = request[k] & !(|(request & ahead[k]));
+    end
+  end
+
+  assign granted        = |request;
   assign granted_record = |(grant & record);
+
+  // Bank availability for the next cycle
+  // A grant is refused one and three cycles after the previous one. A slot
+  // stays free while fewer than RECORD_SLOTS are reserved.
+  assign open_next        = !granted & !granted_ago[2];
+  assign open_record_next = open_next & slot_free_next;
+
+  always_comb begin
+    case (slots_reserved)
+      LAST_SLOT:   slot_free_next = record_sent;
+      SECOND_LAST: slot_free_next = !granted_record | record_sent;
+      default:     slot_free_next = 1'b1;
+    endcase
+  end
+
+  // Reservation count, with the late grant selecting last
+  assign reserved_without = slots_reserved - 4'(record_sent);
+  assign reserved_with    = slots_reserved + 4'(!record_sent);
 
   // Arbiter state
   always_ff @(posedge clk) begin
@@ -65,7 +85,7 @@ module xacc_arbiter
       if (granted) begin
         after_last <= ~(grant | (grant - TILES'(1)));
       end
-      slots_reserved <= slots_reserved + SLOTS_BITS'(granted_record) - SLOTS_BITS'(record_sent);
+      slots_reserved <= granted_record ? reserved_with : reserved_without;
     end
   end
 
@@ -76,7 +96,7 @@ module xacc_arbiter
     !(granted && (granted_ago[1] || granted_ago[3])));
 
   reservation: assert property (@(posedge clk) disable iff (!rst_n)
-    !(granted_record && !slot_free));
+    !(granted_record && slots_reserved == LAST_SLOT));
 
   release_unreserved: assert property (@(posedge clk) disable iff (!rst_n)
     !(record_sent && !reserved));

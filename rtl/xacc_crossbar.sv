@@ -9,13 +9,15 @@ module xacc_crossbar
   input  logic             rst_n,
   input  logic             scan_en,
 
-  input  logic [BANKS-1:0] head_request [TILES],
-  input  logic             head_record  [TILES],
-  input  logic             head_first   [TILES],
-  input  logic [7:0]       head_row     [TILES],
-  input  logic [27:0]      head_sum     [TILES],
-  input  logic [24:0]      head_meta    [TILES],
-  output logic [TILES-1:0] pop,
+  input  logic [BANKS-1:0] offer_bank   [TILES],
+  input  logic             offer_record [TILES],
+  input  logic             offer_first  [TILES],
+  input  logic [7:0]       offer_row    [TILES],
+  input  logic [27:0]      offer_sum    [TILES],
+  input  logic [24:0]      offer_meta   [TILES],
+  output logic [TILES-1:0] granted,
+  output logic [BANKS-1:0] open_next,
+  output logic [BANKS-1:0] open_record_next,
 
   output logic             cross_valid  [BANKS],
   output logic             cross_record [BANKS],
@@ -35,13 +37,13 @@ module xacc_crossbar
 
   always_comb begin
     for (int k = 0; k < TILES; k++) begin
-      record[k] = head_record[k];
+      record[k] = offer_record[k];
     end
   end
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     logic [TILES-1:0] request;
-    logic             granted;
+    logic             bank_granted;
     logic             cross_clk;
     logic             mux_record;
     logic             mux_first;
@@ -58,23 +60,25 @@ module xacc_crossbar
     // Arbitration
     always_comb begin
       for (int k = 0; k < TILES; k++) begin
-        request[k] = head_request[k][b];
+        request[k] = offer_bank[k][b];
       end
     end
 
     xacc_arbiter u_arbiter (
-      .clk         (clk),
-      .rst_n       (rst_n),
-      .request     (request),
-      .record      (record),
-      .grant       (grant[b]),
-      .record_sent (record_sent[b]),
-      .reserved    (reserved[b])
+      .clk              (clk),
+      .rst_n            (rst_n),
+      .request          (request),
+      .record           (record),
+      .grant            (grant[b]),
+      .open_next        (open_next[b]),
+      .open_record_next (open_record_next[b]),
+      .record_sent      (record_sent[b]),
+      .reserved         (reserved[b])
     );
 
-    assign granted = |grant[b];
+    assign bank_granted = |request;
 
-    // Data select
+    // Port select
     always_comb begin
       mux_record = 1'b0;
       mux_first  = 1'b0;
@@ -82,18 +86,18 @@ module xacc_crossbar
       mux_sum    = '0;
       mux_meta   = '0;
       for (int k = 0; k < TILES; k++) begin
-        mux_record = mux_record | (head_record[k] & grant[b][k]);
-        mux_first  = mux_first | (head_first[k] & grant[b][k]);
-        mux_row    = mux_row | (head_row[k] & {8{grant[b][k]}});
-        mux_sum    = mux_sum | (head_sum[k] & {28{grant[b][k]}});
-        mux_meta   = mux_meta | (head_meta[k] & {25{grant[b][k]}});
+        mux_record = mux_record | (offer_record[k] & grant[b][k]);
+        mux_first  = mux_first | (offer_first[k] & grant[b][k]);
+        mux_row    = mux_row | (offer_row[k] & {8{grant[b][k]}});
+        mux_sum    = mux_sum | (offer_sum[k] & {28{grant[b][k]}});
+        mux_meta   = mux_meta | (offer_meta[k] & {25{grant[b][k]}});
       end
     end
 
     // Crossbar output register
     xeng_clock_gate u_cross_gate (
       .clk         (clk),
-      .enable      (granted),
+      .enable      (bank_granted),
       .test_enable (scan_en),
       .gated_clk   (cross_clk)
     );
@@ -110,7 +114,7 @@ module xacc_crossbar
       if (!rst_n) begin
         out_valid <= 1'b0;
       end else begin
-        out_valid <= granted;
+        out_valid <= bank_granted;
       end
     end
 
@@ -123,11 +127,11 @@ module xacc_crossbar
     assign bank_busy[b]    = out_valid | reserved[b];
   end
 
-  // Port pops
+  // Port grants
   always_comb begin
-    pop = '0;
+    granted = '0;
     for (int b = 0; b < BANKS; b++) begin
-      pop = pop | grant[b];
+      granted = granted | grant[b];
     end
   end
 

@@ -1,5 +1,5 @@
 // ============================================================================
-// xacc_queue.sv : update port register and receive queue
+// xacc_queue.sv : update port register and out-of-order receive queue
 // ============================================================================
 
 module xacc_queue
@@ -15,21 +15,29 @@ module xacc_queue
   output logic             up_ready,
   input  update_t          up_data,
 
-  output logic             head_valid,
-  output logic [BANKS-1:0] head_request,
-  output logic             head_record,
-  output logic             head_first,
-  output logic [7:0]       head_row,
-  output logic [27:0]      head_sum,
-  output logic [24:0]      head_meta,
-  input  logic             pop
+  input  logic [BANKS-1:0] open_next,
+  input  logic [BANKS-1:0] open_record_next,
+
+  output logic [BANKS-1:0] offer_bank,
+  output logic             offer_record,
+  output logic             offer_first,
+  output logic [7:0]       offer_row,
+  output logic [27:0]      offer_sum,
+  output logic [24:0]      offer_meta,
+  input  logic             granted,
+
+  output logic             holding
 );
 
-  localparam int         DEPTH          = 3;
+  // Seven stored entries and the port register, which is always the youngest
+  localparam int         STORE          = 7;
+  localparam int         DEPTH          = STORE + 1;
+  localparam int         PAIRS          = STORE * (STORE - 1) / 2;
+  localparam int         READY_LIMIT    = DEPTH - 4;
   localparam logic [3:0] ANTENNA_OFFSET = 4'(2 * PORT);
 
   typedef struct packed {
-    logic [BANKS-1:0] request;
+    logic [BANKS-1:0] bank;
     logic             record;
     logic             first;
     logic [7:0]       row;
@@ -39,6 +47,11 @@ module xacc_queue
 
   localparam int ENTRY_BITS = $bits(entry_t);
 
+  // Bit of the pair (i, j), i < j, in the pair vectors
+  function automatic int pair(input int i, input int j);
+    return i * STORE - i * (i + 1) / 2 + j - i - 1;
+  endfunction
+
   logic             port_clk;
   update_t          port_word;
   logic             arrived;
@@ -46,22 +59,46 @@ module xacc_queue
   logic             port_valid;
   logic [3:0]       antenna_i;
   logic [3:0]       antenna_j;
-  logic [BANKS-1:0] bank_select;
+  logic [BANKS-1:0] port_bank;
   entry_t           port_entry;
 
-  logic [DEPTH-1:0] entry_clk;
-  entry_t           entry [DEPTH];
-  logic [DEPTH-1:0] write_select;
-  logic [DEPTH-1:0] read_select;
-  logic [1:0]       count;
-  logic             empty;
-  entry_t           head;
+  logic [STORE-1:0] entry_clk;
+  entry_t           entry        [STORE];
+  logic [BANKS-1:0] entry_bank   [STORE];
+  logic             entry_record [STORE];
+  logic [STORE-1:0] valid;
+  logic [PAIRS-1:0] earlier;
+  logic [PAIRS-1:0] same_bank;
+  logic [2:0]       count;
 
-  logic             pop_port;
-  logic             pop_entry;
-  logic             push;
-  logic             hold;
-  logic [1:0]       count_next;
+  logic [STORE-1:0] port_same;
+  logic [BANKS-1:0] held_banks;
+  logic [BANKS-1:0] bank_open;
+  logic [BANKS-1:0] bank_open_record;
+  logic [STORE-1:0] free;
+  logic [STORE-1:0] write_select;
+  logic             room;
+  logic             store;
+
+  entry_t           candidate        [DEPTH];
+  logic [BANKS-1:0] candidate_bank   [DEPTH];
+  logic             candidate_record [DEPTH];
+  logic [DEPTH-1:0] present;
+  logic [DEPTH-1:0] older [DEPTH];
+  logic [STORE-1:0] ahead [STORE];
+  logic [DEPTH-1:0] blocked;
+  logic [DEPTH-1:0] open;
+  logic [DEPTH-1:0] eligible;
+  logic [DEPTH-1:0] pick;
+  entry_t           offer;
+
+  logic             port_taken;
+  logic [STORE-1:0] valid_kept;
+  logic [STORE-1:0] valid_left;
+  logic [2:0]       count_kept;
+  logic [2:0]       count_left;
+  logic             ready_kept;
+  logic             ready_left;
 
   // Port register
   xeng_clock_gate u_port_gate (
@@ -83,26 +120,40 @@ module xacc_queue
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      bank_select[b] = port_valid & (port_word.bin[10:8] == 3'(b));
+      port_bank[b] = (port_word.bin[10:8] == 3'(b));
     end
   end
 
   always_comb begin
-    port_entry.request = bank_select;
-    port_entry.record  = port_word.first & port_word.ret;
-    port_entry.first   = port_word.first;
-    port_entry.row     = port_word.bin[7:0];
-    port_entry.sum     = {port_word.re, port_word.im};
-    port_entry.meta    = {port_word.period, port_word.flush, antenna_i, antenna_j};
+    port_entry.bank   = port_bank;
+    port_entry.record = port_word.first & port_word.ret;
+    port_entry.first  = port_word.first;
+    port_entry.row    = port_word.bin[7:0];
+    port_entry.sum    = {port_word.re, port_word.im};
+    port_entry.meta   = {port_word.period, port_word.flush, antenna_i, antenna_j};
   end
 
-  // Queue entries behind the port register
-  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+  // Stored entries
+  // The port word is written to the first free entry whether or not it is
+  // granted, and only its valid bit follows the grant. This keeps the grant
+  // off the clock-gate enables.
+  always_comb begin
+    for (int j = 0; j < STORE; j++) begin
+      port_same[j] = |(entry_bank[j] & port_bank);
+    end
+  end
+
+  assign free = ~valid;
+  assign room = |free;
+  assign store = port_valid & room;
+  assign write_select = free & ~(free - STORE'(1));
+
+  for (genvar i = 0; i < STORE; i++) begin : g_entry
     entry_t stored;
 
     xeng_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (push & write_select[i]),
+      .enable      (store & write_select[i]),
       .test_enable (scan_en),
       .gated_clk   (entry_clk[i])
     );
@@ -111,67 +162,183 @@ module xacc_queue
       stored <= port_entry;
     end
 
-    assign entry[i] = stored;
+    assign entry[i]        = stored;
+    assign entry_bank[i]   = stored.bank;
+    assign entry_record[i] = stored.record;
   end
 
-  // Head select, oldest first
-  assign empty = (count == 2'd0);
+  // Age and bank of every pair of entries, set when either is written
+  for (genvar i = 0; i < STORE - 1; i++) begin : g_row
+    for (genvar j = i + 1; j < STORE; j++) begin : g_pair
+      logic first_older;
+      logic same;
 
-  always_comb begin
-    head = port_entry & {ENTRY_BITS{empty}};
-    for (int i = 0; i < DEPTH; i++) begin
-      head = head | (entry[i] & {ENTRY_BITS{read_select[i] & !empty}});
+      always_ff @(posedge clk) begin
+        if (store & write_select[j]) begin
+          first_older <= 1'b1;
+          same        <= port_same[i];
+        end else if (store & write_select[i]) begin
+          first_older <= 1'b0;
+          same        <= port_same[j];
+        end
+      end
+
+      assign earlier[pair(i, j)]   = first_older;
+      assign same_bank[pair(i, j)] = same;
     end
   end
 
-  assign head_valid   = port_valid | !empty;
-  assign head_request = head.request;
-  assign head_record  = head.record;
-  assign head_first   = head.first;
-  assign head_row     = head.row;
-  assign head_sum     = head.sum;
-  assign head_meta    = head.meta;
+  // Candidates, port word last
+  always_comb begin
+    for (int i = 0; i < STORE; i++) begin
+      candidate[i]        = entry[i];
+      candidate_bank[i]   = entry_bank[i];
+      candidate_record[i] = entry_record[i];
+      present[i]          = valid[i];
+    end
+    candidate[STORE]        = port_entry;
+    candidate_bank[STORE]   = port_bank;
+    candidate_record[STORE] = port_entry.record;
+    present[STORE]          = port_valid;
+  end
 
-  // Queue control
-  // The port word stays in the port register only while all three entries
-  // stay full, and no new word can arrive then.
-  assign pop_port   = pop & empty;
-  assign pop_entry  = pop & !empty;
-  assign push       = port_valid & !pop_port & ((count != 2'(DEPTH)) | pop_entry);
-  assign hold       = port_valid & !pop_port & !push;
-  assign count_next = count + 2'(push) - 2'(pop_entry);
+  // older[i][j]: j is older than i
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      for (int j = 0; j < DEPTH; j++) begin
+        if (j == i || j == STORE) begin
+          older[i][j] = 1'b0;
+        end else if (i == STORE) begin
+          older[i][j] = 1'b1;
+        end else if (j < i) begin
+          older[i][j] = earlier[pair(j, i)];
+        end else begin
+          older[i][j] = !earlier[pair(i, j)];
+        end
+      end
+    end
+  end
 
-  // Ready is raised only when no word is left after this cycle's pop, which
-  // still meets the rule of three free entries. A sender whose valid flop
-  // follows its ready copy puts four flops in the loop, and counting free
-  // entries alone would then let a fifth word arrive.
+  // ahead[i][j]: stored entry j is older than i and for the same bank
+  always_comb begin
+    for (int i = 0; i < STORE; i++) begin
+      for (int j = 0; j < STORE; j++) begin
+        if (j == i) begin
+          ahead[i][j] = 1'b0;
+        end else if (j < i) begin
+          ahead[i][j] = earlier[pair(j, i)] & same_bank[pair(j, i)];
+        end else begin
+          ahead[i][j] = !earlier[pair(i, j)] & same_bank[pair(i, j)];
+        end
+      end
+    end
+  end
+
+  // Bank availability
+  // Every port keeps its own copy of the arbiters' open bits, so that the
+  // start of the allocation path sees a short local net.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      arrived      <= 1'b0;
-      held         <= 1'b0;
-      count        <= '0;
-      write_select <= DEPTH'(1);
-      read_select  <= DEPTH'(1);
-      up_ready     <= 1'b0;
+      bank_open        <= '1;
+      bank_open_record <= '1;
     end else begin
-      arrived <= up_valid;
-      held    <= hold;
-      count   <= count_next;
-      if (push) begin
-        write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
+      bank_open        <= open_next;
+      bank_open_record <= open_record_next;
+    end
+  end
+
+  // Banks held in the stored entries, which block the port word
+  always_comb begin
+    held_banks = '0;
+    for (int j = 0; j < STORE; j++) begin
+      held_banks = held_banks | (entry_bank[j] & {BANKS{valid[j]}});
+    end
+  end
+
+  // Eligible entries: first of their bank, bank open, record slot free
+  always_comb begin
+    for (int i = 0; i < STORE; i++) begin
+      blocked[i] = |(ahead[i] & valid);
+    end
+    blocked[STORE] = |(held_banks & port_bank);
+    for (int i = 0; i < DEPTH; i++) begin
+      if (candidate_record[i]) begin
+        open[i] = |(candidate_bank[i] & bank_open_record);
+      end else begin
+        open[i] = |(candidate_bank[i] & bank_open);
       end
-      if (pop_entry) begin
-        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
-      end
-      up_ready <= (count_next == '0) & !hold;
+      eligible[i] = present[i] & !blocked[i] & open[i];
+    end
+  end
+
+  // Oldest eligible entry
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      pick[i] = eligible[i] & !(|(older[i] & eligible));
+    end
+  end
+
+  // Offer
+  always_comb begin
+    offer = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      offer = offer | (candidate[i] & {ENTRY_BITS{pick[i]}});
+    end
+  end
+
+  assign offer_bank   = offer.bank;
+  assign offer_record = offer.record;
+  assign offer_first  = offer.first;
+  assign offer_row    = offer.row;
+  assign offer_sum    = offer.sum;
+  assign offer_meta   = offer.meta;
+  assign holding      = |present;
+
+  // Queue control
+  // The next state is formed for a cycle with and without a grant, and the
+  // late grant only selects between the two.
+  assign port_taken = granted & pick[STORE];
+  assign valid_kept = valid | (write_select & {STORE{store}});
+  assign valid_left = (valid & ~pick[STORE-1:0]) | (write_select & {STORE{store & !pick[STORE]}});
+  assign count_kept = count + 3'(store);
+  assign count_left = (pick[STORE] | store) ? count : count - 3'd1;
+
+  // Ready needs four free places after this cycle, so at most four stored
+  // entries. The sender's valid flop follows its registered copy of ready,
+  // so four more words can arrive once ready falls.
+  assign ready_kept = (count_kept <= 3'(READY_LIMIT));
+  assign ready_left = (count_left <= 3'(READY_LIMIT));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arrived  <= 1'b0;
+      held     <= 1'b0;
+      valid    <= '0;
+      count    <= '0;
+      up_ready <= 1'b0;
+    end else begin
+      arrived  <= up_valid;
+      held     <= port_valid & !room & !port_taken;
+      valid    <= granted ? valid_left : valid_kept;
+      count    <= granted ? count_left : count_kept;
+      up_ready <= granted ? ready_left : ready_kept;
     end
   end
 
   // Protocol checks
   queue_overflow: assert property (@(posedge clk) disable iff (!rst_n)
-    !(up_valid && hold));
+    !(up_valid && port_valid && !room && !port_taken));
 
-  pop_empty: assert property (@(posedge clk) disable iff (!rst_n)
-    !(pop && !head_valid));
+  grant_unoffered: assert property (@(posedge clk) disable iff (!rst_n)
+    !(granted && !(|pick)));
+
+  one_offer: assert property (@(posedge clk) disable iff (!rst_n)
+    (pick & (pick - DEPTH'(1))) == '0);
+
+  count_valid: assert property (@(posedge clk) disable iff (!rst_n)
+    count == 3'($countones(valid)));
+
+  ready_rule: assert property (@(posedge clk) disable iff (!rst_n)
+    !(up_ready && (count > 3'(READY_LIMIT))));
 
 endmodule

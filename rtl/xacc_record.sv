@@ -18,32 +18,42 @@ module xacc_record (
   output logic [63:0] rec_value
 );
 
-  localparam int ENTRIES = 8;
+  localparam int ENTRIES = 12;
+
+  // Pointers hold a lap bit above the entry index
+  function automatic logic [4:0] advance(input logic [4:0] pointer);
+    if (pointer[3:0] == 4'(ENTRIES - 1)) begin
+      return {!pointer[4], 4'd0};
+    end
+    return pointer + 5'd1;
+  endfunction
 
   logic [ENTRIES-1:0] header_clk;
   logic [ENTRIES-1:0] value_clk;
   logic [32:0]        headers [ENTRIES];
   logic [63:0]        values  [ENTRIES];
-  logic [3:0]         header_pointer;
-  logic [3:0]         value_pointer;
-  logic [3:0]         read_pointer;
+  logic [4:0]         header_pointer;
+  logic [4:0]         value_pointer;
+  logic [4:0]         read_pointer;
   logic               ready_copy;
   logic               available;
   logic               send;
   logic               output_clk;
+  logic [32:0]        next_header;
+  logic [63:0]        next_value;
 
   // Entries
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
     xeng_clock_gate u_header_gate (
       .clk         (clk),
-      .enable      (header_write & (header_pointer[2:0] == 3'(i))),
+      .enable      (header_write & (header_pointer[3:0] == 4'(i))),
       .test_enable (scan_en),
       .gated_clk   (header_clk[i])
     );
 
     xeng_clock_gate u_value_gate (
       .clk         (clk),
-      .enable      (value_write & (value_pointer[2:0] == 3'(i))),
+      .enable      (value_write & (value_pointer[3:0] == 4'(i))),
       .test_enable (scan_en),
       .gated_clk   (value_clk[i])
     );
@@ -78,9 +88,20 @@ module xacc_record (
     .gated_clk   (output_clk)
   );
 
+  // Entry select as a decoded AND-OR, which maps to fewer cells than a mux
+  // tree on the binary pointer.
+  always_comb begin
+    next_header = '0;
+    next_value  = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      next_header = next_header | (headers[i] & {33{read_pointer[3:0] == 4'(i)}});
+      next_value  = next_value | (values[i] & {64{read_pointer[3:0] == 4'(i)}});
+    end
+  end
+
   always_ff @(posedge output_clk) begin
-    rec_header <= headers[read_pointer[2:0]];
-    rec_value  <= values[read_pointer[2:0]];
+    rec_header <= next_header;
+    rec_value  <= next_value;
   end
 
   // Pointers
@@ -92,17 +113,23 @@ module xacc_record (
       ready_copy     <= 1'b0;
       rec_valid      <= 1'b0;
     end else begin
-      header_pointer <= header_pointer + 4'(header_write);
-      value_pointer  <= value_pointer + 4'(value_write);
-      read_pointer   <= read_pointer + 4'(send);
-      ready_copy     <= rec_ready;
-      rec_valid      <= send;
+      if (header_write) begin
+        header_pointer <= advance(header_pointer);
+      end
+      if (value_write) begin
+        value_pointer <= advance(value_pointer);
+      end
+      if (send) begin
+        read_pointer <= advance(read_pointer);
+      end
+      ready_copy <= rec_ready;
+      rec_valid  <= send;
     end
   end
 
   // Protocol checks
   record_overflow: assert property (@(posedge clk) disable iff (!rst_n)
-    !(header_write && (header_pointer - read_pointer) == 4'(ENTRIES)));
+    !(header_write && header_pointer == {!read_pointer[4], read_pointer[3:0]}));
 
   value_without_header: assert property (@(posedge clk) disable iff (!rst_n)
     !(value_write && value_pointer == header_pointer));
