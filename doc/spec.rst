@@ -53,11 +53,11 @@ xeng       12,000    11,112           24,000           36,000
 =========  ========  ===============  ===============  ====================
 
 The tiles are 17% over the estimate, mainly in the lanes. The accumulator is
-64% over, and about half of it is the record buffers. The 8-entry update
-queues and 12-entry record buffers that the rate model requires (section
-8) add about 14,000 cells more, so the slice as a whole is about 150,000
-cells against the requirement's 110,000. This is listed as a known
-limitation in section 9.
+64% over, and about half of it is the record buffers. With the 8-entry
+update queues and 12-entry record buffers that the rate model requires
+(section 8), the accumulator synthesizes to 38,065 cells, so the slice as a
+whole is about 138,000 cells against the requirement's 110,000. This is
+listed as a known limitation in section 9.
 
 3 Clocks and resets
 ===================
@@ -285,5 +285,5 @@ rollover table included.
 * The scheduler writes one record a cycle, which equals the output rate, so
   the output queue fills only while ``vis_ready`` is low. A rollover burst
   waits in the record buffers instead.
-* The slice is about 150,000 cells against the requirement's 110,000
+* The slice is about 138,000 cells against the requirement's 110,000
   (section 2).

@@ -67,6 +67,15 @@ through three wire buffers, against the 65% output budget::
     data required time                                              301.35
     slack (MET)                                                      24.18
 
+The accumulator with its final arbitration (8-entry update queues offering
+the oldest entry per bank, 12-entry record buffers) was placed last: 40,184
+cells, 15,531 flops, utilization 51.8%, SLVT 8.3%, worst setup slack +3.6 ps
+on the scan-enable buffer tree and +15.6 ps on functional paths (a port's
+bank-open copy through the oldest-entry pick, the bank arbiter and the
+grant back to the entry's valid bit), no overflow. The margin is thin before
+the clock tree and routing. Registering each port's offer ahead of the 4:1
+port select is the next lever.
+
 4 Not checked
 =============
 

@@ -21,4 +21,6 @@ Date        Level  Stage reached   RTL          WNS (ps)  TNS     Hold      Over
 2026-12-22  xtile  detailed place  first        +24.2     0       --        0      --         3,398        2026-12-22-partitions
 2026-12-22  xacc   detailed place  arbitration  +6.6      0       --        0      --         7,631        2026-12-22-partitions
                                    in progress
+2026-12-22  xacc   detailed place  out-of-order +3.6      0       --        0      --         --           2026-12-22-partitions
+                                   arbitration
 ==========  =====  ==============  ===========  ========  ======  ========  =====  =========  ===========  ======================

@@ -26,14 +26,14 @@ measured so far, with the run that measured it. Runs are recorded in
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS with OCV | 941 ps | xtile +24.2 ps, xacc +6.6 ps worst setup slack after detailed placement (estimated wires); top not placed | `runs/2026-12-22-partitions.rst` |
-| Throughput | 2.000 cycles per vector | see *Open items* | testbench `workload` |
+| Core clock at SS with OCV | 941 ps | worst setup slack after detailed placement, estimated wires: xtile +24.2 ps, xacc +3.6 ps; top not placed | `runs/2026-12-22-partitions.rst` |
+| Throughput | 2.000 cycles per vector | 2.000 (workload), 2.000 (rollover) | testbench, `make ci` |
 | Update latency | 6 cycles | 6 cycles in simulation of the RTL; no script on a routed netlist yet | |
 | Insertion delay, skew | 595 ps, 100 ps | not measured (no clock tree yet) | |
-| Utilization | tiles 54%, accumulator 46% | floorplan 54.2% and 46.4%; placed 58.9% and 51.1% | `runs/2026-12-22-partitions.rst` |
-| SLVT share | at most 28% | xtile 10.9%, xacc 4.2% after placement | `runs/2026-12-22-partitions.rst` |
+| Utilization | tiles 54%, accumulator 46% | floorplan 54.2% and 46.4%; placed 58.9% and 51.8% | `runs/2026-12-22-partitions.rst` |
+| SLVT share | at most 28% | xtile 10.9%, xacc 8.3% after placement | `runs/2026-12-22-partitions.rst` |
 | Static IR drop | 3% (2% top, 1% partitions) | not measured | |
-| Cells | about 110,000 | xtile 22,197 (x4), xacc 35,990, top 11,112 at first synthesis | `runs/2026-12-22-partitions.rst` |
+| Cells | about 110,000 | synthesis: xtile 22,197 (x4), xacc 38,065, top 11,112, about 138,000 in all | `runs/2026-12-22-partitions.rst` |
 | Constraints | limits files | early sign-off passes at every level | CI |
 
 ## Layout of the repository
@@ -79,11 +79,10 @@ between them (see `flow/flow.mk`), `make <level>-check-floorplan`,
 
 ## Open items
 
-* Throughput: the committed accumulator takes only the head of each update
-  queue, and the workload measures 2.384 cycles per vector. The
-  specification now asks for 8-entry queues that offer the oldest entry per
-  bank and 12-entry record buffers, which the rate model shows to hold
-  2.000.
+* Six mutants survive the testbench: issue-order bits of the tile's result
+  buffer, which change only the rate, two reset values, and one stuck
+  enable. They need better tests.
+* The accumulator meets timing after placement by only 3.6 ps.
 * Clock tree, routing, GDS, hand-off views and full sign-off runs at every
   level; scan shift simulation; flat timing; insertion, latency and IR
   scripts.
