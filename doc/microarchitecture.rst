@@ -56,7 +56,7 @@ when its registered copy of every tile's ``bc_ready`` is high.
 2.2 Update word
 ---------------
 
-An update word (``up_data``, 66 bits, type ``update_t``) has the fields
+An update word (``up_data``, 64 bits, type ``update_t``) has the fields
 below.
 
 =============  ======  =====================================================
@@ -69,8 +69,8 @@ Bits           Field   Meaning
 ``[40]``       RET     with FIRST, return the old word as a record
 ``[41]``       FLUSH   record's FLUSH field
 ``[45:42]``    ANT_J   tile antenna q
-``[49:46]``    ANT_I   tile antenna p
-``[65:50]``    PERIOD  record's PERIOD field
+``[47:46]``    ANT_I   bits 3 and 0 of tile antenna p, which is 0, 1, 8 or 9
+``[63:48]``    PERIOD  record's PERIOD field
 =============  ======  =====================================================
 
 The accumulator adds 2k (mod 16) to ANT_I and ANT_J of updates that arrive
@@ -104,7 +104,7 @@ Port              Dir   Width  Function
 ``bc_ready``      out   1      room for 6 more vectors (2.1)
 ``up_valid``      out   1      update valid
 ``up_ready``      in    1      accumulator can take updates (2.1)
-``up_data``       out   66     update word (2.2)
+``up_data``       out   64     update word (2.2)
 ``cfg_req``       in    1      one-cycle table access request
 ``cfg_we``        in    1      1 for a write
 ``cfg_addr``      in    6      table row (slot)
@@ -208,7 +208,7 @@ Port                 Dir   Width  Function
 ``rst_n``            in    1      core reset, synchronous, active low
 ``upK_valid``        in    1      update valid from tile K (K = 0 to 3)
 ``upK_ready``        out   1      update port K has room (2.1)
-``upK_data``         in    66     update word (2.2)
+``upK_data``         in    64     update word (2.2)
 ``recB_valid``       out   1      record valid from bank B (B = 0 to 7)
 ``recB_ready``       in    1      top can take records from bank B (2.1)
 ``recB_data``        out   97     record word (2.3)

@@ -131,38 +131,28 @@ destination period in the constraints (``set_max_delay
 The outline is a 4:3 rectangle of 318.0 x 238.5 um. It was redrawn from the
 first synthesis with each partition at its utilization target (tiles 54%,
 accumulator 46%, counting cells and macros over the core), and it is fixed
-at RTL freeze. The regions are listed below, from the south.
+at RTL freeze. The flow's slice settings recompute each partition's height
+from its synthesized area. The partitions as placed by the top-level
+floorplan are listed below, from the south.
 
-=======================  ===============  ===============  =================
-Region                   x (um)           y (um)           Contents
-=======================  ===============  ===============  =================
-West strip               0 to 8           0 to 238.5       input pins at mid
-                                                           height, input and
-                                                           broadcast
-                                                           registers
-Tiles 2 and 3            8 to 151,        0 to 50.2        pins on the north
-                         163 to 306                        edge
-South channel            8 to 306         50.2 to 62.2     broadcast, update
-                                                           links, clock trunk
-Accumulator              8 to 268         62.2 to 176.1    crossbar at the
-                                                           centre, banks in
-                                                           one row
-Queue region             280 to 318       62.2 to 176.1    scheduler, queue
-                                                           macros, vis pins
-                                                           on the east edge
-North channel            8 to 306         176.1 to 188.1   broadcast and
-                                                           update links
-Tiles 0 and 1            8 to 151,        188.1 to 238.3   pins on the south
-                         163 to 306                        edge
-Register port            151 to 163       0 to 50.2        reg pins on the
-                                                           south edge,
-                                                           synchronizers
-=======================  ===============  ===============  =================
+==============  ==================  ===========  ==============================
+Instance        Origin x, y (um)    Orientation  Size (um)
+==============  ==================  ===========  ==============================
+``u_tile2``     8.064, 0.384        MX           143.0 x 50.2, pins north
+``u_tile3``     163.008, 0.384      MX           143.0 x 50.2, pins north
+``u_acc``       8.064, 62.208       R0           260.0 x 108.5
+``u_tile0``     8.064, 182.592      R0           143.0 x 50.2, pins south
+``u_tile1``     163.008, 182.592    R0           143.0 x 50.2, pins south
+queue files     299.646, 81.2 and   R0           8.36 x 33.6 each, pins west
+                118.8
+==============  ==================  ===========  ==============================
 
-Each tile is 143.0 x 50.2 um and the accumulator 260.0 x 113.9 um. The
-channels between partitions are 12 um. The derivation is kept in the flow's
-slice settings, which recompute each partition's height from its
-synthesized area.
+The west strip (x 0 to 8) holds the input pins at mid height and the input
+and broadcast registers. The queue region east of the accumulator holds the
+scheduler and the queue. The register port sits between tiles 2 and 3
+(x 151 to 163) with its pins on the south edge. The channels between
+partitions are 12 um at most. Partition origins lie on a 0.192 um grid, so
+that partition pins land on the top's tracks.
 
 4.2 Partitions
 --------------

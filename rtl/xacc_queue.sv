@@ -115,7 +115,7 @@ module xacc_queue
   assign port_valid = arrived | held;
 
   // Bank decode and array antennas
-  assign antenna_i = port_word.ant_i + ANTENNA_OFFSET;
+  assign antenna_i = {port_word.ant_i_code[1], 2'b00, port_word.ant_i_code[0]} + ANTENNA_OFFSET;
   assign antenna_j = port_word.ant_j + ANTENNA_OFFSET;
 
   always_comb begin

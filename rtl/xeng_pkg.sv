@@ -30,10 +30,11 @@ package xeng_pkg;
     logic [10:0] base;
   } table_word_t;
 
-  // Update word, tile to accumulator
+  // Update word, tile to accumulator. Tile antenna p of a slot is 0, 1, 8
+  // or 9, so only its bits 3 and 0 are sent.
   typedef struct packed {
     logic [PERIOD_BITS-1:0]     period;
-    logic [3:0]                 ant_i;
+    logic [1:0]                 ant_i_code;
     logic [3:0]                 ant_j;
     logic                       flush;
     logic                       ret;

@@ -382,7 +382,8 @@ module xtile_results
       end
 
       // Fields below PERIOD, in update word order
-      assign word = {pair_p[group_pass[group]], pair_q[group_pass[group]], 1'b0,
+      assign word = {pair_p[group_pass[group]][3], pair_p[group_pass[group]][0],
+                     pair_q[group_pass[group]], 1'b0,
                      fields.ret, fields.first, fields.bin, sum_re, sum_im};
 
       // PERIOD is formed after the entry is chosen.

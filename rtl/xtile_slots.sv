@@ -307,7 +307,7 @@ module xtile_slots
   end
 
   assign walk_word.period = unreached ? period_previous : period_reached;
-  assign walk_word.ant_i  = walk_ant_p;
+  assign walk_word.ant_i_code = {walk_ant_p[3], walk_ant_p[0]};
   assign walk_word.ant_j  = walk_ant_q;
   assign walk_word.flush  = !unreached;
   assign walk_word.ret    = 1'b1;
