@@ -94,11 +94,59 @@ endef
 $(foreach level,$(FLOW_PARTITIONS),$(eval $(call flow_partition,$(level))))
 
 # ============================================================================
+# Partition views
+# ============================================================================
+
+FLOW_CORNERS := slow fast typical
+
+# Timing model of one corner, each in a session of its own. The slow session
+# also writes the abstract.
+# $(1) level, $(2) corner
+define flow_view
+$(call flow_stamp,$(1),views/$(2),build/$(1)/3_3_detail_place.odb flow/views.tcl flow/common.tcl flow/$(1)/settings.tcl constraints/$(1).sdc)
+
+build/$(1)/views/$(1)_$(2).lib: build/$(1)/views/$(2).inputs
+	rm -f $$@
+	FLOW_LEVEL=$(1) FLOW_CORNER=$(2) $(FLOW_OPENROAD) flow/views.tcl > build/$(1)/views/$(2).log 2>&1 \
+	  || (tail -30 build/$(1)/views/$(2).log; exit 1)
+endef
+
+define flow_views
+$(foreach corner,$(FLOW_CORNERS),$(eval $(call flow_view,$(1),$(corner))))
+
+build/$(1)/views/$(1).lef: build/$(1)/views/$(1)_slow.lib ;
+
+.PHONY: $(1)-views
+$(1)-views: build/$(1)/views/$(1).lef $(foreach corner,$(FLOW_CORNERS),build/$(1)/views/$(1)_$(corner).lib)
+endef
+
+$(foreach level,$(FLOW_PARTITIONS),$(eval $(call flow_views,$(level))))
+
+# ============================================================================
 # Top level
 # ============================================================================
 
-# Synthesis only, until the partitions' views exist
+# The partitions are blocks with the views above. The floorplan stage hashes
+# them, so a new view starts the top again.
+FLOW_VIEWS := $(foreach level,$(FLOW_PARTITIONS),build/$(level)/views/$(level).lef \
+  $(foreach corner,$(FLOW_CORNERS),build/$(level)/views/$(level)_$(corner).lib))
+
 $(eval $(call flow_synth,xeng))
+$(eval $(call flow_stage,xeng,2_1_floorplan,floorplan,flow/xeng/floorplan.tcl,build/xeng/1_synth.v $(FLOW_VIEWS)))
+$(eval $(call flow_stage,xeng,2_2_scan,scan,flow/scan_swap.tcl,build/xeng/2_1_floorplan.odb))
+$(eval $(call flow_stage,xeng,2_3_pdn,pdn,flow/xeng/pdn.tcl,build/xeng/2_2_scan.odb))
+$(eval $(call flow_stage,xeng,3_1_global_place,global-place,flow/global_place.tcl,build/xeng/2_3_pdn.odb))
+
+# The top is checked on its global placement until it has later stages
+.PHONY: xeng-check-floorplan
+xeng-check-floorplan: build/xeng/3_1_global_place.odb
+	CHECK_PLACED=$< FLOW_LEVEL=xeng $(FLOW_OPENROAD) scripts/check_floorplan.tcl > build/xeng/check_floorplan.log 2>&1 \
+	  || (cat build/xeng/check_floorplan.log; exit 1)
+	@grep -E '^(PASS|FAIL)' build/xeng/check_floorplan.log
+
+.PHONY: flow-clean-xeng
+flow-clean-xeng:
+	rm -rf build/xeng/[23]_* build/xeng/reports
 
 .PHONY: flow-always
 flow-always:

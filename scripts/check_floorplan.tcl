@@ -39,14 +39,19 @@ set target_chains [dict create xtile 1 xacc 2 xeng 2]
 # region.
 set target_edges [dict create \
   xtile {* bottom} \
-  xacc  {up0_* top up1_* top up2_* bottom up3_* bottom rec* right}]
+  xacc  {up0_* top up1_* top up2_* bottom up3_* bottom rec* right} \
+  xeng  {in_* left vis_* right reg_* bottom rclk bottom clk bottom}]
 
 # Macro orientation by instance pattern, so that every pin edge faces the
 # logic it serves (the kit's SRAMs have their pins on the west edge in R0)
 set target_orientation [dict create \
   xtile {*u_buffer_low* R0 *u_buffer_high* MY *u_table* R0} \
   xacc  {*g_bank?0?* MY *g_bank?1?* MY *g_bank?2?* MY *g_bank?3?* MY
-         *g_bank?4?* R0 *g_bank?5?* R0 *g_bank?6?* R0 *g_bank?7?* R0}]
+         *g_bank?4?* R0 *g_bank?5?* R0 *g_bank?6?* R0 *g_bank?7?* R0} \
+  xeng  {u_tile0 R0 u_tile1 R0 u_tile2 MX u_tile3 MX u_acc R0 *u_queue_* R0}]
+
+# Widest channel between neighbouring partitions, in um
+set target_channel 12.0
 
 # ============================================================================
 # Findings
@@ -153,8 +158,10 @@ if {$max_layer ne $top_layer} {
   pass "the flow routes up to $max_layer"
 }
 
+# Supply pins stand on the supply layers, checked below
 set high_pins 0
 foreach port [$block getBTerms] {
+  if {[$port getSigType] in {POWER GROUND}} continue
   foreach pin [$port getBPins] {
     foreach box [$pin getBoxes] {
       set layer [$box getTechLayer]
@@ -347,6 +354,61 @@ if {$macro_halo < $least_halo} {
 }
 
 # ============================================================================
+# Channels between partitions
+# ============================================================================
+
+# Two partitions are neighbours where they face each other across a gap
+# with nothing between. The gap must not exceed the channel target.
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && ![string match fake* [[$inst getMaster] getName]]} {
+    lappend partitions $inst
+  }
+}
+set channels 0
+foreach first $partitions {
+  set a [$first getBBox]
+  foreach second $partitions {
+    if {$first eq $second} continue
+    set b [$second getBBox]
+    set overlap_x [expr {min([$a xMax], [$b xMax]) - max([$a xMin], [$b xMin])}]
+    set overlap_y [expr {min([$a yMax], [$b yMax]) - max([$a yMin], [$b yMin])}]
+    set gap ""
+    if {$overlap_x > 0 && [$b yMin] >= [$a yMax]} {
+      set gap [microns [expr {[$b yMin] - [$a yMax]}]]
+    } elseif {$overlap_y > 0 && [$b xMin] >= [$a xMax]} {
+      set gap [microns [expr {[$b xMin] - [$a xMax]}]]
+    }
+    if {$gap eq ""} continue
+    # Only the nearest partition on that side is a neighbour
+    set nearest 1
+    foreach third $partitions {
+      if {$third eq $first || $third eq $second} continue
+      set c [$third getBBox]
+      if {$overlap_x > 0 && [$b yMin] >= [$a yMax] && [$c yMin] >= [$a yMax] && [$c yMax] <= [$b yMin] &&
+          min([$a xMax], [$c xMax]) > max([$a xMin], [$c xMin])} {
+        set nearest 0
+      }
+      if {$overlap_y > 0 && [$b xMin] >= [$a xMax] && [$c xMin] >= [$a xMax] && [$c xMax] <= [$b xMin] &&
+          min([$a yMax], [$c yMax]) > max([$a yMin], [$c yMin])} {
+        set nearest 0
+      }
+    }
+    if {!$nearest} continue
+    incr channels
+    set line [format "channel %.3f um between %s and %s" $gap [$first getName] [$second getName]]
+    if {$gap > $target_channel} {
+      fail "$line, target at most $target_channel um"
+    } else {
+      pass $line
+    }
+  }
+}
+if {[llength $partitions] > 1 && !$channels} {
+  fail "no channel found between [llength $partitions] partitions"
+}
+
+# ============================================================================
 # Scan chains
 # ============================================================================
 
@@ -360,6 +422,8 @@ proc chain_loads {net} {
     set master [[$inst getMaster] getName]
     set pin    [[$term getMTerm] getName]
     if {[string match SDFH* $master] && $pin eq "SI"} {
+      lappend found $term
+    } elseif {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} {
       lappend found $term
     } elseif {[regexp {^(BUF|INV|HB)} $master]} {
       foreach out [$inst getITerms] {
@@ -391,11 +455,12 @@ if {$plain_flops} {
   fail "$plain_flops flops are not scan flops"
 }
 
+# A chain that enters a partition continues there, and the partition's
+# scan output must reach a scan output port of this level.
 set chained 0
 set chains 0
 foreach port [$block getBTerms] {
   if {![string match scan_in* [$port getName]]} continue
-  incr chains
   set net [$port getNet]
   set length 0
   set end ""
@@ -408,6 +473,11 @@ foreach port [$block getBTerms] {
     set load [lindex $loads 0]
     if {[string match *dbBTerm* $load]} {
       set end [$load getName]
+      incr chains
+      break
+    }
+    if {[[[$load getInst] getMaster] isBlock]} {
+      set end "[[$load getInst] getName]/[[$load getMTerm] getName]"
       break
     }
     incr length
@@ -422,6 +492,20 @@ foreach port [$block getBTerms] {
     fail "chain from [$port getName] reaches no scan output"
   } else {
     pass "chain [$port getName] to $end through $length flops"
+  }
+}
+
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach term [$inst getITerms] {
+    if {![string match scan_out* [[$term getMTerm] getName]]} continue
+    set name "[$inst getName]/[[$term getMTerm] getName]"
+    set loads [expr {[$term getNet] eq "NULL" ? {} : [chain_loads [$term getNet]]}]
+    if {[llength $loads] != 1 || ![string match *dbBTerm* [lindex $loads 0]]} {
+      fail "partition scan output $name reaches [llength $loads] stages instead of one scan output port"
+    } else {
+      pass "partition scan output $name to [[lindex $loads 0] getName]"
+    }
   }
 }
 
