@@ -132,6 +132,7 @@ module xeng_tb;
   bit          ready_hold = 0;
 
   // Port tallies since the last core reset
+  real         measured_rate = 0.0;
   int unsigned vectors_taken = 0;
   int unsigned records_seen  = 0;
   int unsigned stalls_low    = 0;
@@ -751,11 +752,19 @@ module xeng_tb;
     if (vectors != longint'(FRAME * frames))
       fail($sformatf("%s: %0d vectors between frame starts %0d and %0d", name, vectors, first, last));
     $display("%s over frames %0d to %0d: %0d cycles for %0d vectors", name, first, last, cycles, vectors);
+    measured_rate = real'(cycles) / real'(vectors);
     if (figure)
       $display("FIGURE %s %0.3f", name, real'(cycles) / real'(vectors));
     else
       $display("%s %0.3f", name, real'(cycles) / real'(vectors));
   endtask
+
+  // Rated input of one vector every two cycles, judged as printed
+  function automatic void check_rate(string name);
+    if ($rtoi(measured_rate * 1000.0 + 0.5) > 2000)
+      fail($sformatf("%s of %0.3f is above the rated 2.000 for a table that keeps the bank rule",
+                     name, measured_rate));
+  endfunction
 
   // Bounds from the ENABLE writes, with a few cycles for the port flops
   task automatic check_input_stalls();
@@ -818,6 +827,7 @@ module xeng_tb;
     report_rate("cycles_per_vector", 1, 4, 1'b1);
     $display("FIGURE steady_start_ns %0.1f", sof_times[1]);
     $display("FIGURE steady_end_ns %0.1f", sof_times[4]);
+    check_rate("cycles_per_vector");
     set_enable(1'b0);
     check_input_stalls();
     finish_run();
@@ -834,6 +844,7 @@ module xeng_tb;
     set_enable(1'b1);
     run_to(FRAME + 3 * FRAME + 320);
     report_rate("rollover_cycles_per_vector", 1, 3, 1'b1);
+    check_rate("rollover_cycles_per_vector");
     finish_run();
   endtask
 
@@ -1050,6 +1061,10 @@ module xeng_tb;
     logic [31:0] value;
     table_plan   plan = random_plan(90, 0, 4, '{1, 1, 2});
     int          start;
+    int          tile;
+    int          slot;
+    int          k;
+    logic [31:0] word;
     check_plan(plan, 1'b1);
     load_plan(plan);
     reg_write(ADDR_BASE_FRAMES, 32'h0);
@@ -1096,6 +1111,53 @@ module xeng_tb;
     core_reset_pulse(12);
     reg_expect(ADDR_VECTORS, 32'h0, "VECTORS in the first access after core reset");
     reg_expect(ADDR_RECORDS, 32'h0, "RECORDS after core reset");
+
+    // resets across the updates of a block with returns, each followed at
+    // once by a table access, and on odd rounds by a table with other slots
+    ready_pct = 100;
+    for (int round = 0; round < 8; round++) begin
+      start = next_frame_start();
+      stream_from(start - 3);
+      set_enable(1'b1);
+      if (round == 7)
+        wait_model(FRAME + SAMPLES + 9);
+      else
+        wait_model(FRAME + SAMPLES);
+      repeat (2 + 17 * round)
+        @(posedge clk);
+      core_reset_pulse(4 + round % 3);
+      if (round % 2 == 0) begin
+        tile = plan_rng.below(TILES);
+        slot = plan_rng.below(SLOTS);
+        reg_expect(table_address(tile, slot), table_shadow[tile][slot],
+                   "table read in the first access after core reset");
+      end else begin
+        repeat (6) begin
+          k = plan_rng.below(BASELINES);
+          if (plan.en[k]) begin
+            word = table_shadow[k / SLOTS][k % SLOTS];
+            word[18] = !word[18];
+            table_write(k / SLOTS, k % SLOTS, word);
+          end
+        end
+        for (int index = 0; index < 3; index++) begin
+          k = plan_rng.below(BASELINES);
+          reg_expect(table_address(k / SLOTS, k % SLOTS), table_shadow[k / SLOTS][k % SLOTS],
+                     "table word after core reset");
+        end
+      end
+      error_expect("ERROR after core reset");
+    end
+
+    // one more stream, reset in its first block
+    start = next_frame_start();
+    stream_from(start - 3);
+    set_enable(1'b1);
+    wait_model(SAMPLES - 7);
+    core_reset_pulse(5);
+    table_write(0, 40, 32'h0004_0000 | 32'd77);
+    reg_expect(table_address(0, 40), 32'h0004_0000 | 32'd77,
+               "table write in the first access after core reset");
     start = next_frame_start();
     stream_from(start - 3);
     set_enable(1'b1);
@@ -1277,7 +1339,7 @@ module xeng_tb;
     ready_pct       = 75;
     stream_from(FRAME - 3);
     set_enable(1'b1);
-    drive_stop_at = FRAME + FRAME + 9 * SAMPLES + 5;
+    drive_stop_at = 64 * FRAME;
     drive_on      = 1'b1;
     wait_model(700);
     taken_first = vectors_taken;
@@ -1288,7 +1350,29 @@ module xeng_tb;
     reg_read(ADDR_QUEUE, value);
     if (int'(value[7:0]) > QUEUE_DEPTH || int'(value[23:16]) > QUEUE_DEPTH)
       fail($sformatf("QUEUE reads %h", value));
-    run_to(drive_stop_at);
+
+    // table accesses back to back at the rated input, while the tiles read
+    // their own tables
+    drive_valid_pct = 100;
+    for (int tile = 0; tile < TILES; tile++)
+      for (int slot = tile; slot < TABLE_WORDS; slot += 5) begin
+        if (slot < SLOTS) begin
+          word = table_shadow[tile][slot];
+        end else begin
+          word = '0;
+          word[13:11] = 3'(plan_rng.below(5));
+          word[10:0]  = 11'(plan_rng.below(BINS - (CHANNELS >> word[13:11]) + 1));
+          word[17:14] = 4'(plan_rng.below(16));
+          word[18]    = plan_rng.below(2) == 1;
+        end
+        reg_expect(table_address(tile, slot), table_shadow[tile][slot],
+                   $sformatf("table %0d slot %0d read while streaming", tile, slot));
+        table_write(tile, slot, word);
+        reg_expect(table_address(tile, slot), word,
+                   $sformatf("table %0d slot %0d written while streaming", tile, slot));
+      end
+    error_expect("table accesses while streaming");
+    run_to(drive_pos + 9 * SAMPLES + 5);
     finish_run();
   endtask
 
@@ -1447,7 +1531,7 @@ module xeng_tb;
       "backpressure":  limit_ns = 150000;
       "bank_conflict": limit_ns = 100000;
       "flush":         limit_ns = 100000;
-      "core_reset":    limit_ns = 100000;
+      "core_reset":    limit_ns = 150000;
       "port_reset":    limit_ns = 100000;
       "registers":     limit_ns = 200000;
       "cadence":       limit_ns = 150000;
