@@ -80,8 +80,8 @@ include flow/flow.mk
 # Pictures
 # ============================================================================
 
-# The README's picture of the placed tile
-doc/images/xtile_place.png: build/xtile/3_3_detail_place.odb scripts/layout_picture.tcl
+# The README's picture of the placed slice
+doc/images/xeng_place.png: build/xeng/3_1_global_place.odb scripts/layout_picture.tcl
 	mkdir -p $(@D)
 	LAYOUT_DB=$< LAYOUT_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -gui -no_init scripts/layout_picture.tcl
 

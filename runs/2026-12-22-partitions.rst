@@ -76,6 +76,19 @@ grant back to the entry's valid bit), no overflow. The margin is thin before
 the clock tree and routing. Registering each port's offer ahead of the 4:1
 port select is the next lever.
 
+The top level was placed last, on placement-stage views of both
+partitions (``make xtile-views xacc-views xeng-global-place``). The first
+attempt stopped in the flow's constraint check: each tile drove two bits
+of its update word from tie cells (bits 2 and 1 of an antenna number that
+is always 0, 1, 8 or 9), so its timing view had no arc there and eight
+accumulator inputs were unconstrained at the top. The update word now
+leaves those bits out, and the rerun passed the check, the floorplan check
+(channels 11.84 to 11.99 um, pin edges, orientations, chains 6 and 7 with
+4,883 and 84 flip-flops) and the early sign-off run. Its worst setup slack,
+before any repair, is -1,729 ps on the unbuffered ``scan_en`` net; the
+first functional-mode miss seen was ``scan_in[1]`` to tile 1, whose pin
+lies at the far corner from the port.
+
 4 Not checked
 =============
 

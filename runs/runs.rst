@@ -23,4 +23,6 @@ Date        Level  Stage reached   RTL          WNS (ps)  TNS     Hold      Over
                                    in progress
 2026-12-22  xacc   detailed place  out-of-order +3.6      0       --        0      --         --           2026-12-22-partitions
                                    arbitration
+2026-12-22  xeng   global place    64-bit       -1,729    -1.27e6  --       --     --         2,506        2026-12-22-partitions
+                                   update word
 ==========  =====  ==============  ===========  ========  ======  ========  =====  =========  ===========  ======================

@@ -8,15 +8,16 @@ partition integrates them in eight SRAM banks behind a crossbar, and the top
 level broadcasts the input, queues the finished visibilities and holds the
 register port. It has 22 SRAMs.
 
-**The design is not signed off.** The partitions are synthesized and placed;
-clock trees, routing, GDS and the full sign-off runs are the next work (see
-*Open items*).
+**The design is not signed off.** The partitions are synthesized and placed,
+and the top level is through global placement; clock trees, routing, GDS and
+the full sign-off runs are the next work (see *Open items*).
 
-![Placed cross-multiply tile](doc/images/xtile_place.png)
+![Slice floorplan after global placement](doc/images/xeng_place.png)
 
-*The cross-multiply tile after detailed placement (143.0 x 50.2 um): the two
-block-buffer register files and the baseline table on the north edge, power
-and ground nets hidden. Made by `scripts/layout_picture.tcl`.*
+*The slice (318.0 x 238.5 um) after the top level's global placement: tiles 0
+and 1 north and 2 and 3 south, the accumulator in the middle, the two output
+queue register files east of it. Made by `scripts/layout_picture.tcl`
+(`make doc/images/xeng_place.png`).*
 
 ## Targets and results
 
@@ -26,7 +27,7 @@ measured so far, with the run that measured it. Runs are recorded in
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS with OCV | 941 ps | worst setup slack after detailed placement, estimated wires: xtile +24.2 ps, xacc +3.6 ps; top not placed | `runs/2026-12-22-partitions.rst` |
+| Core clock at SS with OCV | 941 ps | worst setup slack after detailed placement, estimated wires: xtile +24.2 ps, xacc +3.6 ps; top after global placement without repair -1,729 ps (unbuffered scan enable and long scan links) | `runs/2026-12-22-partitions.rst` |
 | Throughput | 2.000 cycles per vector | 2.000 (workload), 2.000 (rollover) | testbench, `make ci` |
 | Update latency | 6 cycles | 6 cycles in simulation of the RTL; no script on a routed netlist yet | |
 | Insertion delay, skew | 595 ps, 100 ps | not measured (no clock tree yet) | |
@@ -66,8 +67,8 @@ The test command is:
 
     make ci
 
-It runs, in about 10 minutes on 15 cores: `signoff run --only
-lock,design,bench` at every level, the reference model's self-checks, the
+It runs, in about 12 minutes on 15 cores: `signoff run --only
+lock,design,bench` at every level (with mutants at the top), the reference model's self-checks, the
 four-state reset check, synthesis of every level and the accumulator's flow
 through placement, `signoff run --early` at every level and the floorplan
 check. It ends with a line `N passed, N failed`.
@@ -79,9 +80,12 @@ between them (see `flow/flow.mk`), `make <level>-check-floorplan`,
 
 ## Open items
 
-* Six mutants survive the testbench: issue-order bits of the tile's result
-  buffer, which change only the rate, two reset values, and one stuck
-  enable. They need better tests.
+* Four mutants survive the testbench: two issue-order bits of the tile's
+  result buffer, which the workload and rollover tables do not load hard
+  enough to slow, one register-port state constant, and one stuck
+  preparation enable. They need better tests.
+* The top level has no repair, detailed placement or clock tree yet; the
+  scan ports of chains 1 and 3 should move east, near tiles 1 and 3.
 * The accumulator meets timing after placement by only 3.6 ps.
 * Clock tree, routing, GDS, hand-off views and full sign-off runs at every
   level; scan shift simulation; flat timing; insertion, latency and IR
