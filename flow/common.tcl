@@ -16,23 +16,34 @@ file mkdir $build/reports
 # Libraries
 # ============================================================================
 
-# Slow corner (SS, 0.63 V, 100 C) for every threshold flavour
-proc read_libraries {} {
-  global lib_dir lef_dir macros blocks build
+# Liberty of one corner for every threshold flavour (slow: SS, 0.63 V,
+# 100 C; fast: FF, 0.77 V, 0 C; typical: TT), with the SRAMs' single view
+# and the hardened blocks' own view of the corner. Given a scene, the
+# libraries serve that scene alone. The kit also holds a later FF release
+# of one group, which is left out so that all groups come from one release.
+proc read_corner {corner {scene {}}} {
+  global lib_dir macros blocks
 
+  set kit_corner [dict get {slow SS fast FF typical TT} $corner]
+  set scene_option [expr {$scene eq "" ? {} : [list -corner $scene]}]
   suppress_message STA 1212
   foreach vt {LVT RVT SLVT} {
     foreach group {AO INVBUF OA SIMPLE} {
-      read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+      read_liberty {*}$scene_option [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_2\[12\]*.lib.gz]
     }
-    read_liberty [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_*.lib]
+    read_liberty {*}$scene_option [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_${kit_corner}_nldm_*.lib]
   }
   foreach macro $macros {
-    read_liberty $lib_dir/$macro.lib
+    read_liberty {*}$scene_option $lib_dir/$macro.lib
   }
   foreach block $blocks {
-    read_liberty build/$block/views/${block}_slow.lib
+    read_liberty {*}$scene_option build/$block/views/${block}_$corner.lib
   }
+}
+
+# Technology, cells, SRAMs and blocks
+proc read_lefs {} {
+  global lef_dir macros blocks
 
   read_lef $lef_dir/asap7_tech_1x_201209.lef
   foreach vt {L R SL} {
@@ -44,6 +55,12 @@ proc read_libraries {} {
   foreach block $blocks {
     read_lef build/$block/views/$block.lef
   }
+}
+
+# Placement is judged at the slow corner alone
+proc read_libraries {} {
+  read_corner slow
+  read_lefs
 }
 
 # Cells that the repair commands may not use: the platform's weak cells,
@@ -234,9 +251,9 @@ proc save_stage {stage} {
 # Stage reports
 # ============================================================================
 
-# Cells, area, utilization, threshold mix and slow-corner setup slack with
-# the placement estimate of the wires.
-proc report_stage {stage} {
+# Cells, area, utilization, threshold mix and setup slack on the wires'
+# estimate given (none once a SPEF is read)
+proc report_stage {stage {parasitics -placement}} {
   global build
 
   set block [ord::get_db_block]
@@ -271,7 +288,9 @@ proc report_stage {stage} {
   }
   set utilization [expr {100.0 * ($cell_area + $macro_area + $tap_area) / $core_area}]
 
-  estimate_parasitics -placement
+  if {$parasitics ne ""} {
+    estimate_parasitics {*}$parasitics
+  }
   set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
 

@@ -11,7 +11,7 @@ optimize_mirroring
 # Legalizing moves cells off the repaired positions: one more setup pass on
 # the legal placement, then legalize what it changed.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 70
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization $max_utilization
 detailed_placement
 global_connect
 check_placement -verbose

@@ -2,9 +2,14 @@
 # flow.mk : synthesis and placement stages of each level
 # ============================================================================
 
-# Four threads everywhere, so that a run repeats exactly
-FLOW_THREADS  := 4
-FLOW_OPENROAD := openroad -no_init -exit -threads $(FLOW_THREADS)
+# A stage that fails after writing its database leaves none behind
+.DELETE_ON_ERROR:
+
+# Four threads a stage and eight for detailed routing, so that a run
+# repeats exactly
+FLOW_THREADS           := 4
+FLOW_THREADS_5_2_route := 8
+FLOW_OPENROAD          := openroad -no_init -exit -threads $(FLOW_THREADS)
 
 # The platform sets DONT_USE_CELLS itself, so the flop without a scan twin
 # is added on the command line.
@@ -57,11 +62,21 @@ $(call flow_stamp,$(1),$(2),$(5) $(4) $(FLOW_SCRIPTS) flow/$(1)/settings.tcl con
 
 build/$(1)/$(2).odb: build/$(1)/$(2).inputs
 	rm -f $$@
-	FLOW_LEVEL=$(1) $(FLOW_OPENROAD) $(4) > build/$(1)/$(2).log 2>&1 || (tail -30 build/$(1)/$(2).log; exit 1)
+	FLOW_LEVEL=$(1) openroad -no_init -exit -threads $(or $(FLOW_THREADS_$(2)),$(FLOW_THREADS)) $(4) > build/$(1)/$(2).log 2>&1 || (tail -30 build/$(1)/$(2).log; exit 1)
 	@cat build/$(1)/reports/$(2).txt
 
 .PHONY: $(1)-$(3)
 $(1)-$(3): build/$(1)/$(2).odb
+endef
+
+# GDS of a level from its final DEF, with the blocks' GDS at the top
+# $(1) level, $(2) GDS of the hardened blocks
+define flow_gds
+build/$(1)/6_final.gds: build/$(1)/6_final.odb flow/gds.sh $(2)
+	flow/gds.sh $(1) > build/$(1)/6_gds.log 2>&1 || (tail -30 build/$(1)/6_gds.log; exit 1)
+
+.PHONY: $(1)-gds
+$(1)-gds: build/$(1)/6_final.gds
 endef
 
 # Scripts that every stage reads
@@ -79,6 +94,12 @@ $(call flow_stage,$(1),2_3_pdn,pdn,flow/pdn.tcl,build/$(1)/2_2_scan.odb)
 $(call flow_stage,$(1),3_1_global_place,global-place,flow/global_place.tcl,build/$(1)/2_3_pdn.odb)
 $(call flow_stage,$(1),3_2_repair,repair,flow/repair.tcl,build/$(1)/3_1_global_place.odb)
 $(call flow_stage,$(1),3_3_detail_place,place,flow/detail_place.tcl,build/$(1)/3_2_repair.odb)
+$(call flow_stage,$(1),4_1_cts,cts,flow/cts.tcl,build/$(1)/3_3_detail_place.odb flow/corners.tcl)
+$(call flow_stage,$(1),5_1_global_route,global-route,flow/global_route.tcl,build/$(1)/4_1_cts.odb flow/corners.tcl)
+$(call flow_stage,$(1),5_2_route,route,flow/detail_route.tcl,build/$(1)/5_1_global_route.odb flow/corners.tcl)
+$(call flow_stage,$(1),6_final,final,flow/final.tcl,build/$(1)/5_2_route.odb flow/corners.tcl)
+build/$(1)/6_final.spef build/$(1)/6_final.def build/$(1)/6_final.v: build/$(1)/6_final.odb ;
+$(call flow_gds,$(1))
 
 .PHONY: $(1)-check-floorplan
 $(1)-check-floorplan: build/$(1)/3_3_detail_place.odb
@@ -103,7 +124,7 @@ FLOW_CORNERS := slow fast typical
 # also writes the abstract.
 # $(1) level, $(2) corner
 define flow_view
-$(call flow_stamp,$(1),views/$(2),build/$(1)/3_3_detail_place.odb flow/views.tcl flow/common.tcl flow/$(1)/settings.tcl constraints/$(1).sdc)
+$(call flow_stamp,$(1),views/$(2),build/$(1)/6_final.odb build/$(1)/6_final.spef flow/views.tcl flow/common.tcl flow/$(1)/settings.tcl constraints/$(1).sdc)
 
 build/$(1)/views/$(1)_$(2).lib: build/$(1)/views/$(2).inputs
 	rm -f $$@
@@ -136,6 +157,14 @@ $(eval $(call flow_stage,xeng,2_1_floorplan,floorplan,flow/xeng/floorplan.tcl,bu
 $(eval $(call flow_stage,xeng,2_2_scan,scan,flow/scan_swap.tcl,build/xeng/2_1_floorplan.odb))
 $(eval $(call flow_stage,xeng,2_3_pdn,pdn,flow/xeng/pdn.tcl,build/xeng/2_2_scan.odb))
 $(eval $(call flow_stage,xeng,3_1_global_place,global-place,flow/global_place.tcl,build/xeng/2_3_pdn.odb))
+$(eval $(call flow_stage,xeng,3_2_repair,repair,flow/repair.tcl,build/xeng/3_1_global_place.odb))
+$(eval $(call flow_stage,xeng,3_3_detail_place,place,flow/detail_place.tcl,build/xeng/3_2_repair.odb))
+$(eval $(call flow_stage,xeng,4_1_cts,cts,flow/cts.tcl,build/xeng/3_3_detail_place.odb flow/corners.tcl))
+$(eval $(call flow_stage,xeng,5_1_global_route,global-route,flow/global_route.tcl,build/xeng/4_1_cts.odb flow/corners.tcl))
+$(eval $(call flow_stage,xeng,5_2_route,route,flow/detail_route.tcl,build/xeng/5_1_global_route.odb flow/corners.tcl))
+$(eval $(call flow_stage,xeng,6_final,final,flow/final.tcl,build/xeng/5_2_route.odb flow/corners.tcl))
+build/xeng/6_final.spef build/xeng/6_final.def build/xeng/6_final.v: build/xeng/6_final.odb ;
+$(eval $(call flow_gds,xeng,$(foreach level,$(FLOW_PARTITIONS),build/$(level)/6_final.gds)))
 
 # The top is checked on its global placement until it has later stages
 .PHONY: xeng-check-floorplan

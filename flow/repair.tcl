@@ -12,7 +12,7 @@ repair_tie_fanout -separation 5 [get_lib_pins */TIELOx1_ASAP7_75t_L/L]
 repair_tie_fanout -separation 5 [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
 
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 70
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization $max_utilization
 
 global_connect
 check_supplies

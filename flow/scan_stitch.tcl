@@ -118,6 +118,10 @@ dict for {clock chains} $chains_of_clock {
     if {$tie_net ne "NULL" && ![llength [$tie_net getBTerms]] && [llength [$tie_net getITerms]] == 1} {
       odb::dbInst_destroy [[lindex [$tie_net getITerms] 0] getInst]
       odb::dbNet_destroy $tie_net
+    } elseif {$tie_net ne "NULL" && [$tie_net getName] eq [$out_port getName]} {
+      # A tie net that also feeds other ports stays, but under the scan
+      # port's name a written netlist would join it to that port.
+      $tie_net rename "scan_out_${chain}_tie"
     }
     $out_port connect $previous
 

@@ -18,3 +18,6 @@ set scan_chains {0 clk 1 clk}
 
 # Flops that may not end a chain
 set scan_last_avoid {}
+
+# Repair stops short of this share of the core, cells and macros counted
+set max_utilization 75

@@ -19,3 +19,7 @@ set scan_chains {6 clk 7 rclk}
 
 # A chain must not end on a synchronizer's first stage
 set scan_last_avoid {*stage1*}
+
+# Repair stops short of this share of the core, cells and macros counted.
+# The partitions and queue files take three quarters of the top's core.
+set max_utilization 90

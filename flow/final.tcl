@@ -1,0 +1,41 @@
+# ============================================================================
+# final.tcl : fill, extraction, final database, DEF and netlist
+# ============================================================================
+
+source flow/common.tcl
+source flow/corners.tcl
+open_corner_stage 5_2_route
+
+# Filler and decap cells close every row
+filler_placement {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R
+  DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+global_connect
+check_placement -verbose
+check_supplies
+
+save_stage 6_final
+write_def $build/6_final.def
+
+# The netlist leaves out cells without logic: fill, decap and taps
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP} || [regexp {^(DECAP|FILLER|TAPCELL)} [$master getName]]} {
+      lappend physical_only [$master getName]
+    }
+  }
+}
+write_verilog $build/6_final.v -remove_cells $physical_only
+
+# Extracted parasitics for the flow's own final timing report; signoff
+# extracts afresh.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/6_final.spef
+}
+add_clock_figures
+report_stage 6_final {}
+report_checks -path_delay min -group_path_count 10 -fields {fanout cap slew} \
+  -format full_clock_expanded > $build/reports/6_final.hold_paths.txt
