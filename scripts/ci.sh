@@ -44,7 +44,7 @@ signoff_step() {
 
 # Mutants are drawn over every module from the top, where the bench stands.
 signoff_step "$out/bench-xeng.log" signoff/xeng.toml -j 4 \
-  --only lock,design,bench,mutants --out "$out/signoff-xeng" >"$out/bench-xeng.summary" 2>&1 &
+  --only lock,design,bench,mutants,coverage --out "$out/signoff-xeng" >"$out/bench-xeng.summary" 2>&1 &
 pid_bench_xeng=$!
 for level in xtile xacc; do
   signoff_step "$out/bench-$level.log" signoff/$level.toml -j 2 \

@@ -943,8 +943,27 @@ module xeng_tb;
     else
       $display("input resumed %0d cycles after vis_ready returned", waited);
 
-    run_to(drive_stop_at);
+    // flush requested while vis_ready holds taken vectors in the input
+    repeat (200)
+      @(posedge clk);
+    ready_hold = 1'b1;
+    waited = 0;
+    held   = 0;
+    while (held < 400 && waited < 8000) begin
+      taken = vectors_taken;
+      @(posedge clk);
+      held = (vectors_taken == taken && in_valid) ? held + 1 : 0;
+      waited++;
+    end
+    if (held < 400)
+      fail("input not stalled by a second vis_ready hold");
     set_enable(1'b0);
+    start_flush();
+    repeat (300)
+      @(posedge clk);
+    reg_expect(ADDR_STATUS, 32'h2, "STATUS while a flush waits for the held input", 32'h3);
+    ready_hold = 1'b0;
+    wait_idle("flush with the input held");
     check_input_stalls();
     finish_run();
   endtask
@@ -980,13 +999,68 @@ module xeng_tb;
     $display("UPDATE_STALLS %0d", value);
     if (value == 0)
       fail("UPDATE_STALLS stays 0 with a table that breaks the bank rule");
+    start_flush();
+    wait_idle("table that breaks the bank rule");
+    check_bank_symmetry();
     finish_run();
+  endtask
+
+  // Nothing in the bank rule names a bank, so a table whose pools move whole
+  // to other banks must give the same input timing and the same
+  // UPDATE_STALLS. The pools crowd into four banks, so that updates wait in
+  // the tiles and the order in which a tile sends them counts. Between them
+  // the three mappings place the four banks in use at each one-bit distance,
+  // and leave out each distance once. CADENCE 16 keeps the stream in first
+  // periods, which return no record.
+  task automatic check_bank_symmetry();
+    table_plan   plan = new();
+    int          mappings [3][BANKS] = '{'{0, 1, 2, 3, 4, 5, 6, 7},
+                                         '{0, 4, 1, 5, 2, 6, 3, 7},
+                                         '{0, 2, 4, 6, 1, 3, 5, 7}};
+    int          bank;
+    int          start;
+    logic [31:0] word;
+    logic [31:0] stalls [3];
+    longint      cycles [3];
+    for (int k = 0; k < BASELINES; k++) begin
+      plan.en[k]        = 1'b1;
+      plan.merge[k]     = 4;
+      plan.cadence[k]   = 16;
+      plan.bank_hint[k] = plan_rng.below(4);
+    end
+    if (!plan.place())
+      fail("table builder found no placement");
+
+    for (int index = 0; index < 3; index++) begin
+      core_reset_pulse(5);
+      for (int k = 0; k < BASELINES; k++) begin
+        bank = mappings[index][plan.base[k] / BANK_BINS];
+        word = plan.word(k);
+        word[10:0] = 11'(bank * BANK_BINS + plan.base[k] % BANK_BINS);
+        table_write(k / SLOTS, k % SLOTS, word);
+      end
+      start = next_frame_start();
+      stream_from(start - 3);
+      set_enable(1'b1);
+      run_to(start + FRAME);
+      cycles[index] = last_take_cycle - sof_cycles[0];
+      set_enable(1'b0);
+      wait_idle($sformatf("bank mapping %0d", index));
+      reg_read(ADDR_UPDATE_STALLS, stalls[index]);
+      $display("bank mapping %0d: frame taken in %0d cycles, UPDATE_STALLS %0d", index,
+               cycles[index], stalls[index]);
+      if (index > 0 && (cycles[index] != cycles[0] || stalls[index] != stalls[0]))
+        fail($sformatf("bank mapping %0d gives %0d cycles and UPDATE_STALLS %0d against %0d and %0d",
+                       index, cycles[index], stalls[index], cycles[0], stalls[0]));
+    end
   endtask
 
   // Three pools straddle two banks: bins 254 to 257, 1020 to 1027 and
   // 1791 to 1792
   task automatic test_flush();
     logic [31:0] value;
+    logic [31:0] word;
+    int          disabled;
     int          start;
     longint      last_vector;
     int          straddle_base    [3] = '{254, 1020, 1791};
@@ -1014,6 +1088,21 @@ module xeng_tb;
     set_enable(1'b1);
     run_to(FRAME + 10 * SAMPLES + 7);
     set_enable(1'b0);
+
+    // Three slots leave use with their periods open, so the flush returns
+    // none of their bins. The words change only once the taken blocks are
+    // done, because an update in flight may use either word.
+    wait_idle("stream stopped in the first period");
+    disabled = 0;
+    for (int index = 0; index < BASELINES && disabled < 3; index++) begin
+      k = (97 * index + 11) % BASELINES;
+      if (plan.en[k] && !plan.fixed[k]) begin
+        word = table_shadow[k / SLOTS][k % SLOTS];
+        word[18] = 1'b0;
+        table_write(k / SLOTS, k % SLOTS, word);
+        disabled++;
+      end
+    end
     start_flush();
     wait_idle("flush in the first period");
     reg_expect(ADDR_STATUS, 32'h1, "STATUS after flush");
@@ -1529,7 +1618,7 @@ module xeng_tb;
       "workload":      limit_ns = 100000;
       "rollover":      limit_ns = 100000;
       "backpressure":  limit_ns = 150000;
-      "bank_conflict": limit_ns = 100000;
+      "bank_conflict": limit_ns = 150000;
       "flush":         limit_ns = 100000;
       "core_reset":    limit_ns = 150000;
       "port_reset":    limit_ns = 100000;
