@@ -77,6 +77,27 @@ model-tables:
 include flow/flow.mk
 
 # ============================================================================
+# Netlist simulations and the targets that sign-off does not measure
+# ============================================================================
+
+include tests/netlist.mk
+include scripts/targets.mk
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# Every level from a clean checkout to GDS, the sign-off command on each
+# (partitions first, since the top's levels check reads their runs), then
+# the project's own checks. A failure stops nothing: every step runs, and
+# the summary lists what failed.
+SIGNOFF_LEVELS := xtile xacc xeng
+
+signoff:
+	$(MAKE) --no-print-directory xtile-gds xtile-views xacc-gds xacc-views xeng-gds
+	bash scripts/signoff.sh $(SIGNOFF_LEVELS)
+
+# ============================================================================
 # Pictures
 # ============================================================================
 
