@@ -115,17 +115,22 @@ set_input_delay {*}$port_outside -min 0 $port_scan_inputs
 set_output_delay {*}$port_outside -max [expr {0.5 * $rclk_period}] $port_scan_outputs
 set_output_delay {*}$port_outside -min 0 $port_scan_outputs
 
-# With scan enable free, the flow times it from the start of the cycle in
-# both domains so that its tree is built and the scan enable pins are no
-# open endpoints.
+# With scan enable free, the flow times it from the start of a core cycle
+# so that its tree is built and the scan enable pins are no open endpoints.
+# The register port's flops see it through the crossing bound below.
 if {$mode eq "flow"} {
   set_input_delay {*}$core_outside 0 [get_ports scan_en]
-  set_input_delay {*}$port_outside 0 [get_ports scan_en] -add_delay
-  # Scan enable only changes between shift cycles at 10 ns, so its tree is
-  # given two cycles rather than a full-speed budget.
-  set_multicycle_path 2 -setup -from [get_ports scan_en]
-  # Hold stays on the launch edge, as for any two-cycle path.
-  set_multicycle_path 1 -hold -from [get_ports scan_en]
+  # Scan enable changes only while the test clock is held, at least one
+  # shift period (10 ns, ten core periods) after the last edge and before
+  # the next (the specification, section 6). Each partition's view spends
+  # its own two-cycle budget on its internal tree, so the top times the
+  # enable against that protocol: setup to the tenth edge, hold against the
+  # edge ten periods before the launch.
+  set_multicycle_path 10 -setup -from [get_ports scan_en]
+  set_multicycle_path 19 -hold -from [get_ports scan_en]
+  # The same protocol holds for the register port's flops, whose crossing
+  # bound below would otherwise give the enable one core period.
+  set_max_delay -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks rclk] [expr {10 * $clk_period}]
 }
 
 # ============================================================================

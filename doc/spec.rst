@@ -194,7 +194,12 @@ after global placement. The scan flip-flop has only an inverted output, so
 the chains invert. Clock gates are ICG cells whose test enable is
 ``scan_en``. ``scan_en`` is held at 0 in functional mode and at 1 in shift
 mode by case analysis, and it is the only partition port besides ``clk``
-that is not registered. The chains are listed below.
+that is not registered. The tester changes ``scan_en`` only while the test
+clock is held, at least one shift period (10 ns) before the next edge, so
+the enable has no full-speed timing. The scan ports of tiles 0, 1 and 3 sit
+beside those tiles (west edge, north edge and south edge), because the scan
+links are timed at full speed in functional mode as well. The other chains
+and ``scan_en`` enter on the west edge above the corner. The chains are listed below.
 
 =======  ===========  ========  ========================================
 Chain    Clock        Level     Flip-flops
@@ -224,10 +229,14 @@ Run                 Purpose
 ``workload``        sustained stream of all baselines; prints
                     ``FIGURE cycles_per_vector`` over frames 1 to 4
 ``rollover``        every baseline dumps on channel 0
-``backpressure``    random valid and ready, long ``vis_ready`` stalls
-``bank_conflict``   a table that breaks the bank rule
+``backpressure``    random valid and ready, long ``vis_ready`` stalls, and a
+                    flush requested while the input is held
+``bank_conflict``   a table that breaks the bank rule; one crowded table
+                    loaded under three bank mappings must give the same
+                    input timing and ``UPDATE_STALLS`` each time
 ``flush``           flushes in the first and in later periods, in mid-frame
-                    and after a frame's last block
+                    and after a frame's last block; slots disabled while
+                    their periods are open return nothing
 ``core_reset``      core reset alone in mid-traffic and during an access
 ``port_reset``      register-port reset alone in mid-access
 ``registers``       register map, refused writes, tables of all tiles
@@ -236,11 +245,41 @@ Run                 Purpose
 ``sof_error``       misplaced ``in_sof``
 ==================  ========================================================
 
-The project's own checks cover what sign-off does not measure: a four-state
-simulation in Icarus in which no control output is unknown after reset
-(``make check-reset-x``), the floorplan and scan check on the placed
-partitions (``make <level>-check-floorplan``), and the model's self-checks
-(``make model-check``).
+The project's own checks cover what sign-off does not measure. They are
+listed below, each with the target that it reports. Every one of them fails
+on a missing input, and each was seen to fail on a bad input.
+
+=========================  ===================================================
+Check                      Target
+=========================  ===================================================
+``make check-reset-x``     no control output unknown after reset (Icarus,
+                           four-state)
+``make scan-shift``        every chain of every level shifts a pattern from
+                           ``scan_in`` to ``scan_out`` in its length (netlist
+                           simulation with the kit's cell functions)
+``make update-latency``    at most 6 cycles from the accumulator's update port
+                           register to the bank write, per bank, on the RTL
+                           and on the accumulator's netlist
+``make flat-timing``       setup and hold in both modes at SS and FF over the
+                           top's and the partitions' netlists with their
+                           extracted parasitics
+``make clock-insertion``   insertion delay at most 595 ps and skew at most
+                           100 ps to every flip-flop and SRAM clock pin
+``make design-targets``    SLVT share, utilization, channel widths
+``make <level>-check-      floorplan and scan settings of a placed level
+floorplan``
+``make model-check``       the reference model's self-checks
+=========================  ===================================================
+
+The bench's ``bank_conflict`` check rests on a property rather than a
+stated figure. The order in which a tile issues its updates shows at the
+ports only as timing, and the specification fixes no timing for it, but
+nothing in the bank rule names a bank, so a table moved whole to other banks
+must run exactly as before. Two RTL changes that sign-off's mutant check
+draws cannot be seen at any port: one only matters when a result group
+waits while another is prepared, which the pass timing never allows, and
+one only makes a table access acknowledge later, which the interface leaves
+open.
 
 8 Rates and buffer sizes
 ========================

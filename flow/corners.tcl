@@ -62,10 +62,11 @@ proc add_clock_figures {} {
 # hold misses are scan shift paths between neighbouring flops, where one
 # delay cell replaces a string of buffers.
 proc repair_setup_hold {setup_margin hold_margin} {
-  global max_utilization
+  global max_utilization hold_buffer_percent
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $max_utilization
   set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
   unset_dont_use $delay_cells
-  repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+  repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization \
+    -max_buffer_percent $hold_buffer_percent
   set_dont_use $delay_cells
 }

@@ -47,12 +47,25 @@ foreach inst [$block getInsts] {
 # Tree
 # ============================================================================
 
+# A strong buffer at each clock port, so that the port's driver sees one
+# short net rather than the whole trunk out to the tree's root
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set port [$block findBTerm [get_full_name $source]]
+    lassign [$port getFirstPinLocation] found x y
+    insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -net [[$port getNet] getName] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name clkbuf_port_[get_full_name $clock]
+  }
+}
+detailed_placement
+
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -buf_list {BUFx12_ASAP7_75t_L} -root_buf BUFx12_ASAP7_75t_L
 
 # Nets of the tree under a clock net that reach flop clock pins, found by
-# walking down through the buffers that the tree builder inserted. Nets that
-# feed only clock gates are branch points, not leaves.
+# walking down through the buffers of the tree. Nets that feed only clock
+# gates are branch points, not leaves.
 proc leaf_nets {net} {
   set leaves {}
   set queue [list $net]
@@ -62,7 +75,7 @@ proc leaf_nets {net} {
     foreach term [$current getITerms] {
       if {![$term isInputSignal] && [[$term getMTerm] getIoType] ne "INPUT"} continue
       set inst [$term getInst]
-      if {[regexp {^(clkbuf|delaybuf)} [$inst getName]]} {
+      if {[regexp {^BUF} [[$inst getMaster] getName]]} {
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
             lappend queue [$out getNet]
@@ -88,10 +101,11 @@ proc driver {net} {
   return {}
 }
 
-# Each SRAM clock pin gets a buffer of its own beside it, a sibling of the
-# nearest leaf buffer on the same parent net. Hung on the leaf net itself,
-# the pin's 25 fF and the wire out to the macro edge made it 60 to 110 ps
-# later than the registers.
+# Each SRAM clock pin gets a buffer of its own, a sibling of the nearest
+# leaf buffer on the same parent net, placed halfway between that buffer and
+# the pin. Hung on the leaf net itself, the pin's 25 fF and the wire out to
+# the macro edge made it 60 to 110 ps later than the registers, and a buffer
+# at the pin loads the parent net with the whole wire.
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set hung 0
 foreach {pin net_name} $sram_clocks {
@@ -119,14 +133,8 @@ foreach {pin net_name} $sram_clocks {
   set parent [[$leaf_buffer findITerm A] getNet]
   set name clkbuf_sram_$hung
   set buffer [odb::dbInst_create $block $buffer_master $name]
-  set macro_box [[$pin getInst] getBBox]
-  set clearance [expr {int(($macro_halo + 1.0) * [$block getDbUnitsPerMicron])}]
-  if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
-    set buffer_x [expr {[$macro_box xMin] - $clearance - [$buffer_master getWidth]}]
-  } else {
-    set buffer_x [expr {[$macro_box xMax] + $clearance}]
-  }
-  $buffer setLocation $buffer_x $pin_y
+  lassign [$leaf_buffer getLocation] leaf_x leaf_y
+  $buffer setLocation [expr {($leaf_x + $pin_x) / 2}] [expr {($leaf_y + $pin_y) / 2}]
   $buffer setPlacementStatus PLACED
   set output [odb::dbNet_create $block clknet_sram_$hung]
   $output setSigType CLOCK

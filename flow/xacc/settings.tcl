@@ -21,3 +21,6 @@ set scan_last_avoid {}
 
 # Repair stops short of this share of the core, cells and macros counted
 set max_utilization 75
+
+# Hold repair may add buffers up to this share of the instances
+set hold_buffer_percent 20

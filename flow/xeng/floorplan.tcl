@@ -149,12 +149,22 @@ place_bus $register_ports bottom $register_low $register_high {M5 M3}
 # the slice
 place_bus [get_ports {clk rst_n}] bottom 2.0 4.0 M5
 
-# Scan enable and the core-clock chains on the west edge above the corner
+# Scan enable and the chains of tile 2, the accumulator and the top on the
+# west edge above the corner. The chains of tiles 0, 1 and 3 enter beside
+# their tiles, since sign-off times scan links at full speed in functional
+# mode as well.
+proc scan_pair {chain} {
+  list [get_ports "scan_in\[$chain\]"] [get_ports "scan_out\[$chain\]"]
+}
 set scan_ports [list [get_ports scan_en]]
-foreach chain {0 1 2 3 4 5 6} {
-  lappend scan_ports [get_ports "scan_in\[$chain\]"] [get_ports "scan_out\[$chain\]"]
+foreach chain {2 4 5 6} {
+  lappend scan_ports {*}[scan_pair $chain]
 }
 place_bus $scan_ports left 8.0 24.0 M4
+place_bus [scan_pair 0] left [expr {$north_y + 2}] [expr {$north_y + 6}] M4
+set east_middle [expr {$east_x + $tile_width_placed / 2}]
+place_bus [scan_pair 1] top [expr {$east_middle - 2}] [expr {$east_middle + 2}] M5
+place_bus [scan_pair 3] bottom [expr {$east_middle - 2}] [expr {$east_middle + 2}] M5
 
 # ============================================================================
 # Save

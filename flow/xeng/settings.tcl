@@ -23,3 +23,8 @@ set scan_last_avoid {*stage1*}
 # Repair stops short of this share of the core, cells and macros counted.
 # The partitions and queue files take three quarters of the top's core.
 set max_utilization 90
+
+# Hold repair may add buffers up to this share of the instances. The top's
+# registers sit behind a tree balanced to the partitions' insertion delay,
+# and its free area is large.
+set hold_buffer_percent 100
