@@ -94,8 +94,8 @@ proc read_constraints {} {
 
 # Routing layers of the level, held in every session that places or routes
 proc set_layers {} {
-  global min_layer max_layer
-  set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+  global min_layer max_layer clock_min_layer
+  set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
   set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
 }
 

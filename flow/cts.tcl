@@ -12,9 +12,9 @@ set_layers
 
 set block [ord::get_db_block]
 
-# Clock wires of the tree run on M5 and above (19 ohm/um), not at the
-# platform's mixed-layer estimate of 51 ohm/um.
-set_wire_rc -clock -layer M5
+# The tree's wires are estimated on the level's lowest clock layer, not at
+# the platform's mixed-layer figure of 51 ohm/um.
+set_wire_rc -clock -layer $clock_min_layer
 
 # ============================================================================
 # SRAM clock pins
@@ -155,7 +155,7 @@ lappend stage_figures sram_clock_pins $hung
 # the port budgets count from the registers' mean clock arrival.
 set ::clock_tree_built 1
 read_constraints
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer $clock_min_layer
 estimate_parasitics -placement
 
 detailed_placement

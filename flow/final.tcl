@@ -4,11 +4,17 @@
 
 source flow/common.tcl
 source flow/corners.tcl
-open_corner_stage 5_2_route
+open_corner_stage 5_3_eco
 
-# Filler and decap cells close every row
-filler_placement {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R
-  DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Filler and decap cells of every threshold flavour close every row, since
+# the placer fills a gap with cells of its neighbours' flavour
+set fillers {}
+foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+  foreach flavour {L R SL} {
+    lappend fillers ${size}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 check_supplies

@@ -5,10 +5,11 @@
 # A stage that fails after writing its database leaves none behind
 .DELETE_ON_ERROR:
 
-# Four threads a stage and eight for detailed routing, so that a run
-# repeats exactly
+# Four threads a stage and eight for detailed routing and the ECO, so
+# that a run repeats exactly
 FLOW_THREADS           := 4
 FLOW_THREADS_5_2_route := 8
+FLOW_THREADS_5_3_eco   := 8
 FLOW_OPENROAD          := openroad -no_init -exit -threads $(FLOW_THREADS)
 
 # The platform sets DONT_USE_CELLS itself, so the flop without a scan twin
@@ -97,7 +98,8 @@ $(call flow_stage,$(1),3_3_detail_place,place,flow/detail_place.tcl,build/$(1)/3
 $(call flow_stage,$(1),4_1_cts,cts,flow/cts.tcl,build/$(1)/3_3_detail_place.odb flow/corners.tcl)
 $(call flow_stage,$(1),5_1_global_route,global-route,flow/global_route.tcl,build/$(1)/4_1_cts.odb flow/corners.tcl)
 $(call flow_stage,$(1),5_2_route,route,flow/detail_route.tcl,build/$(1)/5_1_global_route.odb flow/corners.tcl)
-$(call flow_stage,$(1),6_final,final,flow/final.tcl,build/$(1)/5_2_route.odb flow/corners.tcl)
+$(call flow_stage,$(1),5_3_eco,eco,flow/eco.tcl,build/$(1)/5_2_route.odb flow/corners.tcl)
+$(call flow_stage,$(1),6_final,final,flow/final.tcl,build/$(1)/5_3_eco.odb flow/corners.tcl)
 build/$(1)/6_final.spef build/$(1)/6_final.def build/$(1)/6_final.v: build/$(1)/6_final.odb ;
 $(call flow_gds,$(1))
 
@@ -162,7 +164,8 @@ $(eval $(call flow_stage,xeng,3_3_detail_place,place,flow/detail_place.tcl,build
 $(eval $(call flow_stage,xeng,4_1_cts,cts,flow/cts.tcl,build/xeng/3_3_detail_place.odb flow/corners.tcl))
 $(eval $(call flow_stage,xeng,5_1_global_route,global-route,flow/global_route.tcl,build/xeng/4_1_cts.odb flow/corners.tcl))
 $(eval $(call flow_stage,xeng,5_2_route,route,flow/detail_route.tcl,build/xeng/5_1_global_route.odb flow/corners.tcl))
-$(eval $(call flow_stage,xeng,6_final,final,flow/final.tcl,build/xeng/5_2_route.odb flow/corners.tcl))
+$(eval $(call flow_stage,xeng,5_3_eco,eco,flow/eco.tcl,build/xeng/5_2_route.odb flow/corners.tcl))
+$(eval $(call flow_stage,xeng,6_final,final,flow/final.tcl,build/xeng/5_3_eco.odb flow/corners.tcl))
 build/xeng/6_final.spef build/xeng/6_final.def build/xeng/6_final.v: build/xeng/6_final.odb ;
 $(eval $(call flow_gds,xeng,$(foreach level,$(FLOW_PARTITIONS),build/$(level)/6_final.gds)))
 

@@ -10,6 +10,11 @@ set blocks {xtile xacc}
 set min_layer M2
 set max_layer M7
 
+# Clock nets route on this layer and above. With M6 as the lowest, the
+# channels' horizontal clock routes overflowed on M6, which carries power
+# straps and is blocked over the accumulator.
+set clock_min_layer M4
+
 # Keep-out around each macro and partition, in um
 set macro_halo 2.0
 

@@ -10,6 +10,9 @@ set blocks {}
 set min_layer M2
 set max_layer M5
 
+# Clock nets route on this layer and above
+set clock_min_layer M4
+
 # Keep-out around each SRAM, in um
 set macro_halo 2.0
 
