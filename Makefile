@@ -101,8 +101,12 @@ signoff:
 # Pictures
 # ============================================================================
 
-# The README's picture of the placed slice
+# The README's pictures of the placed slice and the routed accumulator
 doc/images/xeng_place.png: build/xeng/3_1_global_place.odb scripts/layout_picture.tcl
+	mkdir -p $(@D)
+	LAYOUT_DB=$< LAYOUT_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -gui -no_init scripts/layout_picture.tcl
+
+doc/images/xacc_route.png: build/xacc/6_final.odb scripts/layout_picture.tcl
 	mkdir -p $(@D)
 	LAYOUT_DB=$< LAYOUT_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -gui -no_init scripts/layout_picture.tcl
 

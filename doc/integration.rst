@@ -50,13 +50,19 @@ lists them with their state at this release.
 ============  ==========================================  ===================
 View          Made by                                     State
 ============  ==========================================  ===================
-Netlist       synthesis and the flow's stages             through detailed
-                                                          placement of the
-                                                          partitions
+Netlist       synthesis and the flow's stages             accumulator routed;
+                                                          tile and top not
+                                                          final
 SDC           ``constraints/<level>.sdc``                 all levels and modes
-LEF, Liberty  abstracts of the routed partitions          not built yet
-GDS, SPEF     routed database                             not built yet
+LEF, Liberty  abstracts of the routed partitions, one     accumulator only
+              corner a session (``flow/views.tcl``)
+GDS           ``flow/gds.sh`` from the final DEF          accumulator only
+SPEF          extraction in the final stage               accumulator only
 ============  ==========================================  ===================
+
+The partitions' timing views are written from an SDC without a driving
+cell on the clock port, because ``write_timing_model`` would count that
+cell into every arc of the model.
 
 5 Scan
 ======

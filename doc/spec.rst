@@ -97,6 +97,15 @@ partition tree              310 ps       derated, so that the sum is 560 ps
 margin                      35 ps        skew between trunk taps
 ==========================  ===========  ====================================
 
+Each partition's tree is built of BUFx12 cells on M4 and above, with the
+SRAM clock pins taken off before the tree and given a buffer each after it,
+on the parent net of the nearest leaf buffer. As routed, the accumulator's
+tree spans 301 to 396 ps at SS and the tile's 282 to 345 ps after global
+routing, both over the 310 ps budget. The top's tree builder balances the
+top's registers to those insertion delays, and its first trunks detoured
+round the accumulator, which blocks M1 to M6, so the top has not met the
+insertion and skew targets yet (run record "Clock trees and first route").
+
 Port budgets count from the mean clock arrival at the port registers, which
 the chip's clock spine delivers alike to the slice and to its neighbours.
 The insertion delay therefore does not consume the 380 ps input delay or the

@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl : slew and timing repair on the routed, extracted design
+# eco.tcl : threshold swaps on the routed, extracted design
 # ============================================================================
 
 source flow/common.tcl
@@ -7,6 +7,13 @@ source flow/corners.tcl
 open_corner_stage 5_2_route
 
 set block [ord::get_db_block]
+
+# The kit's three threshold flavours of a cell share its layout and pins, so
+# a swap between them needs no new placement or routing. Every change here
+# is such a swap. Buffering, sizing and hold repair would need the router
+# again, which on this database rerouted every net. Setup repair by swaps
+# alone is left out: on the accumulator it took setup from -40 to -27 ps
+# and hold from +1.7 to -13.5 ps.
 
 # Extracted parasitics, as sign-off reads them
 define_process_corner -ext_model_index 0 X
@@ -16,80 +23,57 @@ foreach corner {slow fast} {
   read_spef -corner $corner $build/5_3_eco.before.spef
 }
 
-# Pins and positions of every net, to find the nets that the repair touches
-proc net_shapes {} {
-  set shapes {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set pins {}
-    foreach term [$net getITerms] {
-      lappend pins [[$term getInst] getName] [[$term getInst] getLocation] [[$term getInst] getMaster]
+proc faster {inst} {
+  set name [[$inst getMaster] getName]
+  if {![regsub {_ASAP7_75t_[LR]$} $name _ASAP7_75t_SL faster]} {
+    return 0
+  }
+  set master [[ord::get_db] findMaster $faster]
+  if {$master eq "NULL"} {
+    return 0
+  }
+  $inst swapMaster $master
+  return 1
+}
+
+proc driver_inst {pin} {
+  set net [sta::sta_to_db_net [$pin net]]
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return [$term getInst]
     }
-    dict set shapes [$net getName] $pins
   }
-  return $shapes
+  return {}
 }
-set before [net_shapes]
 
-# Repair on the extracted parasitics
-global_route -start_incremental
-set masters {}
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [$inst getMaster]
-}
-repair_design -slew_margin 10 -cap_margin 10
-repair_setup_hold 5 5
-
-# Only new and resized cells move while the placement is legalized
-set held {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] &&
-      [dict get $masters $name] eq [$inst getMaster]} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
+# Sign-off holds clock-pin slew to 60 ps at TT, about 72 ps at SS, and
+# signal slew to the Liberty's 320 ps. Drivers of pins over 68 ps and
+# 300 ps at SS take the SLVT flavour.
+set swapped {}
+foreach pin [sta::all_registers -clock_pins] {
+  if {[get_property $pin slew_max_rise] <= 68.0} continue
+  set driver [driver_inst $pin]
+  if {$driver ne "" && [$driver getName] ni $swapped && [faster $driver]} {
+    lappend swapped [$driver getName]
   }
 }
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
+lappend stage_figures clock_drivers_swapped [llength $swapped]
 
-# Nets whose pins changed or moved lose their wires and are routed again
-set after [net_shapes]
-set rerouted 0
-dict for {name pins} $after {
-  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    incr rerouted
+set swapped {}
+foreach pin [get_pins -hierarchical *] {
+  if {[get_property $pin direction] ne "input"} continue
+  if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) <= 300.0} continue
+  set driver [driver_inst $pin]
+  if {$driver ne "" && [$driver getName] ni $swapped && [faster $driver]} {
+    lappend swapped [$driver getName]
   }
 }
-lappend stage_figures eco_nets_rerouted $rerouted
-global_route -end_incremental -congestion_report_file $build/reports/5_3_eco_congestion.rpt
-
-detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
-check_antennas -report_file $build/reports/5_3_eco_antennas.txt
-
-set violations 0
-if {[file exists $build/reports/5_3_eco_drc.rpt]} {
-  set report [open $build/reports/5_3_eco_drc.rpt]
-  set violations [regexp -all -line {^\s*violation type:} [read $report]]
-  close $report
-}
-lappend stage_figures route_drc_violations $violations
+lappend stage_figures slew_drivers_swapped [llength $swapped]
 
 global_connect
 check_placement -verbose
 check_supplies
 save_stage 5_3_eco
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/5_3_eco.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/5_3_eco.spef
-}
 add_clock_figures
 report_stage 5_3_eco {}

@@ -7,11 +7,11 @@
 X-engine slice: flow runs
 =========================
 
-Each row below is one run of the flow at 4 threads. Slack is the worst
-setup slack at SS with the placement's wire estimate and ideal clocks; hold
-is not analysed before the clock tree. Overflow is the global router's
-estimate at detailed placement. No run has reached routing, so there is no
-DRC count yet.
+Each row below is one run of the flow at 4 threads a stage (8 for detailed
+routing). Slack is the worst setup slack at SS and hold the worst at FF, on
+the wire estimate of the stage reached (placement, global route, or
+extraction once routed). Hold is not analysed before the clock tree.
+Overflow is the global router's. DRC is the detailed router's count.
 
 ==========  =====  ==============  ===========  ========  ======  ========  =====  =========  ===========  ======================
 Date        Level  Stage reached   RTL          WNS (ps)  TNS     Hold      Over-  DRC        Cell area    Record
@@ -25,4 +25,7 @@ Date        Level  Stage reached   RTL          WNS (ps)  TNS     Hold      Over
                                    arbitration
 2026-12-22  xeng   global place    64-bit       -1,729    -1.27e6  --       --     --         2,506        2026-12-22-partitions
                                    update word
+2026-12-23  xtile  global route    same         +24.9     0        +8.2     0      --         3,782        2026-12-23-clock-trees
+2026-12-23  xacc   routed, GDS     same         -40.1     -3,031   +1.7     0      0          10,144       2026-12-23-clock-trees
+2026-12-23  xeng   global route    same         -276      --       -271     0      --         3,637        2026-12-23-clock-trees
 ==========  =====  ==============  ===========  ========  ======  ========  =====  =========  ===========  ======================
