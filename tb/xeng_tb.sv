@@ -351,6 +351,24 @@ module xeng_tb;
   endfunction
 
   // ==========================================================================
+  // Design assertions before the first reset
+  // ==========================================================================
+  // The design's assertions are disabled while the synchronized core reset is
+  // low, but that reset is made by flops without a reset of their own: in a
+  // run that starts from random flop values it reads high, with random state
+  // behind it, until the external reset has passed the synchronizer and the
+  // partitions' reset registers, four edges in all. The assertions are held
+  // off from time zero until the first core reset has been low for eight
+  // edges, and are on for the rest of the run.
+  bit assertions_on = 0;
+  initial $assertoff;
+  always @(posedge clk)
+    if (!assertions_on && !rst_n && core_low_edges >= 8) begin
+      $asserton;
+      assertions_on = 1'b1;
+    end
+
+  // ==========================================================================
   // Core clock: input driver, output monitor, reset checks
   // ==========================================================================
   always @(posedge clk) begin
