@@ -163,7 +163,7 @@ estimate_parasitics -placement
 
 # The 10 ps hold margin covers flat timing at the top, which reads hold
 # inside a block a few ps worse than the block alone.
-repair_setup_hold 10 10
+repair_setup_hold $setup_margin 10
 detailed_placement
 global_connect
 check_placement -verbose

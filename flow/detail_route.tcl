@@ -7,7 +7,7 @@ source flow/corners.tcl
 open_corner_stage 5_1_global_route
 
 detailed_route -output_drc $build/reports/5_2_route_drc.rpt \
-  -droute_end_iter 64 -verbose 1
+  -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
 
 check_antennas -report_file $build/reports/5_2_route_antennas.txt
 

@@ -17,6 +17,15 @@ proc incremental_legalize {} {
 # reserve for detailed routing than M2 and M3.
 set_global_routing_layer_adjustment M4-$max_layer 0.15
 
+# A level whose partitions block the layer below its top layer names a
+# ceiling one layer higher: the router's range reaches it, with no capacity
+# there, so that the top layer stays open over those partitions.
+if {[info exists global_route_ceiling]} {
+  set_routing_layers -signal $min_layer-$global_route_ceiling \
+    -clock $clock_min_layer-$global_route_ceiling
+  set_global_routing_layer_adjustment $global_route_ceiling 1.0
+}
+
 utl::teeFileBegin $build/reports/5_1_global_route.route.txt
 global_route -congestion_iterations 50 -verbose \
   -congestion_report_file $build/reports/5_1_congestion.rpt
@@ -34,7 +43,7 @@ repair_design -slew_margin 10 -cap_margin 10
 incremental_legalize
 
 estimate_parasitics -global_routing
-repair_setup_hold 5 10
+repair_setup_hold $setup_margin 10
 incremental_legalize
 
 global_connect

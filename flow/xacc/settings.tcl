@@ -27,3 +27,8 @@ set max_utilization 75
 
 # Hold repair may add buffers up to this share of the instances
 set hold_buffer_percent 20
+
+# Setup margin of the repairs after the clock tree and after global route,
+# in ps. The accumulator's first route read 41 ps less setup slack at
+# sign-off, on extracted wires, than the flow's estimate at global route.
+set setup_margin 45

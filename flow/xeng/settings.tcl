@@ -10,6 +10,13 @@ set blocks {xtile xacc}
 set min_layer M2
 set max_layer M7
 
+# The global router closes a layer that lies between a partition's blocked
+# layers and the top of its range, so M7 over the accumulator, whose
+# abstract blocks M1 to M6, carried no route and every net and clock branch
+# between the channels went round it. Global routing reaches M8, with no
+# capacity there; detailed routing and every other stage stop at M7.
+set global_route_ceiling M8
+
 # Clock nets route on this layer and above. With M6 as the lowest, the
 # channels' horizontal clock routes overflowed on M6, which carries power
 # straps and is blocked over the accumulator.
@@ -33,3 +40,7 @@ set max_utilization 90
 # registers sit behind a tree balanced to the partitions' insertion delay,
 # and its free area is large.
 set hold_buffer_percent 100
+
+# Setup margin of the repairs after the clock tree and after global route,
+# in ps
+set setup_margin 10
