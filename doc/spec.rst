@@ -106,6 +106,16 @@ top's registers to those insertion delays, and its first trunks detoured
 round the accumulator, which blocks M1 to M6, so the top has not met the
 insertion and skew targets yet (run record "Clock trees and first route").
 
+The global router closes a layer that lies between a macro's blocked layers
+and the top of its own range. With M7 as the top's highest layer, M7 over
+the accumulator was closed, and every net between the north and south
+channels went round through the west strip or the queue region, the clock
+trunks among them. The top's global route therefore reaches M8 with no
+capacity on it, which leaves M7 open over the accumulator; detailed routing
+stops at M7. On the same partition views this took the top's clock latency
+at SS from up to 1,164 ps to up to 816 ps after global routing (run record
+"Sign-off of the partitions").
+
 Port budgets count from the mean clock arrival at the port registers, which
 the chip's clock spine delivers alike to the slice and to its neighbours.
 The insertion delay therefore does not consume the 380 ps input delay or the
@@ -238,11 +248,13 @@ Run                 Purpose
 ``workload``        sustained stream of all baselines; prints
                     ``FIGURE cycles_per_vector`` over frames 1 to 4
 ``rollover``        every baseline dumps on channel 0
-``backpressure``    random valid and ready, long ``vis_ready`` stalls, and a
-                    flush requested while the input is held
+``backpressure``    random valid and ready, long ``vis_ready`` stalls, a
+                    flush requested while the input is held, and first
+                    updates that wait for a record slot in bank 7
 ``bank_conflict``   a table that breaks the bank rule; one crowded table
-                    loaded under three bank mappings must give the same
-                    input timing and ``UPDATE_STALLS`` each time
+                    loaded under three bank mappings, and under four tile
+                    rotations, must give the same input timing and
+                    ``UPDATE_STALLS`` each time
 ``flush``           flushes in the first and in later periods, in mid-frame
                     and after a frame's last block; slots disabled while
                     their periods are open return nothing

@@ -983,7 +983,72 @@ module xeng_tb;
     ready_hold = 1'b0;
     wait_idle("flush with the input held");
     check_input_stalls();
+    check_counters();
+    check_record_wait();
     finish_run();
+  endtask
+
+  // A port queue keeps the order of updates to one bank, so a first update
+  // with return that waits for a record slot holds back the next update of
+  // its bin. With vis_ready held low, merge-0 pools fill the output queue
+  // and then the record buffers, bank 7 first. Every tile has a merge-1 pool
+  // in bank 7. Tile 3 sends nothing else there and the other tiles one
+  // merge-0 pool each, so the tiles keep sending for some blocks while a
+  // first update waits, and the add of the next channel for its bin arrives
+  // behind it. The table keeps the bank rule.
+  task automatic check_record_wait();
+    table_plan   plan = new();
+    int          start;
+    int          waited;
+    int          held;
+    int unsigned taken;
+    int          k;
+    for (int tile = 0; tile < TILES; tile++) begin
+      k = tile * SLOTS + 20;
+      plan.en[k]        = 1'b1;
+      plan.merge[k]     = 1;
+      plan.bank_hint[k] = 7;
+    end
+    for (int tile = 0; tile < TILES - 1; tile++) begin
+      k = tile * SLOTS + 4;
+      plan.en[k]        = 1'b1;
+      plan.bank_hint[k] = 7;
+    end
+    for (int pool = 0; pool < 14; pool++) begin
+      k = (pool % TILES) * SLOTS + 5 + pool / TILES;
+      plan.en[k]        = 1'b1;
+      plan.bank_hint[k] = pool / 2;
+    end
+    if (!plan.place())
+      fail("table builder found no placement");
+
+    core_reset_pulse(6);
+    check_plan(plan, 1'b1);
+    load_plan(plan);
+    drive_valid_pct = 100;
+    ready_hold      = 1'b1;
+    start = next_frame_start();
+    stream_from(start - 3);
+    set_enable(1'b1);
+    drive_stop_at = start + 2 * FRAME;
+    drive_on      = 1'b1;
+
+    // vis_ready low until the buffers are full and the input stays stalled
+    wait_model(FRAME);
+    waited = 0;
+    held   = 0;
+    while (held < 400 && waited < 2 * FRAME) begin
+      taken = vectors_taken;
+      @(posedge clk);
+      held = (vectors_taken == taken && in_valid) ? held + 1 : 0;
+      waited++;
+    end
+    if (held < 400)
+      fail("input not stalled with vis_ready low and the record buffers full");
+    $display("record buffers full: input stalled at vector %0d, %0d cycles after frame 1", model_n,
+             waited);
+    ready_hold = 1'b0;
+    run_to(drive_stop_at);
   endtask
 
   // Forty small pools in bank 0 give forty updates per block there
@@ -1020,6 +1085,7 @@ module xeng_tb;
     start_flush();
     wait_idle("table that breaks the bank rule");
     check_bank_symmetry();
+    check_tile_rotation();
     finish_run();
   endtask
 
@@ -1070,6 +1136,89 @@ module xeng_tb;
       if (index > 0 && (cycles[index] != cycles[0] || stalls[index] != stalls[0]))
         fail($sformatf("bank mapping %0d gives %0d cycles and UPDATE_STALLS %0d against %0d and %0d",
                        index, cycles[index], stalls[index], cycles[0], stalls[0]));
+    end
+  endtask
+
+  // The tiles are identical and each bank's arbiter is a round robin over
+  // the update ports, so tile tables rotated by some tiles give the same
+  // input timing and UPDATE_STALLS once every bank's last grant has rotated
+  // with them. One block from one tile alone, with a pool in every bank,
+  // sets the last grants, and a flush then ends its periods. The pools of
+  // slots 0 to 16 crowd into two banks, about 34 updates a block each, so
+  // that port queues stay full and an update for a bank that can grant
+  // arrives behind waiting ones. CADENCE 16 keeps the stream in first
+  // periods.
+  task automatic check_tile_rotation();
+    table_plan   plan = new();
+    table_plan   lead = new();
+    int          crowded [2];
+    int          last;
+    int          start;
+    logic [31:0] word;
+    logic [31:0] stalls_before;
+    logic [31:0] stalls_after;
+    logic [31:0] stalls [TILES];
+    longint      cycles [TILES];
+    crowded[0] = plan_rng.below(BANKS);
+    crowded[1] = (crowded[0] + 1 + plan_rng.below(BANKS - 1)) % BANKS;
+    for (int k = 0; k < BASELINES; k++) begin
+      if (k % SLOTS >= 17)
+        continue;
+      plan.en[k]        = 1'b1;
+      plan.merge[k]     = 4;
+      plan.cadence[k]   = 16;
+      plan.bank_hint[k] = crowded[plan_rng.below(2)];
+    end
+    for (int bank = 0; bank < BANKS; bank++) begin
+      lead.en[bank]        = 1'b1;
+      lead.merge[bank]     = 4;
+      lead.cadence[bank]   = 16;
+      lead.bank_hint[bank] = bank;
+    end
+    if (!plan.place() || !lead.place())
+      fail("table builder found no placement");
+
+    for (int turn = 0; turn < TILES; turn++) begin
+      core_reset_pulse(5);
+
+      // last grants from the tile before the first
+      last = (turn + TILES - 1) % TILES;
+      for (int tile = 0; tile < TILES; tile++)
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          word = tile == last && slot < BANKS ? lead.word(slot) : 32'h0;
+          if (table_shadow[tile][slot] !== word)
+            table_write(tile, slot, word);
+        end
+      start = next_frame_start();
+      stream_from(start - 3);
+      set_enable(1'b1);
+      run_to(start + SAMPLES);
+      set_enable(1'b0);
+      start_flush();
+      wait_idle($sformatf("last grants from tile %0d", last));
+
+      // rotated tables, 16 blocks
+      for (int tile = 0; tile < TILES; tile++)
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          word = plan.word(((tile + TILES - turn) % TILES) * SLOTS + slot);
+          if (table_shadow[tile][slot] !== word)
+            table_write(tile, slot, word);
+        end
+      reg_read(ADDR_UPDATE_STALLS, stalls_before);
+      start = next_frame_start();
+      stream_from(start - 3);
+      set_enable(1'b1);
+      run_to(start + FRAME / 2);
+      cycles[turn] = last_take_cycle - sof_cycles[sof_cycles.size() - 1];
+      set_enable(1'b0);
+      wait_idle($sformatf("tables rotated by %0d tiles", turn));
+      reg_read(ADDR_UPDATE_STALLS, stalls_after);
+      stalls[turn] = stalls_after - stalls_before;
+      $display("tables rotated by %0d tiles: 16 blocks taken in %0d cycles, UPDATE_STALLS up by %0d",
+               turn, cycles[turn], stalls[turn]);
+      if (turn > 0 && (cycles[turn] != cycles[0] || stalls[turn] != stalls[0]))
+        fail($sformatf("tables rotated by %0d tiles give %0d cycles and UPDATE_STALLS up by %0d against %0d and %0d",
+                       turn, cycles[turn], stalls[turn], cycles[0], stalls[0]));
     end
   endtask
 
@@ -1636,7 +1785,7 @@ module xeng_tb;
       "workload":      limit_ns = 100000;
       "rollover":      limit_ns = 100000;
       "backpressure":  limit_ns = 150000;
-      "bank_conflict": limit_ns = 150000;
+      "bank_conflict": limit_ns = 250000;
       "flush":         limit_ns = 100000;
       "core_reset":    limit_ns = 150000;
       "port_reset":    limit_ns = 100000;
