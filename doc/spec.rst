@@ -296,11 +296,16 @@ The bench's ``bank_conflict`` check rests on a property rather than a
 stated figure. The order in which a tile issues its updates shows at the
 ports only as timing, and the specification fixes no timing for it, but
 nothing in the bank rule names a bank, so a table moved whole to other banks
-must run exactly as before. Two RTL changes that sign-off's mutant check
-draws cannot be seen at any port: one only matters when a result group
-waits while another is prepared, which the pass timing never allows, and
-one only makes a table access acknowledge later, which the interface leaves
-open.
+must run exactly as before, and so must tile tables rotated between the
+tiles. Four RTL changes that sign-off's mutant checks draw cannot be seen
+at any port. One only matters when a result group waits while another is
+prepared, which the pass timing never allows. One only makes a table access
+acknowledge later, which the interface leaves open. One rewrites a queue
+pair's age relation with the value it would take anyway, and one removes a
+reset from a crossbar valid that the cleared queues hold low until the
+reset ends. Two more flip PERIOD bits 9 and 14, which a record reaches only
+after 1.05 M and 33.5 M cycles, beyond the bench's runs. The testbench notes
+give the reasoning for each.
 
 8 Rates and buffer sizes
 ========================
