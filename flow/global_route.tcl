@@ -26,6 +26,19 @@ if {[info exists global_route_ceiling]} {
   set_global_routing_layer_adjustment $global_route_ceiling 1.0
 }
 
+# A level may route its tree without the non-default rules that the tree
+# builder gave its root nets
+if {[info exists clock_ndr_routed] && !$clock_ndr_routed} {
+  set cleared 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr cleared
+    }
+  }
+  lappend stage_figures clock_ndr_cleared $cleared
+}
+
 utl::teeFileBegin $build/reports/5_1_global_route.route.txt
 global_route -congestion_iterations 50 -verbose \
   -congestion_report_file $build/reports/5_1_congestion.rpt

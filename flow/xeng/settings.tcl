@@ -22,6 +22,11 @@ set global_route_ceiling M8
 # straps and is blocked over the accumulator.
 set clock_min_layer M4
 
+# The top's clock gates cluster at the receive queues and the broadcast
+# registers as the tile's do, so its tree's nets drop their non-default
+# rule before global routing too.
+set clock_ndr_routed 0
+
 # Keep-out around each macro and partition, in um
 set macro_halo 2.0
 

@@ -13,6 +13,12 @@ set max_layer M5
 # Clock nets route on this layer and above
 set clock_min_layer M4
 
+# The result buffer's 34 clock gates stand within 20 um of each other, and
+# the double spacing of their trees' root nets left the detailed router with
+# violations that it never cleared. The tree's nets drop their non-default
+# rule before global routing.
+set clock_ndr_routed 0
+
 # Keep-out around each SRAM, in um
 set macro_halo 2.0
 
