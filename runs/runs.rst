@@ -28,4 +28,7 @@ Date        Level  Stage reached   RTL          WNS (ps)  TNS     Hold      Over
 2026-12-23  xtile  global route    same         +24.9     0        +8.2     0      --         3,782        2026-12-23-clock-trees
 2026-12-23  xacc   routed, GDS     same         -40.1     -3,031   +1.7     0      0          10,144       2026-12-23-clock-trees
 2026-12-23  xeng   global route    same         -276      --       -271     0      --         3,637        2026-12-23-clock-trees
+2026-12-23  xtile  routed, GDS     same         -29.2     --       +6.3      0      0          3,781        2026-12-23-signoff
+2026-12-23  xacc   routed, GDS     same         +4.4      0        -19.6     0      0          --           2026-12-23-signoff
+2026-12-23  xeng   global route    same         -9.5      --       -4.0      0      --         --           2026-12-23-signoff
 ==========  =====  ==============  ===========  ========  ======  ========  =====  =========  ===========  ======================

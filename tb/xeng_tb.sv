@@ -1621,8 +1621,10 @@ module xeng_tb;
           word[17:14] = 4'(plan_rng.below(16));
           word[18]    = plan_rng.below(2) == 1;
         end
-        reg_expect(table_address(tile, slot), table_shadow[tile][slot],
-                   $sformatf("table %0d slot %0d read while streaming", tile, slot));
+        // Slots never written hold whatever the SRAM powered up with
+        if (table_slot_checked(slot))
+          reg_expect(table_address(tile, slot), table_shadow[tile][slot],
+                     $sformatf("table %0d slot %0d read while streaming", tile, slot));
         table_write(tile, slot, word);
         reg_expect(table_address(tile, slot), word,
                    $sformatf("table %0d slot %0d written while streaming", tile, slot));

@@ -8,13 +8,15 @@ partition integrates them in eight SRAM banks behind a crossbar, and the top
 level broadcasts the input, queues the finished visibilities and holds the
 register port. It has 22 SRAMs.
 
-**The design is not signed off.** The accumulator partition is routed,
-filled and streamed to GDS, and its full sign-off run fails on setup
-(-40 ps at SS), slew, clock-pin slew, the gate-level simulation and the
-partition's mutant score (see *Open items*). The tile's first detailed
-route was still running (6 violations left after four hours) when these
-figures were taken, and the top level has been taken through global
-routing only, on views of the partitions' clock trees.
+**The design is not signed off.** Both partitions are routed with no
+router violation, filled, streamed to GDS and written out as views. The
+tile's full sign-off run fails on setup (-29.2 ps at SS on 31 broadcast
+inputs), on routing-rule and deck violations that the ECO stage caused by
+saving its database after extraction (fixed in the flow, not yet rebuilt),
+on its mutant score and on one gate-level run (bench fixed, not yet rerun).
+The top has been taken through global routing on the routed partitions'
+views (-9.5 ps setup, -4.0 ps hold). See *Open items* and
+`runs/2026-12-23-signoff.rst`.
 
 ![Accumulator partition after routing](doc/images/xacc_route.png)
 
@@ -91,27 +93,20 @@ hours and runs outside CI.
 
 ## Open items
 
-* Accumulator, full sign-off run on its first routed database: setup -40 ps
-  at SS on crossbar output paths (241 endpoints), 46 signal pins over the
-  320 ps slew limit and 15 clock pins over 60 ps at TT. The flow's ECO stage
-  swaps the drivers of those pins to SLVT in place; setup repair by
-  threshold swaps alone brought setup to -27 ps but hold to -13.5 ps, and
-  repair that needs new routing rerouted every net, so both are open.
-* Gate-level simulation fails at every level: the register port's
-  assertion `table_answer_one_hot` fires at the first clock edge of a
-  random-start simulation, before the synchronous core reset reaches the
-  register port. The assertion needs a reset-seen guard.
-* The accumulator's mutant score at the partition is 83.3% (25 of 30
-  caught, bar 85%); those survivors need better tests.
-* The tile's first detailed route had 6 violations left in its
-  stubborn-tile iterations after four hours; its ECO, GDS, views and
-  sign-off run are not done.
-* The top level's clock tree balances its registers to the partitions'
-  insertion delay, and after global routing its trunks detour round the
-  accumulator (M1 to M6 blocked), so clock arrivals spread over 1 ns and
-  setup and hold miss by about 270 ps. The top needs a trunk of its own
-  over M7 before its route and sign-off runs.
-* Insertion delay and skew, flat timing and scan shift at the top, and the
-  top's and the tile's IR drop, wait for routed databases.
+The open items of each level are listed, with their reasons, in
+`signoff/pending`. The main ones:
+
+* Routing rules and DRC of both partitions: rebuild from the ECO stage with
+  extraction in its own session.
+* Setup of the tile's broadcast inputs: hold cells on those inputs follow a
+  port-register spread of about 100 ps between the free and gated branches
+  of the tile's tree.
+* The tile's mutant score (83.3%, bar 85%) and the gate-level `registers`
+  run after the bench change.
+* The accumulator's second route has not had a full sign-off run.
+* The top's detailed route, GDS and sign-off; its clock latency reaches
+  920 ps at SS against the 595 ps insertion target.
+* Flat timing, clock insertion, scan shift at the top and `make signoff`
+  from a clean checkout.
 * Size is over the estimates (specification, section 2), and the routed
   utilization is over the partition targets.
