@@ -58,13 +58,20 @@ proc add_clock_figures {} {
 }
 
 # Setup, then hold, on the parasitics at hand. Hold repair may use the
-# kit's delay cells, which the platform bars with its other weak cells. Most
-# hold misses are scan shift paths between neighbouring flops, where one
-# delay cell replaces a string of buffers.
+# kit's smallest delay cell, which the platform bars with its other weak
+# cells. Most hold misses are scan shift paths between neighbouring flops.
+# Hold repair inserts one cell type throughout, and given the four delay
+# cells it took the largest (HB4xp67, about 40 ps fast and 106 ps slow at
+# light load): in the tile's first routed build 1,674 scan inputs each had
+# one and most still had 35 to 55 ps of hold slack at sign-off's fast corner,
+# and on the broadcast inputs a second one cost 108 ps of slow-corner setup
+# where the port budget had room for one. HB1xp67 (about 20 ps fast, 36 ps
+# slow, four sites against seven) repairs in finer steps and loses less
+# setup per ps of hold gained.
 proc repair_setup_hold {setup_margin hold_margin} {
   global max_utilization hold_buffer_percent
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $max_utilization
-  set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  set delay_cells [get_lib_cells */HB1xp67_ASAP7_75t_R]
   unset_dont_use $delay_cells
   repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization \
     -max_buffer_percent $hold_buffer_percent
