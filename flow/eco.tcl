@@ -46,12 +46,16 @@ proc driver_inst {pin} {
   return {}
 }
 
-# Sign-off holds clock-pin slew to 60 ps at TT, about 72 ps at SS, and
-# signal slew to the Liberty's 320 ps. Drivers of pins over 68 ps and
-# 300 ps at SS take the SLVT flavour.
+# Sign-off holds clock-pin slew to 60 ps at TT and signal slew to the
+# Liberty's 320 ps. A leaf net's slew is mostly its wire, so TT reads only
+# about 7% under SS (62.1 against 66.5 ps at one accumulator pin on the same
+# extraction). Signal slew reads about 8% higher at sign-off than on the
+# flow's extraction (322.5 against under 300 ps at one tile pin). Drivers of
+# clock pins over 58 ps and of signal pins over 280 ps at SS take the SLVT
+# flavour.
 set swapped {}
 foreach pin [sta::all_registers -clock_pins] {
-  if {[get_property $pin slew_max_rise] <= 68.0} continue
+  if {[get_property $pin slew_max_rise] <= 58.0} continue
   set driver [driver_inst $pin]
   if {$driver ne "" && [$driver getName] ni $swapped && [faster $driver]} {
     lappend swapped [$driver getName]
@@ -62,7 +66,7 @@ lappend stage_figures clock_drivers_swapped [llength $swapped]
 set swapped {}
 foreach pin [get_pins -hierarchical *] {
   if {[get_property $pin direction] ne "input"} continue
-  if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) <= 300.0} continue
+  if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) <= 280.0} continue
   set driver [driver_inst $pin]
   if {$driver ne "" && [$driver getName] ni $swapped && [faster $driver]} {
     lappend swapped [$driver getName]
@@ -70,9 +74,70 @@ foreach pin [get_pins -hierarchical *] {
 }
 lappend stage_figures slew_drivers_swapped [llength $swapped]
 
-# Hold on the extracted wires, for the record. A round of delay cells with
-# incremental routing left 1,173 nets broken in the tile, so hold misses
-# here go to sign-off as they are.
+# ============================================================================
+# Hold by swaps
+# ============================================================================
+
+# A round of delay cells with incremental routing left 1,173 nets broken in
+# the tile, so the last hold misses are repaired by threshold swaps towards
+# RVT along the path. A swap stays only if it gains hold and leaves the
+# endpoint's setup slack above the margin.
+proc slower {inst} {
+  set name [[$inst getMaster] getName]
+  if {[regsub {_ASAP7_75t_SL$} $name _ASAP7_75t_L slower] == 0 &&
+      [regsub {_ASAP7_75t_L$} $name _ASAP7_75t_R slower] == 0} {
+    return {}
+  }
+  return [[ord::get_db] findMaster $slower]
+}
+
+set hold_target 2.0
+set hold_setup_margin 10.0
+set hold_swaps 0
+# A swapped cell can sit on other endpoints' setup paths too
+set setup_floor [expr {min([sta::time_sta_ui [sta::worst_slack_cmd max]], $hold_setup_margin)}]
+for {set round 0} {$round < 4} {incr round} {
+  set ends [find_timing_paths -path_delay min -sort_by_slack -group_path_count 500 \
+    -endpoint_path_count 1 -slack_max $hold_target]
+  if {![llength $ends]} break
+
+  # Paths go stale at the first swap, so their pins are taken by name first
+  set work {}
+  foreach end $ends {
+    set drivers {}
+    foreach pin [lrange [[$end path] pins] 1 end] {
+      if {[get_property $pin direction] eq "output"} {
+        lappend drivers [get_full_name [$pin instance]]
+      }
+    }
+    lappend work [get_full_name [[$end path] pin]] $drivers
+  }
+
+  foreach {endpoint_name drivers} $work {
+    set endpoint [get_pins $endpoint_name]
+    foreach name $drivers {
+      set inst [sta::sta_to_db_inst [get_cells $name]]
+      if {[[$inst getMaster] isSequential]} continue
+      set master [slower $inst]
+      if {$master eq "" || $master eq "NULL"} continue
+      set before_hold [get_property $endpoint slack_min]
+      set old [$inst getMaster]
+      $inst swapMaster $master
+      set hold [get_property $endpoint slack_min]
+      set setup [get_property $endpoint slack_max]
+      set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+      if {$hold <= $before_hold || $setup < $hold_setup_margin || $worst < $setup_floor} {
+        $inst swapMaster $old
+        continue
+      }
+      incr hold_swaps
+      if {$hold >= $hold_target} break
+    }
+  }
+}
+lappend stage_figures hold_swaps $hold_swaps
+
+# Hold on the extracted wires after the swaps
 foreach corner {slow fast} {
   lappend stage_figures hold_worst_slack_routed_${corner}_ps \
     [format %.1f [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]]]
