@@ -140,10 +140,13 @@ if {$mode eq "flow"} {
 # The resets are asynchronous and enter through reset synchronizers, which
 # release them two cycles later. Each is given to the clocks of its
 # synchronizers, and the bound below replaces the cycle check: the raw reset
-# must reach every first stage within one core period.
-set_input_delay {*}$core_outside 0 [get_ports rst_n]
-set_input_delay {*}$port_outside 0 [get_ports rrst_n]
-set_input_delay {*}$core_outside 0 [get_ports rrst_n] -add_delay
+# must reach every first stage within one core period. The delays count
+# from the clock edge and not from a register's arrival, because
+# -ignore_clock_latency leaves a reference pin's latency in the launch (the
+# first top-level global route read 901 ps of it against the 941 ps bound).
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock rclk 0 [get_ports rrst_n]
+set_input_delay -clock clk 0 [get_ports rrst_n] -add_delay
 set_max_delay -ignore_clock_latency -from $resets $clk_period
 # A hold check on an asynchronous reset has no meaning.
 set_false_path -hold -from $resets
