@@ -31,4 +31,8 @@ Date        Level  Stage reached   RTL          WNS (ps)  TNS     Hold      Over
 2026-12-23  xtile  routed, GDS     same         -29.2     --       +6.3      0      0          3,781        2026-12-23-signoff
 2026-12-23  xacc   routed, GDS     same         +4.4      0        -19.6     0      0          --           2026-12-23-signoff
 2026-12-23  xeng   global route    same         -9.5      --       -4.0      0      --         --           2026-12-23-signoff
+2026-12-23  xacc   routed, GDS     same         +6.2      0        -17.0     0      0          10,284       2026-12-23-hold-cells
+                   (ECO again)
+2026-12-23  xtile  routed, GDS     same         +19.9     0        +2.2      0      0          3,808        2026-12-23-hold-cells
+                   (HB1 hold)
 ==========  =====  ==============  ===========  ========  ======  ========  =====  =========  ===========  ======================

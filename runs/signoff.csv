@@ -1,17 +1,33 @@
 name,figure,value
+xacc,bench_cycles_per_vector,2
+xacc,bench_rollover_cycles_per_vector,2
+xacc,bench_steady_end_ns,19941.2
+xacc,bench_steady_start_ns,14159.7
+xacc,cell_area_um2,10284.3
+xacc,core_area_um2,27285.1
+xacc,die_area_um2,28080
+xacc,excepted_endpoints,0
+xacc,exceptions,2
+xacc,hold_slack_ns,-0.016958
+xacc,period_ns,0.941
+xacc,power_mw,55.4501
+xacc,setup_slack_ns,0.006239
+xacc,synth_cells,37915
+xacc,timed_endpoints,65180
+xacc,wire_length_um,471262
 xtile,bench_cycles_per_vector,2
 xtile,bench_rollover_cycles_per_vector,2
 xtile,bench_steady_end_ns,19941.2
 xtile,bench_steady_start_ns,14159.7
-xtile,cell_area_um2,3780.83
+xtile,cell_area_um2,3807.81
 xtile,core_area_um2,6768.39
 xtile,die_area_um2,7181.46
 xtile,excepted_endpoints,0
 xtile,exceptions,2
-xtile,hold_slack_ns,0.006307
+xtile,hold_slack_ns,0.0022
 xtile,period_ns,0.941
-xtile,power_mw,26.1816
-xtile,setup_slack_ns,-0.029209
+xtile,power_mw,26.2549
+xtile,setup_slack_ns,0.019884
 xtile,synth_cells,22300
 xtile,timed_endpoints,17016
-xtile,wire_length_um,145018
+xtile,wire_length_um,150018

@@ -1,0 +1,135 @@
+..
+   ============================================================================
+   2026-12-23-hold-cells.rst : hold cells, ECO swaps, top's first route
+   ============================================================================
+
+====================================================
+Run record: hold cells, ECO and the top's first route
+====================================================
+
+1 What was run
+==============
+
+The accumulator's ECO, final, view and GDS stages were run again on its
+second route with extraction in a session of its own, and then a second
+time with the lower clock-slew threshold, by their scripts directly (the
+stages before them had not changed in content, but the hold-cell change
+below came in between). The tile was built again from its floorplan with
+``make xtile-views xtile-gds``, and its ECO stage again after the hold
+swaps were added. Each partition went through ``signoff run
+signoff/LEVEL.toml --record``. The top was built through detailed routing
+on those views. Stages ran at 4 threads, detailed routing at 8.
+
+2 Findings and fixes
+====================
+
+2.1 Router patches
+------------------
+
+With extraction moved to a session of its own, both partitions pass
+sign-off's routing, deck and LVS checks. The tile had failed them by the
+thousand (V1.M2.EN.2 8,442, M3.S.6 849) and the accumulator's routing check
+showed Min_Area M2 16,229 on the same database before the change.
+
+2.2 Hold cells
+--------------
+
+The tile's broadcast inputs missed setup at sign-off by 29.2 ps at SS::
+
+  bc_data[118] -> u_receive.in_data[118]
+    input external delay      611.7   1011.0
+    hold2482/Y  HB4xp67       113.9   1127.6
+    input2014/Y BUFx2          31.7   1159.3
+    hold4738/Y  HB4xp67       108.0   1267.4
+    slack                             -29.2
+
+One HB4xp67 left the path +55.8 ps of hold at FF on the flow's own
+extraction with both cells in, so the second one was not needed at sign-off.
+Hold repair inserts one cell type throughout and took the largest of the
+four delay cells. Its 40 ps at FF came in one step, and it costs 106 ps at
+SS. On the scan inputs, which hold 1,674 of the tile's 2,082 hold cells,
+most kept 35 to 55 ps of hold slack at the fast corner, in a one-corner
+session on the flow's extraction (1,720 scan-input pins behind a hold cell):
+
+===========  =========  =========  =========  =========  ==========
+Hold slack   15-30 ps   30-45 ps   45-60 ps   60-75 ps   over 75 ps
+at FF
+===========  =========  =========  =========  =========  ==========
+Scan inputs  210        581        854        74         1
+===========  =========  =========  =========  =========  ==========
+
+Hold repair now uses HB1xp67 alone (20 ps at FF, 36 ps at SS, four sites
+against seven). The tile built again with it:
+
+==========================  ===============  ===============
+xtile                       HB4xp67          HB1xp67
+==========================  ===============  ===============
+Hold cells                  2,082            4,063
+Setup after tree (SS)       -8.1 ps          +29.4 ps
+Setup after global route    -9.1 ps          +17.0 ps
+Route                       0 violations     0 violations,
+                                             20 min
+Utilization, no fill        64.5%            64.9%
+Setup at sign-off (SS)      -29.2 ps         +19.9 ps
+Hold at sign-off (FF)       +6.3 ps          +2.2 ps
+==========================  ===============  ===============
+
+2.3 Hold and slew by swaps
+--------------------------
+
+The first sign-off run of the new tile read -0.9 ps of hold at FF on one
+lane register (``sample_im[7]`` to ``sum_im[7]``). The ECO stage now
+repairs hold by swapping cells along the path towards RVT, keeping a swap
+only if it gains hold and leaves setup above 10 ps at the endpoint and
+overall. It made 5 swaps, and sign-off then read +2.2 ps hold and +19.9 ps
+setup.
+
+Sign-off reads slew on its own extraction. The flow's extraction of the
+same database agreed to 0.1 ps at the pins that failed, but the thresholds
+had been set at SS against TT limits, and clock slew reads only about 7%
+lower at TT than at SS on wire-bound leaf nets. Clock drivers are now
+swapped above 58 ps at SS (was 68), signal drivers above 280 ps (was 300).
+The accumulator's five worst clock pins went from 62.1 to 60.8 ps at TT,
+still over 60. The tile's two signal pins at 322.5 ps are loads of a
+26-load net whose driver is already an SLVT BUFx6f, so no swap remains.
+
+3 Results
+=========
+
+The table gives sign-off's items that failed in the last full run of each
+partition. Every other item passed.
+
+==========  ===========================================================
+Level       Failed or open items (last run)
+==========  ===========================================================
+xtile       electrical: slew 322.5 ps at SS (limit 320) at two pins
+xacc        slack: hold -17.0 ps at FF on one endpoint (``rec7_ready``
+            into bank 7's ``ready_copy``); clocks: port skew 75.7 ps at
+            SS (limit 47.05) on 19 of 1,062 port registers, clock slew
+            60.8 ps at TT at 5 pins
+==========  ===========================================================
+
+===============================  ==============  ==============
+Sign-off figure                  xtile           xacc
+===============================  ==============  ==============
+Setup slack (SS)                 +19.9 ps        +6.2 ps
+Hold slack (FF)                  +2.2 ps         -17.0 ps
+Cell area                        3,807.8 um2     10,284.3 um2
+Power                            26.3 mW         55.5 mW
+Wire length                      150,018 um      471,262 um
+===============================  ==============  ==============
+
+The accumulator's hold miss and port skew have one cause. Its free branch
+is delayed to meet the clock-gate branches, and the leaves of banks 6 and
+7, at the far end, arrive up to 76 ps after the mean at SS. A capture that
+late needs a delay cell on ``rec7_ready``, which the routed database can't
+take. The fix is in the tree and needs the accumulator rebuilt from its
+clock-tree stage.
+
+4 Not run
+=========
+
+The accumulator was not rebuilt with the new hold cell. Its database was
+made by the previous hold setting, so ``make`` rebuilds it from the tree.
+The top was run with ``make -o`` on the accumulator's views and GDS, which
+kept that database.
