@@ -101,12 +101,12 @@ signoff:
 # Pictures
 # ============================================================================
 
-# The README's pictures of the placed slice and the routed accumulator
+# The README's pictures of the placed slice and of each level routed
 doc/images/xeng_place.png: build/xeng/3_1_global_place.odb scripts/layout_picture.tcl
 	mkdir -p $(@D)
 	LAYOUT_DB=$< LAYOUT_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -gui -no_init scripts/layout_picture.tcl
 
-doc/images/xacc_route.png: build/xacc/6_final.odb scripts/layout_picture.tcl
+doc/images/%_route.png: build/%/6_final.odb scripts/layout_picture.tcl
 	mkdir -p $(@D)
 	LAYOUT_DB=$< LAYOUT_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -gui -no_init scripts/layout_picture.tcl
 
