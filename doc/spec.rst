@@ -319,15 +319,29 @@ stated figure. The order in which a tile issues its updates shows at the
 ports only as timing, and the specification fixes no timing for it, but
 nothing in the bank rule names a bank, so a table moved whole to other banks
 must run exactly as before, and so must tile tables rotated between the
-tiles. Four RTL changes that sign-off's mutant checks draw cannot be seen
-at any port. One only matters when a result group waits while another is
-prepared, which the pass timing never allows. One only makes a table access
-acknowledge later, which the interface leaves open. One rewrites a queue
-pair's age relation with the value it would take anyway, and one removes a
-reset from a crossbar valid that the cleared queues hold low until the
-reset ends. Two more flip PERIOD bits 9 and 14, which a record reaches only
-after 1.05 M and 33.5 M cycles, beyond the bench's runs. The testbench notes
-give the reasoning for each.
+tiles. Some RTL changes that sign-off's mutant checks draw cannot be seen
+at any port. In the tile they are the prepare sequencer's start and age
+rules, which matter only when a result group waits while another is
+prepared (the pass timing never allows it), a block-buffer read enable held
+high (it changes only reads whose samples are marked invalid), a lost reset
+of buffer half 0's full flag (it clears by the second reset edge), and walk
+registers that reload the values they hold. Elsewhere one only makes a
+table access acknowledge later, which the interface leaves open, one
+rewrites a queue pair's age relation with the value it would take anyway,
+and one removes a reset from a crossbar valid that the cleared queues hold
+low until the reset ends. Two more flip PERIOD bits 9 and 14, which a
+record reaches only after 1.05 M and 33.5 M cycles, beyond the bench's
+runs. The testbench notes give the reasoning for each.
+
+The rated input is not held on every table that keeps the bank rule. A
+probe outside the bench filled every slot (merge 4, cadence 1) and gave the
+banks 20 baselines each in slot-major order, starting a given number of
+places into bank 0. Over frames 1 to 4 the RTL took 2.016, 2.001 and 2.078
+cycles per vector at offsets 4, 6 and 16, where the reference model's rate
+model gives 2.000. On the netlist of the tile's mutant check, with no
+mutant active, 19 of 180 such tables missed 2.000.
+The bench does not carry these tables, because its runs must pass with no
+mutant on. The shortfall is open.
 
 8 Rates and buffer sizes
 ========================

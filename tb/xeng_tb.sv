@@ -185,6 +185,10 @@ module xeng_tb;
   int           bin_period [BINS];
   bit           bin_valid  [BINS];
   logic [127:0] expected   [BINS][$];
+  int           expected_tile  [BINS][$];
+  longint       expected_issue [BINS][$];
+  longint       issue_count = 0;
+  longint       last_issue [TILES][BANKS];
   int           expected_count = 0;
   int           expected_total = 0;
   bit           model_aligned = 0;
@@ -207,6 +211,8 @@ module xeng_tb;
   function automatic void expect_record(int bin, int baseline, bit flush);
     expected[bin].push_back(make_record(bin_re[bin], bin_im[bin], bin, pair_i[baseline],
                                         pair_j[baseline], flush, bin_period[bin]));
+    expected_tile[bin].push_back(baseline / SLOTS);
+    expected_issue[bin].push_back(issue_count++);
     expected_count++;
     expected_total++;
   endfunction
@@ -304,8 +310,13 @@ module xeng_tb;
     for (int bin = 0; bin < BINS; bin++) begin
       bin_valid[bin] = 1'b0;
       expected[bin].delete();
+      expected_tile[bin].delete();
+      expected_issue[bin].delete();
     end
     expected_count      = 0;
+    for (int tile = 0; tile < TILES; tile++)
+      for (int bank = 0; bank < BANKS; bank++)
+        last_issue[tile][bank] = -1;
     model_aligned       = 1'b0;
     model_n             = 0;
     model_base_frames   = 1;
@@ -326,6 +337,8 @@ module xeng_tb;
   function automatic void receive(logic [127:0] record);
     int bin;
     int found;
+    int tile;
+    int bank;
     bin = int'(record[74:64]);
     records_seen++;
     if (!record[83])
@@ -345,8 +358,18 @@ module xeng_tb;
       else
         fail($sformatf("record mismatch: seen %s, expected %s", describe(record),
                        describe(expected[bin][0])));
+    end else begin
+      tile = expected_tile[bin][0];
+      bank = bin / BANK_BINS;
+      if (expected_issue[bin][0] < last_issue[tile][bank])
+        fail($sformatf("record of tile %0d overtook an earlier update of the tile to bank %0d: %s",
+                       tile, bank, describe(record)));
+      else
+        last_issue[tile][bank] = expected_issue[bin][0];
     end
     void'(expected[bin].pop_front());
+    void'(expected_tile[bin].pop_front());
+    void'(expected_issue[bin].pop_front());
     expected_count--;
   endfunction
 
@@ -985,6 +1008,7 @@ module xeng_tb;
     check_input_stalls();
     check_counters();
     check_record_wait();
+    check_issue_order();
     finish_run();
   endtask
 
@@ -1049,6 +1073,98 @@ module xeng_tb;
              waited);
     ready_hold = 1'b0;
     run_to(drive_stop_at);
+  endtask
+
+  // Hold until the input has been stalled for a number of cycles in a row
+  task automatic wait_input_stall(input int cycles, input string what);
+    int          waited;
+    int          held;
+    int unsigned taken;
+    waited = 0;
+    held   = 0;
+    while (held < cycles && waited < 2 * FRAME) begin
+      taken = vectors_taken;
+      @(posedge clk);
+      held = (vectors_taken == taken && in_valid) ? held + 1 : 0;
+      waited++;
+    end
+    if (held < cycles)
+      fail(what);
+  endtask
+
+  // A tile sends the updates of one bank in the order of its slots, and the
+  // accumulator keeps that order per port and bank, so records made by one
+  // tile in one bank leave in the order of its updates. Slots 2 to 9 and 19
+  // to 26 of tile t fill bank 4 + t with merge-1 pools, every one of them in
+  // the same lanes of both passes, and a first update with return on every
+  // even channel. With vis_ready held low and then at half rate, the record
+  // buffers stay full, so the tiles hold whole groups of waiting updates for
+  // the bank of their previous update.
+  task automatic check_issue_order();
+    localparam int ROUNDS = 2;
+    table_plan   plan       = new();
+    table_plan   reset_plan = new();
+    int          start;
+    int          k;
+    for (int tile = 0; tile < TILES; tile++)
+      for (int slot = 0; slot < SLOTS; slot++)
+        if (slot % 17 >= 2 && slot % 17 <= 9) begin
+          k = tile * SLOTS + slot;
+          plan.en[k]              = 1'b1;
+          plan.merge[k]           = 1;
+          plan.bank_hint[k]       = 4 + tile;
+          reset_plan.en[k]        = 1'b1;
+          reset_plan.bank_hint[k] = 2 * tile + slot / 17;
+        end
+    if (!plan.place() || !reset_plan.place())
+      fail("table builder found no placement");
+
+    core_reset_pulse(5);
+    check_plan(plan, 1'b1);
+    load_plan(plan);
+    drive_valid_pct = 100;
+    ready_hold      = 1'b1;
+    start = next_frame_start();
+    stream_from(start - 3);
+    set_enable(1'b1);
+    drive_stop_at = start + 3 * FRAME;
+    drive_on      = 1'b1;
+
+    wait_model(FRAME);
+    wait_input_stall(200, "input not stalled with vis_ready low and one bank per tile");
+    ready_hold = 1'b0;
+    ready_pct  = 50;
+    run_to(start + 2 * FRAME);
+
+    // Core resets while the tiles hold waiting updates. Every update of the
+    // next table is a first update with return once its first period has
+    // passed, so an update left over from before a reset returns a record
+    // that the model does not expect. The input offers a vector in one cycle
+    // of five for the first blocks after each reset, so that a block that
+    // starts before it is complete is read ahead of its last vectors.
+    core_reset_pulse(5);
+    ready_hold = 1'b0;
+    ready_pct  = 100;
+    check_plan(reset_plan, 1'b1);
+    load_plan(reset_plan);
+    for (int round = 0; round <= ROUNDS; round++) begin
+      drive_valid_pct = 20;
+      start = next_frame_start();
+      stream_from(start - 3);
+      set_enable(1'b1);
+      drive_stop_at = start + 3 * FRAME;
+      wait_model(6 * SAMPLES);
+      drive_valid_pct = 100;
+      if (round == ROUNDS)
+        break;
+      wait_model(FRAME + round * SAMPLES);
+      ready_hold = 1'b1;
+      wait_input_stall(200, "input not stalled before the core reset");
+      core_reset_pulse(5);
+      ready_hold = 1'b0;
+      error_expect("ERROR after core reset");
+    end
+    run_to(start + FRAME + 8 * SAMPLES);
   endtask
 
   // Forty small pools in bank 0 give forty updates per block there
@@ -1701,6 +1817,12 @@ module xeng_tb;
       @(posedge clk);
     reg_expect(ADDR_VECTORS, count, "VECTORS while disabled");
     set_enable(1'b1);
+
+    // input held just before the last vector of a block
+    run_to(FRAME + 3 * FRAME + 2 * SAMPLES + SAMPLES - 1);
+    repeat (300)
+      @(posedge clk);
+    drive_stop_at = FRAME + 3 * FRAME + 330;
 
     run_to(drive_stop_at);
     set_enable(1'b0);
