@@ -12,7 +12,7 @@ RTL_ALL    := $(shell python3 -c "import json;print(' '.join(json.load(open('des
 MODELS     := $(wildcard models/*.sv)
 SIM_CELLS  := sim/cells/ICGx2_ASAP7_75t_R.v
 
-.PHONY: all ci check-reset-x model signoff clean
+.PHONY: all ci check-reset-x rate-probe model signoff clean
 
 all: ci
 
@@ -23,6 +23,10 @@ all: ci
 # Everything that CI runs; the README names this target
 ci:
 	bash scripts/ci.sh
+
+# Rated input on full slot-major tables; a listed miss, outside CI
+rate-probe:
+	bash scripts/rate_probe.sh
 
 # Four-state simulation: no control output unknown after reset
 check-reset-x:

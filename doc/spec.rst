@@ -340,8 +340,10 @@ places into bank 0. Over frames 1 to 4 the RTL took 2.016, 2.001 and 2.078
 cycles per vector at offsets 4, 6 and 16, where the reference model's rate
 model gives 2.000. On the netlist of the tile's mutant check, with no
 mutant active, 19 of 180 such tables missed 2.000.
-The bench does not carry these tables, because its runs must pass with no
-mutant on. The shortfall is open.
+These tables are the testbench's ``rate_probe`` run, which is not one of
+sign-off's runs, because those must pass with no mutant on. ``make
+rate-probe`` runs it at offsets 4, 6 and 16 outside CI, and it fails on all
+three (2.016, 2.001 and 2.078). The shortfall is open.
 
 8 Rates and buffer sizes
 ========================

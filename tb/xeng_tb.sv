@@ -1870,6 +1870,49 @@ module xeng_tb;
     finish_run();
   endtask
 
+  // Rate on a full table that keeps the bank rule, filled slot-major from
+  // an offset into bank 0. Not a sign-off run: at offset 16 the RTL misses
+  // the rated input, a miss listed in the specification.
+  task automatic test_rate_probe();
+    int        limit = 20;
+    int        merge = 4;
+    int        frames = 4;
+    int        offset = 0;
+    int        index;
+    int        k;
+    logic [31:0] value;
+    table_plan plan = new();
+    void'($value$plusargs("probe_limit=%d", limit));
+    void'($value$plusargs("probe_merge=%d", merge));
+    void'($value$plusargs("probe_frames=%d", frames));
+    void'($value$plusargs("probe_offset=%d", offset));
+    index = 0;
+    for (int slot = 0; slot < SLOTS; slot++)
+      for (int tile = 0; tile < TILES; tile++) begin
+        k = tile * SLOTS + slot;
+        plan.en[k] = 1'b1;
+        plan.merge[k] = merge;
+        plan.cadence[k] = 1;
+        plan.bank_hint[k] = (index + offset) / limit;
+        index++;
+      end
+    if (!plan.place())
+      fail("table builder found no placement");
+    check_plan(plan, 1'b1);
+    load_plan(plan);
+    drive_valid_pct = 100;
+    ready_pct       = 100;
+    stream_from(FRAME - 3);
+    set_enable(1'b1);
+    run_to(FRAME + frames * FRAME + 320);
+    report_rate("probe_cycles_per_vector", 1, frames, 1'b0);
+    set_enable(1'b0);
+    reg_read(ADDR_UPDATE_STALLS, value);
+    $display("probe UPDATE_STALLS %0d", value);
+    check_rate("probe_cycles_per_vector");
+    finish_run();
+  endtask
+
   // ==========================================================================
   // Main sequence
   // ==========================================================================
@@ -1917,6 +1960,7 @@ module xeng_tb;
       "cadence":       limit_ns = 150000;
       "pause":         limit_ns = 100000;
       "sof_error":     limit_ns = 100000;
+      "rate_probe":    limit_ns = 400000;
       default: begin
         $display("unknown test %s", test_name);
         $display("BENCH FAIL");
@@ -1959,6 +2003,7 @@ module xeng_tb;
       "cadence":       test_cadence();
       "pause":         test_pause();
       "sof_error":     test_sof_error();
+      "rate_probe":    test_rate_probe();
       default:         ;
     endcase
   end
