@@ -11,14 +11,16 @@ Run record: hold cells, ECO and the top's first route
 ==============
 
 The accumulator's ECO, final, view and GDS stages were run again on its
-second route with extraction in a session of its own, and then a second
-time with the lower clock-slew threshold, by their scripts directly (the
-stages before them had not changed in content, but the hold-cell change
-below came in between). The tile was built again from its floorplan with
-``make xtile-views xtile-gds``, and its ECO stage again after the hold
-swaps were added. Each partition went through ``signoff run
-signoff/LEVEL.toml --record``. The top was built through detailed routing
-on those views. Stages ran at 4 threads, detailed routing at 8.
+second route with extraction in a session of its own (``make xacc-views
+xacc-gds``, at 8 threads), and then a second time with the lower
+clock-slew threshold, by their scripts directly at 4 threads, because the
+hold-cell change below had come in between. The tile was built again from
+its floorplan with ``make xtile-views xtile-gds``, and its ECO stage again
+after the hold swaps were added. Each partition went through ``signoff run
+signoff/LEVEL.toml --record``, and ``scripts/scan_shift.sh`` ran on each
+final netlist. The top was built through global routing on those views and
+its detailed route started. Stages ran at 4 threads, detailed routing and
+the ECO at 8.
 
 2 Findings and fixes
 ====================
@@ -93,6 +95,58 @@ The accumulator's five worst clock pins went from 62.1 to 60.8 ps at TT,
 still over 60. The tile's two signal pins at 322.5 ps are loads of a
 26-load net whose driver is already an SLVT BUFx6f, so no swap remains.
 
+2.4 The top on the final views
+------------------------------
+
+The top was built on the partitions' final views. After global route it
+read -74.7 ps setup at SS and +8.1 ps hold at FF, with no overflow, and
+28,390 cells against 18,465 in the previous build on the HB4xp67 hold
+cell. Hold repair inserted 14,090 HB1xp67 after the tree and 831 more after
+global route, 14,918 in all, and about 11,000 of them stand in the queue
+region east of the accumulator (x 260 to 300 um, y 60 to 170 um). They sit
+on the record paths from the accumulator to the top's receive queues::
+
+  u_acc/clk                                160.5 ps  (FF)
+  u_acc/rec4_data[74]   clock to output     291.2    451.7
+  3 x HB1xp67                                        503.3
+  g_receive[4].u_queue.port_data[74]/CLK             497.4
+  slack                                              +8.9
+
+The top's tree builder balances the top's registers to a partition's
+largest clock-tree path in its view (393 ps in the tile, 476 ps in the
+accumulator at SS), not to the mean arrival that the port budgets count
+from. The receive queues therefore capture about 100 ps after the
+accumulator launches, and every record bit needs hold cells. The fix is in
+the views or the top's tree, not in the repair.
+
+The worst setup path is ``in_valid`` into the enables of the input skid
+buffer's clock gates. The enable is ``in_valid & in_ready`` with no
+register between, and a clock gate's clock pin is early on its branch, so
+the 380 ps input budget leaves too little::
+
+  input external delay  380.0  1184.0   (mean arrival 804.0)
+  wire1112, AND3x1, BUFx3      1345.6
+  u_broadcast.g_skid[1].u_gate.u_icg/CLK   1367.7 - 941
+  library setup time (ENA)   68.8
+  slack                     -74.7
+
+An enable that does not depend on ``in_valid`` (the write slot with
+``in_ready``, both registered) writes an unused slot when no vector comes,
+which the skid count ignores. That change was not made in this run.
+
+Detailed routing converged slowly, with every remaining violation in the
+queue region (end-of-line keep-out, shorts and spacing on M2 to M4):
+
+==========  =======  =======  =======  =======  =======  =======
+Iteration   0        1        3        6        9        11
+==========  =======  =======  =======  =======  =======  =======
+Violations  16,432   8,895    4,632    3,118    2,185    1,619
+==========  =======  =======  =======  =======  =======  =======
+
+The route was stopped after iteration 12 (1,581 violations, 5 to 9 minutes
+an iteration at 8 threads), because it was no longer converging. The top
+needs fewer hold cells in that region before it is routed again.
+
 3 Results
 =========
 
@@ -119,6 +173,10 @@ Power                            26.3 mW         55.5 mW
 Wire length                      150,018 um      471,262 um
 ===============================  ==============  ==============
 
+Scan shift passes on both final netlists: the tile's chain of 4,087
+flip-flops and the accumulator's two of 7,733 and 7,734, every bit of a
+pattern shifted through in the chain's length.
+
 The accumulator's hold miss and port skew have one cause. Its free branch
 is delayed to meet the clock-gate branches, and the leaves of banks 6 and
 7, at the far end, arrive up to 76 ps after the mean at SS. A capture that
@@ -129,7 +187,16 @@ clock-tree stage.
 4 Not run
 =========
 
+The top has no detailed route, ECO, GDS or sign-off run, and flat timing,
+clock insertion, the design-targets check and scan shift at the top were
+not run. ``make rate-probe`` was run and fails as listed in the
+specification, section 7. The CI run (``make ci`` in a clean clone with an
+empty HOME) passed 12 of 12 at commit 7a8381c, in about 16 minutes.
+
 The accumulator was not rebuilt with the new hold cell. Its database was
-made by the previous hold setting, so ``make`` rebuilds it from the tree.
-The top was run with ``make -o`` on the accumulator's views and GDS, which
-kept that database.
+made by the previous hold setting, so ``make`` rebuilds it from the tree. A
+``make`` of the top started that rebuild. Its tree and global route
+finished (+0.3 ps setup, +5.9 ps hold at FF, 60,573 cells, clock latency
+355 to 489 ps at SS) and its detailed route was stopped after 19 minutes,
+so that the top could use the routed accumulator. The top was then run
+with ``make -o`` on the accumulator's views, GDS and final database.

@@ -13,26 +13,28 @@ the wire estimate of the stage reached (placement, global route, or
 extraction once routed). Hold is not analysed before the clock tree.
 Overflow is the global router's. DRC is the detailed router's count.
 
-==========  =====  ==============  ===========  ========  ======  ========  =====  =========  ===========  ======================
-Date        Level  Stage reached   RTL          WNS (ps)  TNS     Hold      Over-  DRC        Cell area    Record
-                                                                            flow              (um2)
-==========  =====  ==============  ===========  ========  ======  ========  =====  =========  ===========  ======================
-2026-12-22  xacc   detailed place  first        +6.0      0       --        0      --         6,428        2026-12-22-partitions
-2026-12-22  xtile  detailed place  first        +24.2     0       --        0      --         3,398        2026-12-22-partitions
-2026-12-22  xacc   detailed place  arbitration  +6.6      0       --        0      --         7,631        2026-12-22-partitions
-                                   in progress
-2026-12-22  xacc   detailed place  out-of-order +3.6      0       --        0      --         --           2026-12-22-partitions
-                                   arbitration
-2026-12-22  xeng   global place    64-bit       -1,729    -1.27e6  --       --     --         2,506        2026-12-22-partitions
-                                   update word
-2026-12-23  xtile  global route    same         +24.9     0        +8.2     0      --         3,782        2026-12-23-clock-trees
-2026-12-23  xacc   routed, GDS     same         -40.1     -3,031   +1.7     0      0          10,144       2026-12-23-clock-trees
-2026-12-23  xeng   global route    same         -276      --       -271     0      --         3,637        2026-12-23-clock-trees
-2026-12-23  xtile  routed, GDS     same         -29.2     --       +6.3      0      0          3,781        2026-12-23-signoff
-2026-12-23  xacc   routed, GDS     same         +4.4      0        -19.6     0      0          --           2026-12-23-signoff
-2026-12-23  xeng   global route    same         -9.5      --       -4.0      0      --         --           2026-12-23-signoff
-2026-12-23  xacc   routed, GDS     same         +6.2      0        -17.0     0      0          10,284       2026-12-23-hold-cells
+==========  =====  ===============  ============  ========  =======  =====  =====  =====  =========  ======================
+Date        Level  Stage reached    RTL           WNS (ps)  TNS      Hold   Over-  DRC    Cell area  Record
+                                                                            flow          (um2)
+==========  =====  ===============  ============  ========  =======  =====  =====  =====  =========  ======================
+2026-12-22  xacc   detailed place   first         +6.0      0        --     0      --     6,428      2026-12-22-partitions
+2026-12-22  xtile  detailed place   first         +24.2     0        --     0      --     3,398      2026-12-22-partitions
+2026-12-22  xacc   detailed place   arbitration   +6.6      0        --     0      --     7,631      2026-12-22-partitions
+                                    in progress
+2026-12-22  xacc   detailed place   out-of-order  +3.6      0        --     0      --     --         2026-12-22-partitions
+                                    arbitration
+2026-12-22  xeng   global place     64-bit        -1,729    -1.27e6  --     --     --     2,506      2026-12-22-partitions
+                                    update word
+2026-12-23  xtile  global route     same          +24.9     0        +8.2   0      --     3,782      2026-12-23-clock-trees
+2026-12-23  xacc   routed, GDS      same          -40.1     -3,031   +1.7   0      0      10,144     2026-12-23-clock-trees
+2026-12-23  xeng   global route     same          -276      --       -271   0      --     3,637      2026-12-23-clock-trees
+2026-12-23  xtile  routed, GDS      same          -29.2     --       +6.3   0      0      3,781      2026-12-23-signoff
+2026-12-23  xacc   routed, GDS      same          +4.4      0        -19.6  0      0      --         2026-12-23-signoff
+2026-12-23  xeng   global route     same          -9.5      --       -4.0   0      --     --         2026-12-23-signoff
+2026-12-23  xacc   routed, GDS      same          +6.2      0        -17.0  0      0      10,284     2026-12-23-hold-cells
                    (ECO again)
-2026-12-23  xtile  routed, GDS     same         +19.9     0        +2.2      0      0          3,808        2026-12-23-hold-cells
+2026-12-23  xtile  routed, GDS      same          +19.9     0        +2.2   0      0      3,808      2026-12-23-hold-cells
                    (HB1 hold)
-==========  =====  ==============  ===========  ========  ======  ========  =====  =========  ===========  ======================
+2026-12-23  xeng   global route     same          -74.7     -175     +8.1   0      1,581  3,582      2026-12-23-hold-cells
+                   (route stopped)
+==========  =====  ===============  ============  ========  =======  =====  =====  =====  =========  ======================

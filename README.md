@@ -8,22 +8,27 @@ partition integrates them in eight SRAM banks behind a crossbar, and the top
 level broadcasts the input, queues the finished visibilities and holds the
 register port. It has 22 SRAMs.
 
-**The design is not signed off.** Both partitions are routed with no
-router violation, filled, streamed to GDS and written out as views. The
-tile's full sign-off run fails on setup (-29.2 ps at SS on 31 broadcast
-inputs), on routing-rule and deck violations that the ECO stage caused by
-saving its database after extraction (fixed in the flow, not yet rebuilt),
-on its mutant score and on one gate-level run (bench fixed, not yet rerun).
-The top has been taken through global routing on the routed partitions'
-views (-9.5 ps setup, -4.0 ps hold). See *Open items* and
-`runs/2026-12-23-signoff.rst`.
+**The design is not signed off.** The tile passes every sign-off item but
+one: two signal pins at 322.5 ps against the 320 ps slew limit. The
+accumulator fails one hold endpoint (-17.0 ps at FF) and its port-register
+skew and clock slew, all from the late far leaves of its clock tree. The
+top reached global routing on the partitions' final views, and its detailed
+route was stopped at 1,581 violations because it was not converging; see
+*Open items*,
+`runs/2026-12-23-hold-cells.rst` and `signoff/pending`.
+
+![Cross-multiply tile after routing](doc/images/xtile_route.png)
+
+*The cross-multiply tile (143.0 x 50.2 um) after detailed routing, with the
+two block-buffer register files and the table at the top edge. Made by
+`scripts/layout_picture.tcl` (`make doc/images/xtile_route.png`).*
 
 ![Accumulator partition after routing](doc/images/xacc_route.png)
 
 *The accumulator partition (260.0 x 108.0 um) after detailed routing: the
 eight bank SRAMs in one row, four each side of the crossbar, the update
 ports on the north and south edges and the record ports on the east edge.
-Made by `scripts/layout_picture.tcl` (`make doc/images/xacc_route.png`).*
+Made the same way (`make doc/images/xacc_route.png`).*
 
 ## Targets and results
 
@@ -34,15 +39,16 @@ views and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS with OCV | 941 ps | xacc routed and extracted (sign-off): worst setup -40.1 ps, 241 of 31,798 endpoints; hold +1.7 ps. xtile after global route: +24.9 ps setup, +8.2 ps hold (estimate). Top after global route on the partitions' clock-tree views: -276 ps setup, -271 ps hold | `runs/2026-12-23-clock-trees.rst` |
+| Core clock at SS with OCV | 941 ps | sign-off: xtile +19.9 ps setup, +2.2 ps hold; xacc +6.2 ps setup, -17.0 ps hold (one endpoint). Top after global route on the final views: -74.7 ps setup (an input into a clock-gate enable), +8.1 ps hold | `runs/2026-12-23-hold-cells.rst` |
 | Throughput | 2.000 cycles per vector | 2.000 (workload), 2.000 (rollover) | testbench, `make ci` |
 | Update latency | 6 cycles | 6 cycles on every bank, on the RTL and on the accumulator's clock-tree netlist | `make update-latency` |
-| Insertion delay, skew | 595 ps, 100 ps | inside the partitions at SS: xtile 282 to 345 ps, xacc 301 to 396 ps (spread 95 ps); the top's tree balanced to them reads up to 1.1 ns, so the flat figures are not met | `runs/2026-12-23-clock-trees.rst` |
-| Utilization | tiles 54%, accumulator 46% | floorplan (synthesized cells) 54.2% and 46.4%; routed xacc 58.2%, xtile 64.2% after global route | `runs/2026-12-23-clock-trees.rst` |
-| SLVT share | at most 28% | xtile 6.2%, xacc 7.3%, top 5.2% | stage reports |
+| Insertion delay, skew | 595 ps, 100 ps | inside the partitions at SS (flow extraction): xtile 365 to 427 ps, xacc 328 to 476 ps; the top's tree after global route spans 148 to 847 ps, so neither target is met | `runs/2026-12-23-hold-cells.rst` |
+| Port-register spread | 5% of the period (47 ps) | xtile passes; xacc 75.7 ps at SS on 19 of 1,062 port registers | sign-off, `runs/2026-12-23-hold-cells.rst` |
+| Utilization | tiles 54%, accumulator 46% | routed, without fill: xtile 64.9%, xacc 58.7%; the proposed outline for RTL freeze (specification, section 4.1) meets both | `runs/2026-12-23-hold-cells.rst` |
+| SLVT share | at most 28% | xtile 5.8%, xacc 8.8%, top 2.4% | stage reports |
 | Static IR drop | 3% (2% top, 1% partitions) | xacc 0.21% (sign-off, over its M6 pins) | `build/signoff/xacc` |
-| Cells | about 110,000 | synthesis: xtile 22,197 (x4), xacc 38,065, top 11,112, about 138,000; placed and routed xacc 54,290 without fill | `runs/2026-12-23-clock-trees.rst` |
-| Constraints | limits files | early sign-off passes at every level; full run of xacc: lock, design, bench, coverage, constrained, sdc, exceptions pass | CI, `build/signoff/xacc` |
+| Cells | about 110,000 | synthesis: xtile 22,300 (x4), xacc 37,915, about 140,000 with the top; routed without fill xtile 27,004, xacc 55,591 | `runs/2026-12-23-hold-cells.rst` |
+| Scan shift | every chain shifts | xtile (4,087 flops) and xacc (7,733 and 7,734) pass on their final netlists; the top not run | `scripts/scan_shift.sh` |
 
 ## Layout of the repository
 
@@ -86,7 +92,8 @@ Other targets: `make <level>-synth`, `make <level>-place`, `make
 `make <level>-views` and the stages between them (see `flow/flow.mk`),
 `make <level>-check-floorplan`, `make model` (reference model and Murphi
 models), `make model-faults`, `make check-reset-x`, `make scan-shift`,
-`make update-latency`, `make flat-timing`, `make clock-insertion`, `make
+`make update-latency`, `make rate-probe` (a listed miss: it fails, see
+*Open items*), `make flat-timing`, `make clock-insertion`, `make
 design-targets`. `make signoff` builds every level to GDS, runs the
 sign-off command on each and then the project's own checks; it takes
 hours and runs outside CI.
@@ -96,17 +103,22 @@ hours and runs outside CI.
 The open items of each level are listed, with their reasons, in
 `signoff/pending`. The main ones:
 
-* Routing rules and DRC of both partitions: rebuild from the ECO stage with
-  extraction in its own session.
-* Setup of the tile's broadcast inputs: hold cells on those inputs follow a
-  port-register spread of about 100 ps between the free and gated branches
-  of the tile's tree.
-* The tile's mutant score (83.3%, bar 85%) and the gate-level `registers`
-  run after the bench change.
-* The accumulator's second route has not had a full sign-off run.
-* The top's detailed route, GDS and sign-off; its clock latency reaches
-  920 ps at SS against the 595 ps insertion target.
-* Flat timing, clock insertion, scan shift at the top and `make signoff`
-  from a clean checkout.
+* The tile's two slew pins: repair before routing needs a larger slew
+  margin, which takes a rebuild from placement.
+* The accumulator's hold endpoint, port-register skew and clock slew: its
+  free branch reaches banks 6 and 7 up to 76 ps after the mean, so its tree
+  must be rebuilt. Its database also predates the flow's smaller hold cell.
+* The top: its clock tree balances the top's registers to the partitions'
+  largest insertion delay, not their mean, so its receive queues capture
+  about 100 ps after the accumulator launches and hold repair put 14,918
+  delay cells there, where detailed routing converges slowly. An input
+  (`in_valid`) drives the skid buffer's clock-gate enables with no register
+  between (-74.7 ps at global route). Insertion delay (595 ps) and skew
+  (100 ps) are not met.
+* The rated input of one vector every two cycles is missed on some full
+  tables that keep the bank rule: 2.078 cycles per vector at worst where the
+  reference model gives 2.000 (`make rate-probe`, specification section 7).
+* Flat timing, clock insertion and scan shift at the top, and `make
+  signoff` from a clean checkout.
 * Size is over the estimates (specification, section 2), and the routed
-  utilization is over the partition targets.
+  utilization is over the partition targets until the outline grows.
