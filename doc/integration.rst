@@ -22,14 +22,14 @@ The budgets below hold at the slice's ports. Each counts from the mean clock
 arrival at the slice's port registers, so the spine must deliver ``clk`` to
 the corner-turn buffer, the slice and the packetizer with matched latency.
 
-===========================  ==========================================
-Ports                        Budget outside the slice
-===========================  ==========================================
-``in_*`` (and ``in_ready``)  380 ps
+=============================  ========================================
+Ports                          Budget outside the slice
+=============================  ========================================
+``in_*`` (and ``in_ready``)    380 ps
 ``vis_*`` (and ``vis_ready``)  470 ps
-``reg_*``                    45% of the ``rclk`` period each way
-``scan_*``                   half of the period each way
-===========================  ==========================================
+``reg_*``                      45% of the ``rclk`` period each way
+``scan_*``                     half of the period each way
+=============================  ========================================
 
 ``rclk`` is asynchronous to ``clk``. ``scan_en`` is not registered and must
 be held low in functional operation.

@@ -176,16 +176,16 @@ vector rotated by 2t antennas: tile antenna *k* is array antenna
 by slot as in the following table, and gives them to array antennas
 i = (p + 2t) mod 16 and j = (q + 2t) mod 16.
 
-=========  ======================================================
-Slot       Tile pair {p, q}
-=========  ======================================================
-0 to 3     {0,0}, {1,1}, {8,8}, {9,9}
-4, 5       {0,8}, {1,9}
-6 + 4(d-1)  {0, d}
-7 + 4(d-1)  {8, (8+d) mod 16}
-8 + 4(d-1)  {1, 1+d}
-9 + 4(d-1)  {9, (9+d) mod 16}
-=========  ======================================================
+===========  ====================================================
+Slot         Tile pair {p, q}
+===========  ====================================================
+0 to 3       {0,0}, {1,1}, {8,8}, {9,9}
+4, 5         {0,8}, {1,9}
+6 + 4(d-1)   {0, d}
+7 + 4(d-1)   {8, (8+d) mod 16}
+8 + 4(d-1)   {1, 1+d}
+9 + 4(d-1)   {9, (9+d) mod 16}
+===========  ====================================================
 
 The last four rows hold for each distance d from 1 to 7, so slots 6 to 33
 are {0,1}, {8,9}, {1,2}, {9,10}, {0,2}, {8,10}, and so on up to {0,7},

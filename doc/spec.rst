@@ -309,8 +309,8 @@ Check                      Target
 ``make clock-insertion``   insertion delay at most 595 ps and skew at most
                            100 ps to every flip-flop and SRAM clock pin
 ``make design-targets``    SLVT share, utilization, channel widths
-``make <level>-check-      floorplan and scan settings of a placed level
-floorplan``
+``make <level>-check-``    floorplan and scan settings of a placed level
+``floorplan``
 ``make model-check``       the reference model's self-checks
 =========================  ===================================================
 

@@ -45,17 +45,17 @@ The figures after detailed placement are below. The third row used
 accumulator RTL whose new arbitration was still being written, and is kept
 only as a size and timing indication.
 
-============================  ============  ============  ==================
-Figure                        xtile         xacc          xacc, arbitration
-                                                          in progress
-============================  ============  ============  ==================
-cells                         21,958        36,832        50,396
-die (um)                      143.0 x 50.2  260.0 x 113.9 260.0 x 113.9
-utilization                   58.9%         50.3%         51.1%
-SLVT share                    10.9%         4.1%          4.2%
-worst setup slack             +24.2 ps      +6.0 ps       +6.6 ps
-global route overflow         0             0             0
-============================  ============  ============  ==================
+============================  ============  =============  ==================
+Figure                        xtile         xacc           xacc, arbitration
+                                                           in progress
+============================  ============  =============  ==================
+cells                         21,958        36,832         50,396
+die (um)                      143.0 x 50.2  260.0 x 113.9  260.0 x 113.9
+utilization                   58.9%         50.3%          51.1%
+SLVT share                    10.9%         4.1%           4.2%
+worst setup slack             +24.2 ps      +6.0 ps        +6.6 ps
+global route overflow         0             0              0
+============================  ============  =============  ==================
 
 The worst tile path is the scan chain's last flip-flop to ``scan_out``
 through three wire buffers, against the 65% output budget::

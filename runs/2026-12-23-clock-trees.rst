@@ -3,9 +3,9 @@
    2026-12-23-clock-trees.rst : first clock trees and routes of every level
    ============================================================================
 
-======================================
+=======================================
 Run record: clock trees and first route
-======================================
+=======================================
 
 1 What was run
 ==============

@@ -3,9 +3,9 @@
    2026-12-23-hold-cells.rst : hold cells, ECO swaps, top's first route
    ============================================================================
 
-====================================================
+=====================================================
 Run record: hold cells, ECO and the top's first route
-====================================================
+=====================================================
 
 1 What was run
 ==============
@@ -19,7 +19,8 @@ its floorplan with ``make xtile-views xtile-gds``, and its ECO stage again
 after the hold swaps were added. Each partition went through ``signoff run
 signoff/LEVEL.toml --record``, and ``scripts/scan_shift.sh`` ran on each
 final netlist. The top was built through global routing on those views and
-its detailed route started. Stages ran at 4 threads, detailed routing and
+its detailed route started, then built again from its floorplan on views
+with the change of section 2.5. Stages ran at 4 threads, detailed routing and
 the ECO at 8.
 
 2 Findings and fixes
@@ -145,7 +146,46 @@ Violations  16,432   8,895    4,632    3,118    2,185    1,619
 
 The route was stopped after iteration 12 (1,581 violations, 5 to 9 minutes
 an iteration at 8 threads), because it was no longer converging. The top
-needs fewer hold cells in that region before it is routed again.
+needs fewer hold cells in that region before it is routed again, which
+section 2.5 gives.
+
+2.5 Clock-tree paths at the mean
+--------------------------------
+
+At global route the top's registers sat late against the partitions' mean
+arrival by the difference between a block's latest register and its mean:
+
+==========================  =========  ==========  =========  =======
+Clock arrival at SS         Block pin  Block mean  Top's      Late by
+                                                   registers
+==========================  =========  ==========  =========  =======
+``u_acc``, receive queues   244.8 ps   379 ps      766.5 ps   143 ps
+``u_tile0``, broadcast      313.4 ps   384 ps      739.4 ps   42 ps
+==========================  =========  ==========  =========  =======
+
+The views now give both clock-tree paths as the block's mean register
+arrival at the view's corner. The top was built again from its floorplan on
+those views, with the partitions' databases unchanged:
+
+============================  ==============  ==============
+xeng, global route            latest          mean arrival
+                              register as     as clock-tree
+                              clock-tree      path
+                              path
+============================  ==============  ==============
+Hold cells                    14,918          7,671
+Cells                         28,390          21,164
+Setup WNS at SS               -74.7 ps        -40.9 ps
+Hold WNS at FF                +8.1 ps         +8.8 ps
+Clock latency at SS           148 to 847 ps   147 to 782 ps
+============================  ==============  ==============
+
+The worst setup paths are now inputs into clock-gate enables: ``in_valid``
+into the skid buffer's gates (-40.9 and -22.2 ps) and ``vis_ready`` into
+the output queue's gates (-34.4 and -1.5 ps). Each enable is an input port
+combined with registered state, and a gate's clock pin sits early on its
+branch. Registering the enables, or gating on registered state alone, is
+an RTL change that this run did not make.
 
 3 Results
 =========

@@ -3,9 +3,9 @@
    2026-12-23-signoff.rst : partitions through sign-off, top on routed views
    ============================================================================
 
-====================================
+======================================
 Run record: sign-off of the partitions
-====================================
+======================================
 
 1 What was run
 ==============

@@ -37,4 +37,6 @@ Date        Level  Stage reached    RTL           WNS (ps)  TNS      Hold   Over
                    (HB1 hold)
 2026-12-23  xeng   global route     same          -74.7     -175     +8.1   0      1,581  3,582      2026-12-23-hold-cells
                    (route stopped)
+2026-12-23  xeng   global route     same          -40.9     -106     +8.8   0      --     3,197      2026-12-23-hold-cells
+                   (mean views)
 ==========  =====  ===============  ============  ========  =======  =====  =====  =====  =========  ======================

@@ -12,8 +12,8 @@ register port. It has 22 SRAMs.
 one: two signal pins at 322.5 ps against the 320 ps slew limit. The
 accumulator fails one hold endpoint (-17.0 ps at FF) and its port-register
 skew and clock slew, all from the late far leaves of its clock tree. The
-top reached global routing on the partitions' final views, and its detailed
-route was stopped at 1,581 violations because it was not converging; see
+top reached global routing on the partitions' final views (-40.9 ps setup
+at SS, +8.8 ps hold at FF, no overflow) but has no detailed route yet; see
 *Open items*,
 `runs/2026-12-23-hold-cells.rst` and `signoff/pending`.
 
@@ -39,10 +39,10 @@ views and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS with OCV | 941 ps | sign-off: xtile +19.9 ps setup, +2.2 ps hold; xacc +6.2 ps setup, -17.0 ps hold (one endpoint). Top after global route on the final views: -74.7 ps setup (an input into a clock-gate enable), +8.1 ps hold | `runs/2026-12-23-hold-cells.rst` |
+| Core clock at SS with OCV | 941 ps | sign-off: xtile +19.9 ps setup, +2.2 ps hold; xacc +6.2 ps setup, -17.0 ps hold (one endpoint). Top after global route on the final views: -40.9 ps setup (inputs into clock-gate enables), +8.8 ps hold | `runs/2026-12-23-hold-cells.rst` |
 | Throughput | 2.000 cycles per vector | 2.000 (workload), 2.000 (rollover) | testbench, `make ci` |
 | Update latency | 6 cycles | 6 cycles on every bank, on the RTL and on the accumulator's clock-tree netlist | `make update-latency` |
-| Insertion delay, skew | 595 ps, 100 ps | inside the partitions at SS (flow extraction): xtile 365 to 427 ps, xacc 328 to 476 ps; the top's tree after global route spans 148 to 847 ps, so neither target is met | `runs/2026-12-23-hold-cells.rst` |
+| Insertion delay, skew | 595 ps, 100 ps | inside the partitions at SS (flow extraction): xtile 365 to 427 ps, xacc 328 to 476 ps; the top's tree after global route spans 147 to 782 ps, so neither target is met | `runs/2026-12-23-hold-cells.rst` |
 | Port-register spread | 5% of the period (47 ps) | xtile passes; xacc 75.7 ps at SS on 19 of 1,062 port registers | sign-off, `runs/2026-12-23-hold-cells.rst` |
 | Utilization | tiles 54%, accumulator 46% | routed, without fill: xtile 64.9%, xacc 58.7%; the proposed outline for RTL freeze (specification, section 4.1) meets both | `runs/2026-12-23-hold-cells.rst` |
 | SLVT share | at most 28% | xtile 5.8%, xacc 8.8%, top 2.4% | stage reports |
@@ -108,13 +108,12 @@ The open items of each level are listed, with their reasons, in
 * The accumulator's hold endpoint, port-register skew and clock slew: its
   free branch reaches banks 6 and 7 up to 76 ps after the mean, so its tree
   must be rebuilt. Its database also predates the flow's smaller hold cell.
-* The top: its clock tree balances the top's registers to the partitions'
-  largest insertion delay, not their mean, so its receive queues capture
-  about 100 ps after the accumulator launches and hold repair put 14,918
-  delay cells there, where detailed routing converges slowly. An input
-  (`in_valid`) drives the skid buffer's clock-gate enables with no register
-  between (-74.7 ps at global route). Insertion delay (595 ps) and skew
-  (100 ps) are not met.
+* The top: the inputs `in_valid` and `vis_ready` drive clock-gate enables
+  with no register between (-40.9 ps at global route). Its first detailed
+  route stopped converging at 1,581 violations under 14,918 hold cells; the
+  views now give the partitions' mean clock arrival to the top's tree, which
+  halved the hold cells, and the top has not been routed since. Insertion
+  delay (595 ps) and skew (100 ps) are not met.
 * The rated input of one vector every two cycles is missed on some full
   tables that keep the bank rule: 2.078 cycles per vector at worst where the
   reference model gives 2.000 (`make rate-probe`, specification section 7).
