@@ -94,6 +94,7 @@ proc slower {inst} {
 set hold_target 2.0
 set hold_setup_margin 10.0
 set hold_swaps 0
+set spent {}
 # A swapped cell can sit on other endpoints' setup paths too
 set setup_floor [expr {min([sta::time_sta_ui [sta::worst_slack_cmd max]], $hold_setup_margin)}]
 for {set round 0} {$round < 4} {incr round} {
@@ -114,7 +115,14 @@ for {set round 0} {$round < 4} {incr round} {
   }
 
   foreach {endpoint_name drivers} $work {
-    set endpoint [get_pins $endpoint_name]
+    # An endpoint that gained nothing in a round is not tried again
+    if {[dict exists $spent $endpoint_name]} continue
+    set gained 0
+    # An endpoint may be an output port
+    set endpoint [get_pins -quiet $endpoint_name]
+    if {$endpoint eq ""} {
+      set endpoint [get_ports $endpoint_name]
+    }
     foreach name $drivers {
       set inst [sta::sta_to_db_inst [get_cells $name]]
       if {[[$inst getMaster] isSequential]} continue
@@ -123,15 +131,23 @@ for {set round 0} {$round < 4} {incr round} {
       set before_hold [get_property $endpoint slack_min]
       set old [$inst getMaster]
       $inst swapMaster $master
+      # The whole design's worst setup is read only for a swap that the
+      # endpoint itself keeps
       set hold [get_property $endpoint slack_min]
-      set setup [get_property $endpoint slack_max]
-      set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
-      if {$hold <= $before_hold || $setup < $hold_setup_margin || $worst < $setup_floor} {
+      set keep [expr {$hold > $before_hold && [get_property $endpoint slack_max] >= $hold_setup_margin}]
+      if {$keep && [sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_floor} {
+        set keep 0
+      }
+      if {!$keep} {
         $inst swapMaster $old
         continue
       }
       incr hold_swaps
+      set gained 1
       if {$hold >= $hold_target} break
+    }
+    if {!$gained} {
+      dict set spent $endpoint_name 1
     }
   }
 }
