@@ -180,6 +180,11 @@ Hold WNS at FF                +8.1 ps         +8.8 ps
 Clock latency at SS           148 to 847 ps   147 to 782 ps
 ============================  ==============  ==============
 
+Detailed routing of this build reached 0 violations in 7 iterations and
+22 minutes at 8 threads (7,029, 1,422, 1,035, 20, 2, 2, 0), where the first
+build had stopped converging. The routed top reads -40.8 ps setup at SS
+and +8.0 ps hold at FF on the router's estimate.
+
 The worst setup paths are now inputs into clock-gate enables: ``in_valid``
 into the skid buffer's gates (-40.9 and -22.2 ps) and ``vis_ready`` into
 the output queue's gates (-34.4 and -1.5 ps). Each enable is an input port
@@ -227,7 +232,10 @@ clock-tree stage.
 4 Not run
 =========
 
-The top has no detailed route, ECO, GDS or sign-off run, and flat timing,
+The top's ECO stage did not finish. Its hold-swap loop ran for over an
+hour on the first try, and after the change that reads the worst setup
+only for kept swaps it was stopped again after 14 minutes, so the top has
+no final database, GDS or sign-off run, and flat timing,
 clock insertion, the design-targets check and scan shift at the top were
 not run. ``make rate-probe`` was run and fails as listed in the
 specification, section 7. The CI run (``make ci`` in a clean clone with an

@@ -39,4 +39,6 @@ Date        Level  Stage reached    RTL           WNS (ps)  TNS      Hold   Over
                    (route stopped)
 2026-12-23  xeng   global route     same          -40.9     -106     +8.8   0      --     3,197      2026-12-23-hold-cells
                    (mean views)
+2026-12-23  xeng   detailed route   same          -40.8     --       +8.0   0      0      --         2026-12-23-hold-cells
+                   (mean views)
 ==========  =====  ===============  ============  ========  =======  =====  =====  =====  =========  ======================

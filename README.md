@@ -12,16 +12,24 @@ register port. It has 22 SRAMs.
 one: two signal pins at 322.5 ps against the 320 ps slew limit. The
 accumulator fails one hold endpoint (-17.0 ps at FF) and its port-register
 skew and clock slew, all from the late far leaves of its clock tree. The
-top reached global routing on the partitions' final views (-40.9 ps setup
-at SS, +8.8 ps hold at FF, no overflow) but has no detailed route yet; see
-*Open items*,
+top is routed on the partitions' final views with no router violation
+(-40.8 ps setup at SS, +8.0 ps hold at FF, router's estimate), but has no
+ECO, GDS or sign-off run yet; see *Open items*,
 `runs/2026-12-23-hold-cells.rst` and `signoff/pending`.
+
+![The slice after detailed routing](doc/images/xeng_detail_route.png)
+
+*The slice (318.0 x 238.5 um) after detailed routing of the top, with no
+router violation: tiles 0 and 1 on the north side, 2 and 3 on the south,
+the accumulator between them with its M7 crossings, and the queue region
+to its east. Made by `scripts/layout_picture.tcl` from the routed database
+(`make doc/images/xeng_detail_route.png`).*
 
 ![Cross-multiply tile after routing](doc/images/xtile_route.png)
 
 *The cross-multiply tile (143.0 x 50.2 um) after detailed routing, with the
-two block-buffer register files and the table at the top edge. Made by
-`scripts/layout_picture.tcl` (`make doc/images/xtile_route.png`).*
+two block-buffer register files and the table at the top edge. Made the
+same way (`make doc/images/xtile_route.png`).*
 
 ![Accumulator partition after routing](doc/images/xacc_route.png)
 
@@ -109,11 +117,13 @@ The open items of each level are listed, with their reasons, in
   free branch reaches banks 6 and 7 up to 76 ps after the mean, so its tree
   must be rebuilt. Its database also predates the flow's smaller hold cell.
 * The top: the inputs `in_valid` and `vis_ready` drive clock-gate enables
-  with no register between (-40.9 ps at global route). Its first detailed
-  route stopped converging at 1,581 violations under 14,918 hold cells; the
-  views now give the partitions' mean clock arrival to the top's tree, which
-  halved the hold cells, and the top has not been routed since. Insertion
-  delay (595 ps) and skew (100 ps) are not met.
+  with no register between (-40.8 ps after routing). Its first detailed
+  route stopped converging at 1,581 violations under 14,918 hold cells; with
+  the views giving the partitions' mean clock arrival to the top's tree the
+  hold cells halved and the route reached 0 violations in 22 minutes. Its
+  ECO stage's hold-swap loop is too slow at the top and did not finish, so
+  it has no GDS or sign-off run. Insertion delay (595 ps) and skew (100 ps)
+  are not met.
 * The rated input of one vector every two cycles is missed on some full
   tables that keep the bank rule: 2.078 cycles per vector at worst where the
   reference model gives 2.000 (`make rate-probe`, specification section 7).
