@@ -91,7 +91,11 @@ proc slower {inst} {
   return [[ord::get_db] findMaster $slower]
 }
 
+# Only endpoints that miss hold are worked on, each up to the target. At
+# the top, with every endpoint under 2 ps taken, a round of 500 endpoints
+# with an incremental timing update per trial swap ran past an hour.
 set hold_target 2.0
+set hold_select 0.0
 set hold_setup_margin 10.0
 set hold_swaps 0
 set spent {}
@@ -99,7 +103,8 @@ set spent {}
 set setup_floor [expr {min([sta::time_sta_ui [sta::worst_slack_cmd max]], $hold_setup_margin)}]
 for {set round 0} {$round < 4} {incr round} {
   set ends [find_timing_paths -path_delay min -sort_by_slack -group_path_count 500 \
-    -endpoint_path_count 1 -slack_max $hold_target]
+    -endpoint_path_count 1 -slack_max $hold_select]
+  puts "Hold round $round: [llength $ends] endpoints under $hold_select ps"
   if {![llength $ends]} break
 
   # Paths go stale at the first swap, so their pins are taken by name first
