@@ -54,13 +54,17 @@ module xeng_broadcast
 
   assign push = in_valid & in_ready;
 
+  // The entry at the write pointer is free whenever in_ready is high, so it
+  // is loaded in every such cycle and a push only moves the pointer. The
+  // clock gate's enable then comes from registers alone, and in_valid, with
+  // its 380 ps outside, reaches flop inputs only.
   for (genvar k = 0; k < SKID_DEPTH; k++) begin : g_skid
     logic                 entry_clk;
     logic [VECTOR_BITS:0] entry;
 
     xeng_clock_gate u_gate (
       .clk         (clk),
-      .enable      (push & (skid_write_pointer == 1'(k))),
+      .enable      (in_ready & (skid_write_pointer == 1'(k))),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -229,5 +233,12 @@ module xeng_broadcast
 
   skid_underflow: assert property (@(posedge clk) disable iff (!rst_n)
     !(pop && !head_valid));
+
+  // in_ready is high only with a free entry, the one at the write pointer
+  skid_ready_free: assert property (@(posedge clk) disable iff (!rst_n)
+    in_ready |-> (skid_count != 2'd2));
+
+  skid_write_free: assert property (@(posedge clk) disable iff (!rst_n)
+    (skid_count == 2'd1) |-> (skid_write_pointer != skid_read_pointer));
 
 endmodule

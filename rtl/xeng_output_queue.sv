@@ -174,32 +174,44 @@ module xeng_output_queue
   // --------------------------------------------------------------------------
 
   logic                   output_clk;
+  logic                   output_fill;
   logic                   output_load;
   logic                   second_clk;
+  logic                   second_fill;
   logic                   second_load;
   logic [RECORD_BITS-1:0] output_data;
   logic [RECORD_BITS-1:0] second_data;
 
-  // vis_ready only drives the clock gate enables and the two valid flops.
-  assign output_load = (vis_ready || !vis_valid) && (second_valid || stored_valid);
-  assign second_load = vis_valid && !vis_ready && !second_valid && stored_valid;
+  // vis_ready has 470 ps outside, and a clock gate takes its enable well
+  // before its registers' clock edge, so vis_ready reaches flop inputs only:
+  // the output register's hold select and the two valid flops. The gates'
+  // enables come from registers. The output register is clocked whenever a
+  // word waits and holds its value unless it may load; the second register
+  // is clocked whenever it is free behind a valid output, and its copy
+  // counts only when second_valid is set.
+  assign output_fill = second_valid || stored_valid;
+  assign output_load = (vis_ready || !vis_valid) && output_fill;
+  assign second_fill = vis_valid && !second_valid && stored_valid;
+  assign second_load = second_fill && !vis_ready;
 
   xeng_clock_gate u_output_gate (
     .clk         (clk),
-    .enable      (output_load),
+    .enable      (output_fill),
     .test_enable (scan_en),
     .gated_clk   (output_clk)
   );
 
   xeng_clock_gate u_second_gate (
     .clk         (clk),
-    .enable      (second_load),
+    .enable      (second_fill),
     .test_enable (scan_en),
     .gated_clk   (second_clk)
   );
 
   always_ff @(posedge output_clk) begin
-    output_data <= second_valid ? second_data : stored_data;
+    if (output_load) begin
+      output_data <= second_valid ? second_data : stored_data;
+    end
   end
 
   always_ff @(posedge second_clk) begin
