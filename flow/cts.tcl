@@ -101,6 +101,178 @@ proc driver {net} {
   return {}
 }
 
+# The tree builder left some of its buffers far from what they drive: at the
+# top, the leaf buffers of the broadcast stage's gated clock stood in the
+# south channel, 50 to 130 um from their registers in the west strip, and
+# in the accumulator bank leaf buffers stood 40 to 60 um from their banks.
+# After routing such leaves read 100 to 210 ps of clock slew and put port
+# registers 50 to 90 ps off the mean arrival. Each tree and delay buffer that
+# stands more than $cts_buffer_reach um outside the box of its loads moves
+# to the box's centre, the lowest levels first, and the placer legalizes
+# them. The port buffer keeps its place, and so do the wire repeaters but
+# those that drive registers alone: one such stood 40 um from 11 broadcast
+# registers and gave them 177 ps of clock slew at SS after routing.
+proc relocate_clock_buffers {reach} {
+  set block [ord::get_db_block]
+  set limit [ord::microns_to_dbu $reach]
+  set moved 0
+  for {set pass 0} {$pass < 6} {incr pass} {
+    set moved_now 0
+    foreach inst [$block getInsts] {
+      set repeater [regexp {^(wire|max_length)[0-9]} [$inst getName]]
+      if {!$repeater && ![regexp {^(clkbuf_[0-9]|clkbuf_leaf|delaybuf_)} [$inst getName]]} continue
+      set output [$inst findITerm Y]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+      if {[[$output getNet] getSigType] ne "CLOCK"} continue
+      set xs {}
+      set ys {}
+      set dummies {}
+      set registers_only 1
+      foreach term [[$output getNet] getITerms] {
+        if {[$term isOutputSignal]} continue
+        # The tree builder's dummy loads stand beside their driver and go
+        # with it
+        if {[string match clkload* [[$term getInst] getName]]} {
+          lappend dummies [$term getInst]
+          continue
+        }
+        if {![regexp {^(SDF|DFF)} [[[$term getInst] getMaster] getName]]} {
+          set registers_only 0
+        }
+        set box [$term getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      # A repeater of the tree's long wires moves only where it drives
+      # registers alone, as a leaf buffer does
+      if {![llength $xs] || ($repeater && !$registers_only)} continue
+      set x_low  [tcl::mathfunc::min {*}$xs]
+      set x_high [tcl::mathfunc::max {*}$xs]
+      set y_low  [tcl::mathfunc::min {*}$ys]
+      set y_high [tcl::mathfunc::max {*}$ys]
+      lassign [$inst getLocation] x y
+      set outside [expr {max($x_low - $x, $x - $x_high, 0) + max($y_low - $y, $y - $y_high, 0)}]
+      if {$outside <= $limit} continue
+      $inst setLocation [expr {($x_low + $x_high) / 2}] [expr {($y_low + $y_high) / 2}]
+      $inst setPlacementStatus PLACED
+      foreach dummy $dummies {
+        $dummy setLocation [expr {($x_low + $x_high) / 2}] [expr {($y_low + $y_high) / 2}]
+        $dummy setPlacementStatus PLACED
+      }
+      incr moved_now
+    }
+    incr moved $moved_now
+    if {!$moved_now} break
+  }
+  lappend ::stage_figures clock_buffers_moved $moved
+}
+
+if {[info exists cts_buffer_reach]} {
+  relocate_clock_buffers $cts_buffer_reach
+  detailed_placement
+}
+
+# A leaf net whose sinks lie far apart, as where a few registers are spread
+# along a channel or pulled towards far loads, is split: its sinks are
+# bisected along the longer side of their box until each group spans at most
+# $cts_leaf_extent um (half perimeter), and each group gets a buffer of its
+# own at its centre, driven from the leaf net. The tree builder clusters the
+# sinks under a clock gate by load alone, and at the top such leaves spanned
+# up to 150 um, with 100 to 210 ps of clock slew at the registers after
+# routing.
+proc sink_groups {sinks max_extent} {
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lassign $sink term x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] < 2 || [ord::dbu_to_microns [expr {$width + $height}]] <= $max_extent} {
+    return [list $sinks]
+  }
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $index $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]] $max_extent] \
+    [sink_groups [lrange $sorted $half end] $max_extent]]
+}
+
+proc split_leaf_nets {max_extent} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  set split 0
+  set added 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set sinks {}
+    set driven 0
+    set others 0
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driven 1
+        continue
+      }
+      set inst [$term getInst]
+      set name [[$inst getMaster] getName]
+      if {![regexp {^(SDF|DFF)} $name] && ![[$inst getMaster] isBlock]} {
+        if {![string match clkload* [$inst getName]]} {
+          incr others
+        }
+        continue
+      }
+      set box [$term getBBox]
+      lappend sinks [list $term [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    if {!$driven || ![llength $sinks]} continue
+    # On a net that also drives buffers or gates, a group of registers far
+    # from the driver gets a buffer of its own too.
+    set groups [sink_groups $sinks $max_extent]
+    set mixed [expr {$others > 0}]
+    if {!$mixed && [llength $groups] < 2} continue
+    lassign [[driver $net] getLocation] driver_x driver_y
+    set buffered 0
+    foreach group $groups {
+      set x 0
+      set y 0
+      foreach sink $group {
+        set x [expr {$x + [lindex $sink 1]}]
+        set y [expr {$y + [lindex $sink 2]}]
+      }
+      set count [llength $group]
+      if {$mixed && [ord::dbu_to_microns [expr {abs($x / $count - $driver_x) + abs($y / $count - $driver_y)}]] <= $max_extent} {
+        continue
+      }
+      incr buffered
+      set buffer [odb::dbInst_create $block $master clkbuf_split_$added]
+      $buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
+      $buffer setPlacementStatus PLACED
+      set output [odb::dbNet_create $block clknet_split_$added]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      foreach sink $group {
+        set term [lindex $sink 0]
+        $term disconnect
+        $term connect $output
+      }
+      incr added
+    }
+    if {$buffered} {
+      incr split
+    }
+  }
+  lappend ::stage_figures clock_leaves_split $split clock_split_buffers $added
+}
+
+if {[info exists cts_leaf_extent]} {
+  split_leaf_nets $cts_leaf_extent
+  detailed_placement
+}
+
+
 # Each SRAM clock pin gets a buffer of its own, a sibling of the nearest
 # leaf buffer on the same parent net, placed halfway between that buffer and
 # the pin. Hung on the leaf net itself, the pin's 25 fF and the wire out to

@@ -32,3 +32,14 @@ set hold_buffer_percent 20
 # in ps. The accumulator's first route read 41 ps less setup slack at
 # sign-off, on extracted wires, than the flow's estimate at global route.
 set setup_margin 45
+
+# Slew margin of electrical repair before routing, in % of the limit
+set slew_margin 10
+
+# Clock tree repairs after the tree builder, in um: tree buffers standing
+# further than this outside their loads' box move to it, and register
+# groups of a leaf spanning more than this (half perimeter) get buffers of
+# their own. On the placed accumulator they took the clock pins over 58 ps
+# at SS from 26 to 0 (placement estimate).
+set cts_buffer_reach 10
+set cts_leaf_extent  40

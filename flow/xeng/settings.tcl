@@ -49,3 +49,15 @@ set hold_buffer_percent 100
 # Setup margin of the repairs after the clock tree and after global route,
 # in ps
 set setup_margin 10
+
+# Slew margin of electrical repair before routing, in % of the limit. Routed
+# signal slew read up to 12% over the flow's estimate on long nets (322 ps
+# against the 320 ps limit on a broadcast register's input).
+set slew_margin 20
+
+# Clock tree repairs after the tree builder, in um: tree buffers standing
+# further than this outside their loads' box move to it, and register
+# groups of a leaf spanning more than this (half perimeter) get buffers of
+# their own
+set cts_buffer_reach 10
+set cts_leaf_extent  40
