@@ -52,7 +52,7 @@ lappend stage_figures global_route_overflow $overflow
 
 # Electrical repair, then setup and hold, each on global-route parasitics
 estimate_parasitics -global_routing
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin $slew_margin -cap_margin 10
 incremental_legalize
 
 estimate_parasitics -global_routing

@@ -38,3 +38,8 @@ set hold_buffer_percent 20
 # in ps. The accumulator's first route read 41 ps less setup slack at
 # sign-off, on extracted wires, than the flow's estimate at global route.
 set setup_margin 45
+
+# Slew margin of electrical repair before routing, in % of the limit. Routed
+# signal slew read up to 12% over the flow's estimate on long nets (322.5 ps
+# against the 320 ps limit at two loads of a 26-load net).
+set slew_margin 20
