@@ -94,9 +94,27 @@ proc slower {inst} {
 # Only endpoints that miss hold are worked on, each up to the target. At
 # the top, with every endpoint under 2 ps taken, a round of 500 endpoints
 # with an incremental timing update per trial swap ran past an hour.
+#
+# Paths from input ports are worked on up to a larger target. Their hold
+# counts from the mean clock arrival, which sign-off finds in a session of
+# one corner: at the top it read vis_ready into vis_valid at -3.5 ps at FF
+# where the flow read +8.0 ps.
 set hold_target 2.0
 set hold_select 0.0
+set port_hold_target 15.0
 set hold_setup_margin 10.0
+set clock_sources {scan_en}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_sources [get_full_name $source]
+  }
+}
+set hold_inputs {}
+foreach port [all_inputs] {
+  if {[get_name $port] ni $clock_sources} {
+    lappend hold_inputs $port
+  }
+}
 set hold_swaps 0
 set spent {}
 # A swapped cell can sit on other endpoints' setup paths too
@@ -104,22 +122,26 @@ set setup_floor [expr {min([sta::time_sta_ui [sta::worst_slack_cmd max]], $hold_
 for {set round 0} {$round < 4} {incr round} {
   set ends [find_timing_paths -path_delay min -sort_by_slack -group_path_count 500 \
     -endpoint_path_count 1 -slack_max $hold_select]
-  puts "Hold round $round: [llength $ends] endpoints under $hold_select ps"
-  if {![llength $ends]} break
+  set port_ends [find_timing_paths -from $hold_inputs -path_delay min -sort_by_slack \
+    -group_path_count 500 -endpoint_path_count 1 -slack_max $port_hold_target]
+  puts "Hold round $round: [llength $ends] endpoints under $hold_select ps,\
+    [llength $port_ends] input-port endpoints under $port_hold_target ps"
+  if {![llength $ends] && ![llength $port_ends]} break
 
   # Paths go stale at the first swap, so their pins are taken by name first
   set work {}
-  foreach end $ends {
+  foreach end [concat $ends $port_ends] target [concat [lrepeat [llength $ends] $hold_target] \
+      [lrepeat [llength $port_ends] $port_hold_target]] {
     set drivers {}
     foreach pin [lrange [[$end path] pins] 1 end] {
       if {[get_property $pin direction] eq "output"} {
         lappend drivers [get_full_name [$pin instance]]
       }
     }
-    lappend work [get_full_name [[$end path] pin]] $drivers
+    lappend work [get_full_name [[$end path] pin]] $drivers $target
   }
 
-  foreach {endpoint_name drivers} $work {
+  foreach {endpoint_name drivers target} $work {
     # An endpoint that gained nothing in a round is not tried again
     if {[dict exists $spent $endpoint_name]} continue
     set gained 0
@@ -149,7 +171,7 @@ for {set round 0} {$round < 4} {incr round} {
       }
       incr hold_swaps
       set gained 1
-      if {$hold >= $hold_target} break
+      if {$hold >= $target} break
     }
     if {!$gained} {
       dict set spent $endpoint_name 1
