@@ -10,6 +10,8 @@
 FLOW_THREADS           := 4
 FLOW_THREADS_5_2_route := 8
 FLOW_THREADS_5_3_eco   := 8
+# The accumulator's route runs alone, while the top waits for its views
+FLOW_THREADS_xacc_5_2_route := 14
 FLOW_OPENROAD          := openroad -no_init -exit -threads $(FLOW_THREADS)
 
 # The platform sets DONT_USE_CELLS itself, so the flop without a scan twin
@@ -63,7 +65,7 @@ $(call flow_stamp,$(1),$(2),$(5) $(4) $(FLOW_SCRIPTS) flow/$(1)/settings.tcl con
 
 build/$(1)/$(2).odb: build/$(1)/$(2).inputs
 	rm -f $$@
-	FLOW_LEVEL=$(1) openroad -no_init -exit -threads $(or $(FLOW_THREADS_$(2)),$(FLOW_THREADS)) $(4) > build/$(1)/$(2).log 2>&1 || (tail -30 build/$(1)/$(2).log; exit 1)
+	FLOW_LEVEL=$(1) openroad -no_init -exit -threads $(or $(FLOW_THREADS_$(1)_$(2)),$(FLOW_THREADS_$(2)),$(FLOW_THREADS)) $(4) > build/$(1)/$(2).log 2>&1 || (tail -30 build/$(1)/$(2).log; exit 1)
 	@cat build/$(1)/reports/$(2).txt
 
 .PHONY: $(1)-$(3)
