@@ -236,9 +236,9 @@ module xeng_broadcast
 
   // in_ready is high only with a free entry, the one at the write pointer
   skid_ready_free: assert property (@(posedge clk) disable iff (!rst_n)
-    in_ready |-> (skid_count != 2'd2));
+    !(in_ready && (skid_count == 2'd2)));
 
   skid_write_free: assert property (@(posedge clk) disable iff (!rst_n)
-    (skid_count == 2'd1) |-> (skid_write_pointer != skid_read_pointer));
+    !((skid_count == 2'd1) && (skid_write_pointer == skid_read_pointer)));
 
 endmodule
