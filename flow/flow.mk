@@ -32,7 +32,7 @@ flow_rtl = $(shell sed -n 's|^ *\(rtl/[A-Za-z0-9_]*\.sv\).*|\1|p' flow/$(1)/conf
 # $(1) level, $(2) stage, $(3) input files
 define flow_stamp
 build/$(1)/$(2).inputs: $(3) flow-always
-	@mkdir -p build/$(1)
+	@mkdir -p $$(@D)
 	@sha256sum $(3) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
