@@ -15,19 +15,36 @@ xacc,setup_slack_ns,0.006239
 xacc,synth_cells,37915
 xacc,timed_endpoints,65180
 xacc,wire_length_um,471262
+xeng,bench_cycles_per_vector,2
+xeng,bench_rollover_cycles_per_vector,2
+xeng,bench_steady_end_ns,19941.2
+xeng,bench_steady_start_ns,14159.7
+xeng,cell_area_um2,3197.41
+xeng,core_area_um2,75631.2
+xeng,die_area_um2,75843
+xeng,excepted_endpoints,336
+xeng,exceptions,8
+xeng,hold_slack_ns,-0.000542
+xeng,max_delays_ns,10.941
+xeng,period_ns,0.941
+xeng,power_mw,182.428
+xeng,setup_slack_ns,0.000896
+xeng,synth_cells,11105
+xeng,timed_endpoints,22430
+xeng,wire_length_um,256707
 xtile,bench_cycles_per_vector,2
 xtile,bench_rollover_cycles_per_vector,2
 xtile,bench_steady_end_ns,19941.2
 xtile,bench_steady_start_ns,14159.7
-xtile,cell_area_um2,3807.81
+xtile,cell_area_um2,3770.75
 xtile,core_area_um2,6768.39
 xtile,die_area_um2,7181.46
 xtile,excepted_endpoints,0
 xtile,exceptions,2
-xtile,hold_slack_ns,0.0022
+xtile,hold_slack_ns,0.004511
 xtile,period_ns,0.941
-xtile,power_mw,26.2549
-xtile,setup_slack_ns,0.019884
+xtile,power_mw,26.2668
+xtile,setup_slack_ns,0.032436
 xtile,synth_cells,22300
 xtile,timed_endpoints,17016
-xtile,wire_length_um,150018
+xtile,wire_length_um,148066
