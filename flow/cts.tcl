@@ -232,6 +232,7 @@ proc split_leaf_nets {max_extent} {
     set groups [sink_groups $sinks $max_extent]
     set mixed [expr {$others > 0}]
     if {!$mixed && [llength $groups] < 2} continue
+    if {$mixed && !$::cts_split_far_groups} continue
     lassign [[driver $net] getLocation] driver_x driver_y
     set buffered 0
     foreach group $groups {
@@ -267,6 +268,13 @@ proc split_leaf_nets {max_extent} {
   lappend ::stage_figures clock_leaves_split $split clock_split_buffers $added
 }
 
+# On a net that also drives buffers or gates, a far group of registers gets
+# a buffer of its own unless the level sets cts_split_far_groups to 0: such
+# a group comes a buffer's delay after its leaf.
+if {![info exists cts_split_far_groups]} {
+  set cts_split_far_groups 1
+}
+set ::cts_split_far_groups $cts_split_far_groups
 if {[info exists cts_leaf_extent]} {
   split_leaf_nets $cts_leaf_extent
   detailed_placement
@@ -289,7 +297,12 @@ foreach {pin net_name} $sram_clocks {
   set best_distance inf
   foreach leaf [leaf_nets $net] {
     set candidate [driver $leaf]
+    # A split buffer hangs from a leaf net, so an SRAM beside it would be
+    # clocked a level lower than the registers: at the accumulator, bank
+    # 0's SRAM came 140 ps after the mean arrival and its inputs missed
+    # hold by 153 ps before repair.
     if {$candidate eq "" || ![regexp {^clkbuf} [$candidate getName]]} continue
+    if {[regexp {^clkbuf_split} [$candidate getName]]} continue
     lassign [$candidate getLocation] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$distance < $best_distance} {

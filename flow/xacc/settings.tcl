@@ -39,7 +39,13 @@ set slew_margin 10
 # Clock tree repairs after the tree builder, in um: tree buffers standing
 # further than this outside their loads' box move to it, and register
 # groups of a leaf spanning more than this (half perimeter) get buffers of
-# their own. On the placed accumulator they took the clock pins over 58 ps
-# at SS from 26 to 0 (placement estimate).
-set cts_buffer_reach 10
-set cts_leaf_extent  40
+# their own. Each split puts its registers a buffer's delay later, so the
+# accumulator splits only leaves wider than 80 um and leaves far groups on
+# mixed nets alone. On its placed tree, with port registers taken as the
+# ends of paths from inputs and starts of paths to outputs, that left one
+# port register beyond 47 ps of the mean (+76 ps), where splitting at 40 um
+# left four (+104 ps), and the clock-pin slew at 45.1 ps at most against
+# 53.8 ps without splits (placement estimate).
+set cts_buffer_reach     10
+set cts_leaf_extent      80
+set cts_split_far_groups 0
