@@ -41,4 +41,11 @@ Date        Level  Stage reached    RTL           WNS (ps)  TNS      Hold   Over
                    (mean views)
 2026-12-23  xeng   detailed route   same          -40.8     --       +8.0   0      0      --         2026-12-23-hold-cells
                    (mean views)
+2026-12-24  xtile  routed, GDS      same          +32.4     0        +4.5   0      0      3,771      2026-12-24-rebuild
+                   (sign-off)
+2026-12-24  xacc   clock tree       same          -5.5      -5.5     -115   --     --     9,796      2026-12-24-rebuild
+                   (split 40 um)
+2026-12-24  xacc   global route     same          -23.6     -361     -41.3  0      --     10,073     2026-12-24-rebuild
+2026-12-24  xeng   global route     enables from  +11.4     0        +9.9   0      --     3,233      2026-12-24-rebuild
+                   (trial views)    registers
 ==========  =====  ===============  ============  ========  =======  =====  =====  =====  =========  ======================
