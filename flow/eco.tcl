@@ -120,26 +120,30 @@ set spent {}
 # A swapped cell can sit on other endpoints' setup paths too
 set setup_floor [expr {min([sta::time_sta_ui [sta::worst_slack_cmd max]], $hold_setup_margin)}]
 for {set round 0} {$round < 4} {incr round} {
-  set ends [find_timing_paths -path_delay min -sort_by_slack -group_path_count 500 \
-    -endpoint_path_count 1 -slack_max $hold_select]
-  set port_ends [find_timing_paths -from $hold_inputs -path_delay min -sort_by_slack \
-    -group_path_count 500 -endpoint_path_count 1 -slack_max $port_hold_target]
-  puts "Hold round $round: [llength $ends] endpoints under $hold_select ps,\
-    [llength $port_ends] input-port endpoints under $port_hold_target ps"
-  if {![llength $ends] && ![llength $port_ends]} break
-
-  # Paths go stale at the first swap, so their pins are taken by name first
+  # Paths go stale at the first swap, and a search frees the paths of the
+  # one before it, so each search's pins are taken by name at once
   set work {}
-  foreach end [concat $ends $port_ends] target [concat [lrepeat [llength $ends] $hold_target] \
-      [lrepeat [llength $port_ends] $port_hold_target]] {
-    set drivers {}
-    foreach pin [lrange [[$end path] pins] 1 end] {
-      if {[get_property $pin direction] eq "output"} {
-        lappend drivers [get_full_name [$pin instance]]
+  set counts {}
+  foreach {from target slack_max} [list {} $hold_target $hold_select \
+      $hold_inputs $port_hold_target $port_hold_target] {
+    set from_option [expr {[llength $from] ? [list -from $from] : {}}]
+    set ends [find_timing_paths {*}$from_option -path_delay min -sort_by_slack \
+      -group_path_count 500 -endpoint_path_count 1 -slack_max $slack_max]
+    lappend counts [llength $ends]
+    foreach end $ends {
+      set drivers {}
+      foreach pin [lrange [[$end path] pins] 1 end] {
+        if {[get_property $pin direction] eq "output"} {
+          lappend drivers [get_full_name [$pin instance]]
+        }
       }
+      lappend work [get_full_name [[$end path] pin]] $drivers $target
     }
-    lappend work [get_full_name [[$end path] pin]] $drivers $target
   }
+  lassign $counts end_count port_count
+  puts "Hold round $round: $end_count endpoints under $hold_select ps,\
+    $port_count input-port endpoints under $port_hold_target ps"
+  if {![llength $work]} break
 
   foreach {endpoint_name drivers target} $work {
     # An endpoint that gained nothing in a round is not tried again
