@@ -131,11 +131,19 @@ for {set round 0} {$round < 4} {incr round} {
       -group_path_count 500 -endpoint_path_count 1 -slack_max $slack_max]
     lappend counts [llength $ends]
     foreach end $ends {
+      # A path's pins run from the endpoint back through the launching
+      # register or input port to the clock source, tree buffers included.
+      # Only the data path's drivers are taken: a slower tree buffer gains
+      # this endpoint hold and takes it from every register on its branch
+      # (at the top the misses under 0 ps grew from 35 to over 500 in four
+      # rounds when tree buffers were swapped).
       set drivers {}
       foreach pin [lrange [[$end path] pins] 1 end] {
-        if {[get_property $pin direction] eq "output"} {
-          lappend drivers [get_full_name [$pin instance]]
-        }
+        if {[string first / [get_full_name $pin]] < 0} break
+        if {[get_property $pin direction] ne "output"} continue
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} break
+        lappend drivers [get_full_name [$pin instance]]
       }
       lappend work [get_full_name [[$end path] pin]] $drivers $target
     }
