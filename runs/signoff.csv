@@ -3,18 +3,18 @@ xacc,bench_cycles_per_vector,2
 xacc,bench_rollover_cycles_per_vector,2
 xacc,bench_steady_end_ns,19941.2
 xacc,bench_steady_start_ns,14159.7
-xacc,cell_area_um2,10284.3
+xacc,cell_area_um2,10072.5
 xacc,core_area_um2,27285.1
 xacc,die_area_um2,28080
 xacc,excepted_endpoints,0
 xacc,exceptions,2
-xacc,hold_slack_ns,-0.016958
+xacc,hold_slack_ns,-0.010559
 xacc,period_ns,0.941
-xacc,power_mw,55.4501
-xacc,setup_slack_ns,0.006239
+xacc,power_mw,55.3759
+xacc,setup_slack_ns,-0.022945
 xacc,synth_cells,37915
 xacc,timed_endpoints,65180
-xacc,wire_length_um,471262
+xacc,wire_length_um,467236
 xeng,bench_cycles_per_vector,2
 xeng,bench_rollover_cycles_per_vector,2
 xeng,bench_steady_end_ns,19941.2
