@@ -110,11 +110,6 @@ doc/images/xeng_place.png: build/xeng/3_1_global_place.odb scripts/layout_pictur
 	mkdir -p $(@D)
 	LAYOUT_DB=$< LAYOUT_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -gui -no_init scripts/layout_picture.tcl
 
-# The top after detailed routing, until it has a final database
-doc/images/xeng_detail_route.png: build/xeng/5_2_route.odb scripts/layout_picture.tcl
-	mkdir -p $(@D)
-	LAYOUT_DB=$< LAYOUT_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -gui -no_init scripts/layout_picture.tcl
-
 doc/images/%_route.png: build/%/6_final.odb scripts/layout_picture.tcl
 	mkdir -p $(@D)
 	LAYOUT_DB=$< LAYOUT_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -gui -no_init scripts/layout_picture.tcl

@@ -175,25 +175,28 @@ that partition pins land on the top's tracks.
 
 The routed partitions are denser than their targets, because hold repair,
 clock trees and timing repair add cells that synthesis does not count. The
-areas measured on the final databases of the run record "Hold cells, ECO
-and the top's first route" are listed below, with the core each partition
+areas measured on the ECO-stage databases of the run record "Every level
+rebuilt from synthesis" are listed below, with the core each partition
 needs at its utilization target.
 
 =============  ==========  ==========  ========  ============  ============
 Partition      Cells       SRAMs       Core      Utilization   Core at
                (um2)       (um2)       (um2)     routed        target (um2)
 =============  ==========  ==========  ========  ============  ============
-``xtile``      3,807.8     555.9       6,768.4   64.9%         8,081 (54%)
-``xacc``       10,284.3    5,617.9     27,285.1  58.7%         34,570 (46%)
+``xtile``      3,770.8     555.9       6,768.4   64.4%         8,012 (54%)
+``xacc``       10,072.5    5,617.9     27,285.1  57.9%         34,110 (46%)
 =============  ==========  ==========  ========  ============  ============
 
 The proposed outline for RTL freeze keeps the arrangement above, with the
 tiles' and the accumulator's edge margins, the 8 um west strip, the queue
 region east of the accumulator and 12 um channels, and grows the die to a
-4:3 rectangle in which every partition reaches its target. That gives a die
-of 346.8 x 260.1 um (0.090 mm2, against 0.076 mm2 now), tiles of 157.4 x
-54.0 um and an accumulator of 288.7 x 122.5 um. The top's own share was not
-sized from a final database, since the top is not routed with closed timing.
+4:3 rectangle in which every partition reaches its target. It was sized
+from the larger areas of the run record "Hold cells, ECO and the top's
+first route" (8,081 and 34,570 um2 of core at target), which both
+partitions are now under. That gives a die of 346.8 x 260.1 um (0.090
+mm2, against 0.076 mm2 now), tiles of 157.4 x 54.0 um and an accumulator
+of 288.7 x 122.5 um. The top's own share was not sized from a final
+database, since the top is not signed off.
 
 4.2 Partitions
 --------------

@@ -124,6 +124,21 @@ proc relocate_clock_buffers {reach} {
       set output [$inst findITerm Y]
       if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
       if {[[$output getNet] getSigType] ne "CLOCK"} continue
+      # Where the level sets cts_keep_gated_roots, a buffer that a clock
+      # gate drives stays beside it: at the top the broadcast stage's gate
+      # stood mid-die and its root buffer, moved to the registers in the
+      # west strip, left the ICGx2 driving 180 um of wire (285 ps of slew,
+      # -264 ps of hold at SS after the tree).
+      set input [$inst findITerm A]
+      if {$::cts_keep_gated_roots && $input ne "NULL" && [$input getNet] ne "NULL"} {
+        set gated 0
+        foreach term [[$input getNet] getITerms] {
+          if {[$term isOutputSignal] && [regexp {^ICG} [[[$term getInst] getMaster] getName]]} {
+            set gated 1
+          }
+        }
+        if {$gated} continue
+      }
       set xs {}
       set ys {}
       set dummies {}
@@ -167,6 +182,10 @@ proc relocate_clock_buffers {reach} {
   lappend ::stage_figures clock_buffers_moved $moved
 }
 
+if {![info exists cts_keep_gated_roots]} {
+  set cts_keep_gated_roots 0
+}
+set ::cts_keep_gated_roots $cts_keep_gated_roots
 if {[info exists cts_buffer_reach]} {
   relocate_clock_buffers $cts_buffer_reach
   detailed_placement

@@ -83,3 +83,88 @@ drives seven leaf buffers up to 100 um apart, 483 to 493 ps. The tree
 builder clusters the few free registers of the whole partition into one
 sparse branch; the fix is in that branch's topology and was not made in
 this run.
+
+2.4 Hold swaps on the clock tree
+--------------------------------
+
+The ECO stage's hold swaps took every driver on a timing path's pins, and
+those pins run from the endpoint back through the launching register to
+the clock source. Tree buffers were swapped to a slower threshold, which
+gains the endpoint hold and takes it from every register on the branch.
+On the accumulator the endpoints under 0 ps grew from 119 to over 500 in
+one round, and on the top (on the views below) from 35 to over 500 in four
+rounds, ending at -72.5 ps at SS and -24.1 ps at FF. The list now stops at
+the launching register, macro or input port; the rounds then held at 107
+(accumulator) and 35 (top) endpoints, most of them scan-enable paths that
+sign-off's modes hold constant. The same stage had also stopped once with
+a segmentation fault, because the input-port search freed the paths of
+the search before it; each search is now read out at once.
+
+2.5 The accumulator
+-------------------
+
+========================  ==============  ==============  ==============
+Accumulator               Clock tree      Global route    ECO (routed,
+                                                          extracted)
+========================  ==============  ==============  ==============
+Setup at SS               +2.5 ps         -23.6 ps        -28.5 ps
+Hold at FF                -72.9 ps        -41.3 ps        -35.6 ps
+Clock latency at SS       393 to 512 ps   369 to 505 ps   329 to 488 ps
+Cells                     --              --              60,905
+Utilization               56.9%           57.9%           57.9%
+========================  ==============  ==============  ==============
+
+Detailed routing took 8 iterations to 0 violations (28,036 after the
+first) in 102 minutes at 14 threads, with a peak of 27 GB. The flow's
+hold figures include the scan-enable paths, which the flow leaves free and
+sign-off holds constant. ``signoff run signoff/xacc.toml -j 6 --record``
+passed 26 items and left slack and clocks open:
+
+* setup -22.9 ps at SS on 72 endpoints, the update ports' inputs into the
+  queues. The worst, ``up1_data[24]`` into ``g_port[1].u_queue.candidate[49]``,
+  has a hold cell at the input pin driving the 10 fF wire to the register
+  (137 ps, 235 ps of slew);
+* hold -10.6 ps at FF on 87 endpoints, bank pipeline registers into the
+  SRAM address pins;
+* port-register skew 73.7 ps at SS on 9 of 1,062 port registers (19 in
+  the previous build), the latest bank 7's ``ready_copy``.
+
+Clock slew, DRC, LVS, equivalence, gate-level simulation and IR (0.31% at
+VDD, 0.24% at VSS) pass. The previous build of the accumulator read +6.2
+ps of setup at sign-off, so the tree changes of this run cost setup on
+the input paths, where hold repair now places its cells at the pins.
+
+2.6 The top on views of the accumulator's global route
+------------------------------------------------------
+
+While the accumulator routed, the top was built on timing views written
+from the accumulator's global-route database (placement parasitics, the
+same abstract), with detailed routing and the ECO at 4 threads. Its
+global route read +11.4 ps setup at SS and +9.9 ps hold at FF with no
+overflow, with the M7 straps at 5.4 um, and its route ended with 0
+violations. Its ECO, with the data-path fix, ended at -0.7 ps setup at SS
+and -17.5 ps hold at FF (flow extraction). ``signoff run
+signoff/xeng.toml -j 6`` without ``--record`` on it, with the
+accumulator's final views and GDS, passed the static drop (0.84% at VDD,
+0.70% at VSS, against 2.85% and 6.1% in the previous top run), LVS,
+equivalence, crossings, electrical (slew included), placement, routing
+and the rest that the stale pending rows name, and failed hold on the
+receive queues from the accumulator's record ports (-32.2 ps at FF, 593
+endpoints) and port-register skew (51.2 ps at SS on 118 of 369), both
+from views whose clock arrival was not the routed accumulator's. Scan
+shift on its netlist passed on all 8 chains (73,564 bits), after models
+of the clock gate's L and SL flavours were added (repair had swapped one
+clock gate to SL).
+
+2.7 The top on the final views
+------------------------------
+
+The top was then built from its floorplan on the accumulator's final
+views. Its tree read -174.5 ps setup at SS and -264.4 ps hold at SS,
+where the trial's had read +14.4 and +10.1 ps. The broadcast stage's
+clock gate ``u_broadcast.u_stage_gate.u_icg`` was placed at (151, 59) um,
+mid-die, and the relocation moved the root buffer of its 130-register tree
+to (5, 95) um, beside the registers in the west strip, so the ICGx2 drove
+180 um of wire: 285 ps of slew and 121 ps at its output, 144 ps in the
+root buffer. Relocation must keep a tree's root beside the gate that
+drives it, or bring the gate along.

@@ -61,3 +61,8 @@ set slew_margin 20
 # their own
 set cts_buffer_reach 10
 set cts_leaf_extent  40
+
+# The first buffer behind a clock gate stays beside the gate: the top's
+# gates can stand far from their registers, and a gate left to drive the
+# wire out to its moved root buffer read 285 ps of slew
+set cts_keep_gated_roots 1

@@ -8,22 +8,21 @@ partition integrates them in eight SRAM banks behind a crossbar, and the top
 level broadcasts the input, queues the finished visibilities and holds the
 register port. It has 22 SRAMs.
 
-**The design is not signed off.** The tile passes every sign-off item but
-one: two signal pins at 322.5 ps against the 320 ps slew limit. The
-accumulator fails one hold endpoint (-17.0 ps at FF) and its port-register
-skew and clock slew, all from the late far leaves of its clock tree. The
-top is routed on the partitions' final views with no router violation
-(-40.8 ps setup at SS, +8.0 ps hold at FF, router's estimate), but has no
-ECO, GDS or sign-off run yet; see *Open items*,
-`runs/2026-12-23-hold-cells.rst` and `signoff/pending`.
+**The design is not signed off.** The tile signs off (SIGNOFF PASS: +32.4 ps
+setup at SS, +4.5 ps hold at FF). The accumulator passes every sign-off
+item but two: slack (setup -22.9 ps at SS on 72 update-port input
+endpoints, hold -10.6 ps at FF on 87 SRAM address endpoints) and clocks
+(port-register skew 73.7 ps at SS on 9 of 1,062 port registers). The top
+is built and routed with every level rebuilt from synthesis; see *Open
+items*, `runs/2026-12-24-rebuild.rst` and `signoff/pending`.
 
-![The slice after detailed routing](doc/images/xeng_detail_route.png)
+![The slice after routing](doc/images/xeng_route.png)
 
-*The slice (318.0 x 238.5 um) after detailed routing of the top, with no
-router violation: tiles 0 and 1 on the north side, 2 and 3 on the south,
-the accumulator between them with its M7 crossings, and the queue region
-to its east. Made by `scripts/layout_picture.tcl` from the routed database
-(`make doc/images/xeng_detail_route.png`).*
+*The slice (318.0 x 238.5 um) routed, after its ECO stage, in the build on
+the accumulator's global-route views (see `runs/2026-12-24-rebuild.rst`):
+tiles 0 and 1 on the north side, 2 and 3 on the south, the accumulator
+between them with its M7 crossings, and the queue region to its east.
+Made by `scripts/layout_picture.tcl` from that build's final database.*
 
 ![Cross-multiply tile after routing](doc/images/xtile_route.png)
 
@@ -47,16 +46,16 @@ views and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS with OCV | 941 ps | sign-off: xtile +19.9 ps setup, +2.2 ps hold; xacc +6.2 ps setup, -17.0 ps hold (one endpoint). Top after global route on the final views: -40.9 ps setup (inputs into clock-gate enables), +8.8 ps hold | `runs/2026-12-23-hold-cells.rst` |
+| Core clock at SS with OCV | 941 ps | sign-off: xtile +32.4 ps setup, +4.5 ps hold; xacc -22.9 ps setup (72 endpoints), -10.6 ps hold (87 endpoints); top: see *Open items* | `runs/2026-12-24-rebuild.rst` |
 | Throughput | 2.000 cycles per vector | 2.000 (workload), 2.000 (rollover) | testbench, `make ci` |
 | Update latency | 6 cycles | 6 cycles on every bank, on the RTL and on the accumulator's clock-tree netlist | `make update-latency` |
-| Insertion delay, skew | 595 ps, 100 ps | inside the partitions at SS (flow extraction): xtile 365 to 427 ps, xacc 328 to 476 ps; the top's tree after global route spans 147 to 782 ps, so neither target is met | `runs/2026-12-23-hold-cells.rst` |
-| Port-register spread | 5% of the period (47 ps) | xtile passes; xacc 75.7 ps at SS on 19 of 1,062 port registers | sign-off, `runs/2026-12-23-hold-cells.rst` |
-| Utilization | tiles 54%, accumulator 46% | routed, without fill: xtile 64.9%, xacc 58.7%; the proposed outline for RTL freeze (specification, section 4.1) meets both | `runs/2026-12-23-hold-cells.rst` |
-| SLVT share | at most 28% | xtile 5.8%, xacc 8.8%, top 2.4% | stage reports |
-| Static IR drop | 3% (2% top, 1% partitions) | xacc 0.21% (sign-off, over its M6 pins) | `build/signoff/xacc` |
-| Cells | about 110,000 | synthesis: xtile 22,300 (x4), xacc 37,915, about 140,000 with the top; routed without fill xtile 27,004, xacc 55,591 | `runs/2026-12-23-hold-cells.rst` |
-| Scan shift | every chain shifts | xtile (4,087 flops) and xacc (7,733 and 7,734) pass on their final netlists; the top not run | `scripts/scan_shift.sh` |
+| Insertion delay, skew | 595 ps, 100 ps | inside the partitions at SS (flow extraction): xtile 347 to 396 ps, xacc 329 to 488 ps; the top's tree after global route spans 148 to 882 ps (rclk and the partitions' mean arrivals included), so neither target is met | `runs/2026-12-24-rebuild.rst` |
+| Port-register spread | 5% of the period (47 ps) | xtile passes; xacc 73.7 ps at SS on 9 of 1,062 port registers | sign-off, `runs/2026-12-24-rebuild.rst` |
+| Utilization | tiles 54%, accumulator 46% | routed, without fill: xtile 64.4%, xacc 57.9%; the proposed outline for RTL freeze (specification, section 4.1) meets both | `runs/2026-12-24-rebuild.rst` |
+| SLVT share | at most 28% | xtile 6.0%, xacc 7.5%, top 3.3% | stage reports, `runs/2026-12-24-rebuild.rst` |
+| Static IR drop | 3% (2% top, 1% partitions) | sign-off, over each level's supply pins: xtile 0.44%, xacc 0.31%; top see *Open items* | `runs/2026-12-24-rebuild.rst` |
+| Cells | about 110,000 | synthesis: xtile 22,300 (x4), xacc 37,915, about 140,000 with the top; routed without fill xtile 26,283, xacc 60,905 | `runs/2026-12-24-rebuild.rst` |
+| Scan shift | every chain shifts | xtile (4,087 flops), xacc (7,733 and 7,734) and the top (8 chains, 73,564 bits, partitions included) pass on their final netlists | `scripts/scan_shift.sh`, `runs/2026-12-24-rebuild.rst` |
 
 ## Layout of the repository
 
@@ -111,23 +110,24 @@ hours and runs outside CI.
 The open items of each level are listed, with their reasons, in
 `signoff/pending`. The main ones:
 
-* The tile's two slew pins: repair before routing needs a larger slew
-  margin, which takes a rebuild from placement.
-* The accumulator's hold endpoint, port-register skew and clock slew: its
-  free branch reaches banks 6 and 7 up to 76 ps after the mean, so its tree
-  must be rebuilt. Its database also predates the flow's smaller hold cell.
-* The top: the inputs `in_valid` and `vis_ready` drive clock-gate enables
-  with no register between (-40.8 ps after routing). Its first detailed
-  route stopped converging at 1,581 violations under 14,918 hold cells; with
-  the views giving the partitions' mean clock arrival to the top's tree the
-  hold cells halved and the route reached 0 violations in 22 minutes. Its
-  ECO stage's hold-swap loop is too slow at the top and did not finish, so
-  it has no GDS or sign-off run. Insertion delay (595 ps) and skew (100 ps)
-  are not met.
+* The accumulator's slack and port-register skew: hold cells placed at
+  its update-port input pins (setup -22.9 ps at SS), SRAM clocks up to
+  60 ps after the mean (hold -10.6 ps at FF into the SRAM address pins)
+  and the sparse free branch of its tree (9 port registers up to 73.7 ps
+  after the mean). Each fix takes the partition back to its clock-tree
+  stage.
+* The top: built on the accumulator's global-route views it passed
+  sign-off's static drop (0.84%), LVS, equivalence, crossings and
+  electrical checks, and missed hold and port skew from views whose clock
+  arrival was not the routed accumulator's. On the final views its tree
+  stage met a clock gate that drove 180 um of wire to its relocated root
+  buffer; the fix (the root buffer stays beside the gate) is judged at
+  global route in `runs/2026-12-24-rebuild.rst`. The top has no recorded
+  sign-off run, and insertion delay (595 ps) and skew (100 ps) are not met.
 * The rated input of one vector every two cycles is missed on some full
   tables that keep the bank rule: 2.078 cycles per vector at worst where the
   reference model gives 2.000 (`make rate-probe`, specification section 7).
-* Flat timing, clock insertion and scan shift at the top, and `make
-  signoff` from a clean checkout.
+* Flat timing and clock insertion at the top, and `make signoff` from a
+  clean checkout, were not run.
 * Size is over the estimates (specification, section 2), and the routed
   utilization is over the partition targets until the outline grows.
