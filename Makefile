@@ -10,7 +10,7 @@ SHELL := /bin/bash
 
 RTL_ALL    := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
 MODELS     := $(wildcard models/*.sv)
-SIM_CELLS  := sim/cells/ICGx2_ASAP7_75t_R.v
+SIM_CELLS  := sim/cells/ICGx2_ASAP7_75t.v
 
 .PHONY: all ci check-reset-x rate-probe model signoff clean
 

@@ -12,6 +12,14 @@ set_layers
 
 set block [ord::get_db_block]
 
+# Tree settings that a level may leave out, with their defaults (see the
+# procedures below)
+foreach {setting default} {cts_keep_gated_roots 0 cts_split_far_groups 1} {
+  if {![info exists $setting]} {
+    set $setting $default
+  }
+}
+
 # The tree's wires are estimated on the level's lowest clock layer, not at
 # the platform's mixed-layer figure of 51 ohm/um.
 set_wire_rc -clock -layer $clock_min_layer
@@ -182,10 +190,6 @@ proc relocate_clock_buffers {reach} {
   lappend ::stage_figures clock_buffers_moved $moved
 }
 
-if {![info exists cts_keep_gated_roots]} {
-  set cts_keep_gated_roots 0
-}
-set ::cts_keep_gated_roots $cts_keep_gated_roots
 if {[info exists cts_buffer_reach]} {
   relocate_clock_buffers $cts_buffer_reach
   detailed_placement
@@ -290,10 +294,6 @@ proc split_leaf_nets {max_extent} {
 # On a net that also drives buffers or gates, a far group of registers gets
 # a buffer of its own unless the level sets cts_split_far_groups to 0: such
 # a group comes a buffer's delay after its leaf.
-if {![info exists cts_split_far_groups]} {
-  set cts_split_far_groups 1
-}
-set ::cts_split_far_groups $cts_split_far_groups
 if {[info exists cts_leaf_extent]} {
   split_leaf_nets $cts_leaf_extent
   detailed_placement

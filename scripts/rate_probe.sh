@@ -12,7 +12,7 @@ if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-s
     -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -j 3 \
     --Mdir "$out/obj" --top-module xeng_tb -o bench -Irtl -Itb \
     models/fakeregfile_64x64.sv models/fakeram7_64x28.sv models/fakeram_256x64.sv \
-    models/fakeregfile_128x64.sv sim/cells/ICGx2_ASAP7_75t_R.v $files \
+    models/fakeregfile_128x64.sv sim/cells/ICGx2_ASAP7_75t.v $files \
     tb/xeng_tb_pkg.sv tb/xeng_tb.sv > "$out/build.log" 2>&1; then
   tail -20 "$out/build.log"
   echo "RATE PROBE FAIL: the bench did not build"

@@ -154,7 +154,7 @@ fi
 
 tests/scan/cell_models.sh "$out/asap7_tt.v" || fail "cell models not generated"
 
-sources=("$out/asap7_tt.v" sim/cells/ICGx2_ASAP7_75t_*.v models/*.sv)
+sources=("$out/asap7_tt.v" sim/cells/ICGx2_ASAP7_75t.v models/*.sv)
 for part in $parts; do
   sources+=("${netlist[$part]}")
 done

@@ -36,7 +36,7 @@ done
 # Sources
 # ============================================================================
 
-sources=(sim/cells/ICGx2_ASAP7_75t_*.v models/*.sv)
+sources=(sim/cells/ICGx2_ASAP7_75t.v models/*.sv)
 options=()
 if [ "$source_kind" != netlist ]; then
   mapfile -t rtl < <(python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))") ||
