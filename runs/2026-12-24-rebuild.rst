@@ -147,8 +147,9 @@ and -17.5 ps hold at FF (flow extraction). ``signoff run
 signoff/xeng.toml -j 6`` without ``--record`` on it, with the
 accumulator's final views and GDS, passed the static drop (0.84% at VDD,
 0.70% at VSS, against 2.85% and 6.1% in the previous top run), LVS,
-equivalence, crossings, electrical (slew included), placement, routing
-and the rest that the stale pending rows name, and failed hold on the
+equivalence, crossings, electrical (slew included), placement, routing,
+the deck's DRC and the rest that the stale pending rows name, met setup
+(+21.4 ps at SS), and failed hold on the
 receive queues from the accumulator's record ports (-32.2 ps at FF, 593
 endpoints) and port-register skew (51.2 ps at SS on 118 of 369), both
 from views whose clock arrival was not the routed accumulator's. Scan
@@ -168,3 +169,42 @@ to (5, 95) um, beside the registers in the west strip, so the ICGx2 drove
 180 um of wire: 285 ps of slew and 121 ps at its output, 144 ps in the
 root buffer. Relocation must keep a tree's root beside the gate that
 drives it, or bring the gate along.
+
+With the root buffer behind a clock gate left beside the gate (top only),
+the top was built again from its floorplan on the final views. Its tree
+read -14.4 ps setup at SS and -76.3 ps hold at FF before global route
+(against -174.5 and -188.6 ps), and its global route +8.0 ps hold at FF,
++14.4 ps at SS and no overflow, with setup -47.8 ps at SS on the scan
+output ``scan_out[2]`` (12 endpoints under the margin before repair,
+-119.6 ps in all after). Clock latency at SS spans 147 to 824 ps. Its
+detailed route was not started.
+
+3 Results
+=========
+
+=========================  ===================  ===================  ===================
+Level                      Setup at SS          Hold at FF           Run
+=========================  ===================  ===================  ===================
+xtile                      +32.4 ps             +4.5 ps              sign-off, recorded
+xacc                       -22.9 ps             -10.6 ps             sign-off, recorded
+xeng, accumulator's        +21.4 ps             -32.2 ps             sign-off, not
+global-route views                                                   recorded
+xeng, final views          -47.8 ps (flow)      +8.0 ps (flow)       global route
+=========================  ===================  ===================  ===================
+
+Scan shift passes on the tile's and the accumulator's final netlists and
+on the top's netlist of its build on the accumulator's global-route views
+(8 chains, 73,564 bits); ``make scan-shift-fault`` still catches a skipped
+flop. ``make update-latency`` passes (6 cycles) on the RTL and on the
+accumulator's final netlist, and ``make check-reset-x`` passes. ``make
+ci`` in a clean clone passed 12 of 12 at commit ac0424f.
+
+4 Not run
+=========
+
+The top's detailed route, ECO, GDS and a recorded sign-off run on the
+final views; flat timing, clock insertion and the design-targets check
+(which read the top's final files); ``make signoff`` from a clean
+checkout. The accumulator's database of its tree stage was
+removed by a stopped make; its later stages and views are those of this
+run.

@@ -48,4 +48,14 @@ Date        Level  Stage reached    RTL           WNS (ps)  TNS      Hold   Over
 2026-12-24  xacc   global route     same          -23.6     -361     -41.3  0      --     10,073     2026-12-24-rebuild
 2026-12-24  xeng   global route     enables from  +11.4     0        +9.9   0      --     3,233      2026-12-24-rebuild
                    (trial views)    registers
+2026-12-24  xacc   routed, GDS      same          -22.9     -483     -10.6  0      0      10,073     2026-12-24-rebuild
+                   (sign-off)
+2026-12-24  xeng   routed, GDS      same          +21.4     --       -32.2  0      0      3,233      2026-12-24-rebuild
+                   (trial views,
+                   sign-off)
+2026-12-24  xeng   clock tree       same          -174.5    -8,170   -189   --     --     3,183      2026-12-24-rebuild
+                   (final views)
+2026-12-24  xeng   global route     same          -47.8     -120     +8.0   0      --     3,207      2026-12-24-rebuild
+                   (gated roots
+                   kept)
 ==========  =====  ===============  ============  ========  =======  =====  =====  =====  =========  ======================

@@ -12,9 +12,12 @@ register port. It has 22 SRAMs.
 setup at SS, +4.5 ps hold at FF). The accumulator passes every sign-off
 item but two: slack (setup -22.9 ps at SS on 72 update-port input
 endpoints, hold -10.6 ps at FF on 87 SRAM address endpoints) and clocks
-(port-register skew 73.7 ps at SS on 9 of 1,062 port registers). The top
-is built and routed with every level rebuilt from synthesis; see *Open
-items*, `runs/2026-12-24-rebuild.rst` and `signoff/pending`.
+(port-register skew 73.7 ps at SS on 9 of 1,062 port registers). The top,
+built on views of the accumulator's global route, passed every sign-off
+item but hold and port-register skew, which those views set; on the final
+views it has reached global route (hold met, setup -47.8 ps at SS on a
+scan output). See *Open items*, `runs/2026-12-24-rebuild.rst` and
+`signoff/pending`.
 
 ![The slice after routing](doc/images/xeng_route.png)
 
@@ -49,11 +52,11 @@ views and are estimates.
 | Core clock at SS with OCV | 941 ps | sign-off: xtile +32.4 ps setup, +4.5 ps hold; xacc -22.9 ps setup (72 endpoints), -10.6 ps hold (87 endpoints); top: see *Open items* | `runs/2026-12-24-rebuild.rst` |
 | Throughput | 2.000 cycles per vector | 2.000 (workload), 2.000 (rollover) | testbench, `make ci` |
 | Update latency | 6 cycles | 6 cycles on every bank, on the RTL and on the accumulator's clock-tree netlist | `make update-latency` |
-| Insertion delay, skew | 595 ps, 100 ps | inside the partitions at SS (flow extraction): xtile 347 to 396 ps, xacc 329 to 488 ps; the top's tree after global route spans 148 to 882 ps (rclk and the partitions' mean arrivals included), so neither target is met | `runs/2026-12-24-rebuild.rst` |
+| Insertion delay, skew | 595 ps, 100 ps | inside the partitions at SS (flow extraction): xtile 347 to 396 ps, xacc 329 to 488 ps; the top's tree after global route on the final views spans 147 to 824 ps (rclk and the partitions' mean arrivals included), so neither target is met | `runs/2026-12-24-rebuild.rst` |
 | Port-register spread | 5% of the period (47 ps) | xtile passes; xacc 73.7 ps at SS on 9 of 1,062 port registers | sign-off, `runs/2026-12-24-rebuild.rst` |
 | Utilization | tiles 54%, accumulator 46% | routed, without fill: xtile 64.4%, xacc 57.9%; the proposed outline for RTL freeze (specification, section 4.1) meets both | `runs/2026-12-24-rebuild.rst` |
-| SLVT share | at most 28% | xtile 6.0%, xacc 7.5%, top 3.3% | stage reports, `runs/2026-12-24-rebuild.rst` |
-| Static IR drop | 3% (2% top, 1% partitions) | sign-off, over each level's supply pins: xtile 0.44%, xacc 0.31%; top see *Open items* | `runs/2026-12-24-rebuild.rst` |
+| SLVT share | at most 28% | xtile 6.0%, xacc 7.5%, top 3.5% (global route) | stage reports, `runs/2026-12-24-rebuild.rst` |
+| Static IR drop | 3% (2% top, 1% partitions) | sign-off, over each level's supply pins: xtile 0.44%, xacc 0.31%; top 0.84% (built on the accumulator's global-route views) | `runs/2026-12-24-rebuild.rst` |
 | Cells | about 110,000 | synthesis: xtile 22,300 (x4), xacc 37,915, about 140,000 with the top; routed without fill xtile 26,283, xacc 60,905 | `runs/2026-12-24-rebuild.rst` |
 | Scan shift | every chain shifts | xtile (4,087 flops), xacc (7,733 and 7,734) and the top (8 chains, 73,564 bits, partitions included) pass on their final netlists | `scripts/scan_shift.sh`, `runs/2026-12-24-rebuild.rst` |
 
@@ -121,8 +124,9 @@ The open items of each level are listed, with their reasons, in
   electrical checks, and missed hold and port skew from views whose clock
   arrival was not the routed accumulator's. On the final views its tree
   stage met a clock gate that drove 180 um of wire to its relocated root
-  buffer; the fix (the root buffer stays beside the gate) is judged at
-  global route in `runs/2026-12-24-rebuild.rst`. The top has no recorded
+  buffer; with the root buffer left beside the gate it reached global
+  route with hold met (+8.0 ps at FF) and setup -47.8 ps at SS on the scan
+  output `scan_out[2]`, and was not routed further. The top has no recorded
   sign-off run, and insertion delay (595 ps) and skew (100 ps) are not met.
 * The rated input of one vector every two cycles is missed on some full
   tables that keep the bank rule: 2.078 cycles per vector at worst where the
