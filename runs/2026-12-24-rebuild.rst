@@ -197,7 +197,8 @@ on the top's netlist of its build on the accumulator's global-route views
 (8 chains, 73,564 bits); ``make scan-shift-fault`` still catches a skipped
 flop. ``make update-latency`` passes (6 cycles) on the RTL and on the
 accumulator's final netlist, and ``make check-reset-x`` passes. ``make
-ci`` in a clean clone passed 12 of 12 at commit ac0424f.
+ci`` in a clean clone with an empty HOME passed 12 of 12 at commits
+ac0424f and 534e804.
 
 4 Not run
 =========
