@@ -351,6 +351,21 @@ foreach {pin net_name} $sram_clocks {
 global_connect
 lappend stage_figures sram_clock_pins $hung
 
+# Where the level sets cts_max_wire_length (um), every net of the tree gets
+# repeaters so that no wire between a tree cell and its load is longer.
+# The tree builder's own wire repair allowed about 150 um on BUFx12: at the
+# top a branch ran 135 um from its last repeater to the west-edge broadcast
+# clock gate (192 ps of slew at SS), and because that branch's delay was
+# wire rather than cells, its gate came 138 ps before the mean arrival at
+# SS and 115 ps after it at FF, so that the link inputs behind it needed
+# six hold cells and then missed setup by 43 ps.
+if {[info exists cts_max_wire_length]} {
+  set before [llength [$block getInsts]]
+  repair_clock_nets -max_wire_length $cts_max_wire_length
+  detailed_placement
+  lappend stage_figures clock_repeaters [expr {[llength [$block getInsts]] - $before}]
+}
+
 # ============================================================================
 # Repair against the tree
 # ============================================================================

@@ -138,8 +138,10 @@ place_bus $link_ports left [expr {$middle - 32}] [expr {$middle + 32}] {M4 M6}
 set visibility_ports [concat [get_ports {vis_valid vis_ready}] [bus_ports vis_data*]]
 place_bus $visibility_ports right [expr {$acc_y + 2}] [expr {$acc_y + $acc_height - 2}] {M4 M6}
 
-# Register port between the southern tiles, with its clock and reset
-set register_low  [expr {$west_x + $tile_width_placed + $macro_halo}]
+# Register port between the southern tiles, with its clock and reset. Tile
+# 2's scan pair stands west of it in the same gap (see below).
+set tile_gap_low  [expr {$west_x + $tile_width_placed + $macro_halo}]
+set register_low  [expr {$tile_gap_low + 2.0}]
 set register_high [expr {$east_x - $macro_halo}]
 set register_ports [concat [get_ports {rclk rrst_n reg_req reg_we reg_ack}] [bus_ports reg_addr*] \
                       [bus_ports reg_wdata*] [bus_ports reg_rdata*] [get_ports {scan_in[7] scan_out[7]}]]
@@ -149,22 +151,29 @@ place_bus $register_ports bottom $register_low $register_high {M5 M3}
 # the slice
 place_bus [get_ports {clk rst_n}] bottom 2.0 4.0 M5
 
-# Scan enable and the chains of tile 2, the accumulator and the top on the
-# west edge above the corner. The chains of tiles 0, 1 and 3 enter beside
-# their tiles, since sign-off times scan links at full speed in functional
-# mode as well.
+# Scan enable and the chains of the accumulator and the top on the west
+# edge above the corner.
 proc scan_pair {chain} {
   list [get_ports "scan_in\[$chain\]"] [get_ports "scan_out\[$chain\]"]
 }
 set scan_ports [list [get_ports scan_en]]
-foreach chain {2 4 5 6} {
+foreach chain {4 5 6} {
   lappend scan_ports {*}[scan_pair $chain]
 }
 place_bus $scan_ports left 8.0 24.0 M4
-place_bus [scan_pair 0] left [expr {$north_y + 2}] [expr {$north_y + 6}] M4
-set east_middle [expr {$east_x + $tile_width_placed / 2}]
-place_bus [scan_pair 1] top [expr {$east_middle - 2}] [expr {$east_middle + 2}] M5
-place_bus [scan_pair 3] bottom [expr {$east_middle - 2}] [expr {$east_middle + 2}] M5
+
+# Each tile's chain enters beside the tile's scan pins, since sign-off times
+# scan links at full speed in functional mode as well. The pins stand at
+# the east end of a tile's channel edge: the western tiles' pairs go to the
+# gap between the tiles (from the west edge, tile 2's scan_out[2] ran
+# 183 um and missed setup by 48 ps at SS after global route), the eastern
+# tiles' to the east edge in their channels.
+place_bus [scan_pair 0] top $tile_gap_low [expr {$tile_gap_low + 1.0}] M5
+place_bus [scan_pair 2] bottom $tile_gap_low [expr {$tile_gap_low + 1.0}] M5
+set north_channel_y [expr {$north_y - $macro_halo - 2.0}]
+set south_channel_y [expr {$south_y + $tile_height + $macro_halo + 2.0}]
+place_bus [scan_pair 1] right [expr {$north_channel_y - 1.0}] $north_channel_y M4
+place_bus [scan_pair 3] right $south_channel_y [expr {$south_channel_y + 1.0}] M4
 
 # ============================================================================
 # Save

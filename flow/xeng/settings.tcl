@@ -66,3 +66,7 @@ set cts_leaf_extent  40
 # gates can stand far from their registers, and a gate left to drive the
 # wire out to its moved root buffer read 285 ps of slew
 set cts_keep_gated_roots 1
+
+# Longest wire between a clock tree cell and its load, in um; the tree
+# builder's own repair allows about 150 um on BUFx12
+set cts_max_wire_length 60
