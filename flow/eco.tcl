@@ -119,6 +119,12 @@ set hold_swaps 0
 set spent {}
 # A swapped cell can sit on other endpoints' setup paths too
 set setup_floor [expr {min([sta::time_sta_ui [sta::worst_slack_cmd max]], $hold_setup_margin)}]
+
+# A level's own swaps, ahead of the hold swaps
+if {[file exists flow/$level/eco.tcl]} {
+  source flow/$level/eco.tcl
+}
+
 for {set round 0} {$round < 4} {incr round} {
   # Paths go stale at the first swap, and a search frees the paths of the
   # one before it, so each search's pins are taken by name at once
@@ -191,6 +197,11 @@ for {set round 0} {$round < 4} {incr round} {
   }
 }
 lappend stage_figures hold_swaps $hold_swaps
+
+# A level's own steps after the hold swaps
+if {[info procs level_eco_after_hold] ne ""} {
+  level_eco_after_hold
+}
 
 # Hold on the extracted wires after the swaps
 foreach corner {slow fast} {

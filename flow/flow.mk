@@ -100,7 +100,7 @@ $(call flow_stage,$(1),3_3_detail_place,place,flow/detail_place.tcl,build/$(1)/3
 $(call flow_stage,$(1),4_1_cts,cts,flow/cts.tcl,build/$(1)/3_3_detail_place.odb flow/corners.tcl)
 $(call flow_stage,$(1),5_1_global_route,global-route,flow/global_route.tcl,build/$(1)/4_1_cts.odb flow/corners.tcl)
 $(call flow_stage,$(1),5_2_route,route,flow/detail_route.tcl,build/$(1)/5_1_global_route.odb flow/corners.tcl)
-$(call flow_stage,$(1),5_3_eco,eco,flow/eco.tcl,build/$(1)/5_2_route.odb flow/corners.tcl flow/extract.tcl)
+$(call flow_stage,$(1),5_3_eco,eco,flow/eco.tcl,build/$(1)/5_2_route.odb flow/corners.tcl flow/extract.tcl $(wildcard flow/$(1)/eco.tcl))
 $(call flow_stage,$(1),6_final,final,flow/final.tcl,build/$(1)/5_3_eco.odb flow/corners.tcl)
 build/$(1)/6_final.spef build/$(1)/6_final.def build/$(1)/6_final.v: build/$(1)/6_final.odb ;
 $(call flow_gds,$(1))

@@ -1,0 +1,434 @@
+# ============================================================================
+# eco.tcl (accumulator) : the level's own swaps on the routed database
+# ============================================================================
+
+# Sourced by the common ECO after its slew swaps and before its hold swaps,
+# so that the hold swaps see what these change; the procedure faster and
+# the lists and margins used here are the common ECO's. The late branches
+# come first, since their shift moves setup too. Every step swaps threshold
+# flavours only: the cells keep their layout, pins and routes.
+
+# ============================================================================
+# Late tree branch
+# ============================================================================
+
+# The tree builder balanced the free branch (the partition's 463 ungated
+# registers and its eight SRAMs, behind a chain of ten delay buffers) about
+# 40 ps later than the gated branches: at sign-off it read 433 ps on
+# average at SS against a mean of 392, and all 92 sinks more than 47 ps
+# after the mean were on it, nine of them port registers (port skew 73.7 ps
+# against 47.05). Its SRAMs, 60 ps late, also set the hold misses into
+# their address pins at FF.
+#
+# A tree buffer whose sinks lie on average more than $branch_late ps after
+# the mean of all sinks at SS is a late branch. Its top buffer, the chain
+# of buffers above it that drive its sinks alone and the chain below it of
+# buffers that are their driver's only load take the SLVT flavour one at a
+# time from the root down, until the branch's
+# mean lies within $branch_target ps of the whole tree's. A swap stays only
+# if the worst setup slack does not fall below its value before the swap
+# or below 0. The paths into the branch lose setup as it moves: in a trial
+# the total negative slack grew by 3 ps over six swaps, and the setup swaps
+# below took every endpoint back over their targets but one.
+set branch_late   30.0
+set branch_target 5.0
+set branch_min_sinks 20
+
+# Sinks under a tree cell: register and macro clock pins reached through
+# buffers and clock gates
+proc tree_sinks {inst} {
+  set sinks {}
+  set queue [list $inst]
+  while {[llength $queue]} {
+    set queue [lassign $queue current]
+    foreach output [$current getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      foreach term [[$output getNet] getITerms] {
+        if {[$term isOutputSignal]} continue
+        set load [$term getInst]
+        if {[regexp {^(BUF|ICG)} [[$load getMaster] getName]]} {
+          lappend queue $load
+        } else {
+          lappend sinks [get_full_name [sta::find_pin [$load getName]/[[$term getMTerm] getName]]]
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
+# Latency of every sink at SS, midway between early and late, in ps
+proc sink_latencies {} {
+  set found {}
+  dict for {clock pins} [::clock_arrival::latencies] {
+    dict for {pin corners} $pins {
+      if {[dict exists $corners slow]} {
+        dict set found [get_full_name $pin] [expr {[dict get $corners slow] * 1e12}]
+      }
+    }
+  }
+  return $found
+}
+
+proc mean_of {latencies names} {
+  set sum 0.0
+  set count 0
+  foreach name $names {
+    if {[dict exists $latencies $name]} {
+      set sum [expr {$sum + [dict get $latencies $name]}]
+      incr count
+    }
+  }
+  expr {$count ? $sum / $count : 0.0}
+}
+
+proc tree_driver {inst} {
+  set input [$inst findITerm A]
+  if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+    return {}
+  }
+  foreach term [[$input getNet] getITerms] {
+    if {[$term isOutputSignal]} {
+      return [$term getInst]
+    }
+  }
+  return {}
+}
+
+set latencies [sink_latencies]
+set tree_mean [mean_of $latencies [dict keys $latencies]]
+
+# The late branches' top buffers: late buffers whose driver is not late
+set late {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(clkbuf_|delaybuf_)} [$inst getName]]} continue
+  if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+  set sinks [tree_sinks $inst]
+  if {[llength $sinks] < $branch_min_sinks} continue
+  set branch_mean [mean_of $latencies $sinks]
+  if {$branch_mean - $tree_mean > $branch_late} {
+    dict set late [$inst getName] [list $sinks $branch_mean]
+  }
+}
+set branch_swaps 0
+dict for {name entry} $late {
+  set inst [$block findInst $name]
+  set driver [tree_driver $inst]
+  if {$driver ne "" && [dict exists $late [$driver getName]]} continue
+  lassign $entry sinks branch_mean
+  # The chain above, drivers with this buffer's sinks alone, and the chain
+  # below, buffers that are the only load of the one before
+  set chain [list $inst]
+  while {[set driver [tree_driver [lindex $chain 0]]] ne ""} {
+    if {![regexp {^BUF} [[$driver getMaster] getName]]} break
+    if {[llength [tree_sinks $driver]] != [llength $sinks]} break
+    set chain [linsert $chain 0 $driver]
+  }
+  while {1} {
+    set loads {}
+    foreach term [[[[lindex $chain end] findITerm Y] getNet] getITerms] {
+      if {![$term isOutputSignal]} {
+        lappend loads [$term getInst]
+      }
+    }
+    if {[llength $loads] != 1 || ![regexp {^BUF} [[[lindex $loads 0] getMaster] getName]]} break
+    lappend chain [lindex $loads 0]
+  }
+  puts "Late branch under $name: [llength $sinks] sinks,\
+    [format %.1f $branch_mean] ps against a mean of [format %.1f $tree_mean] ps,\
+    [llength $chain] buffers in its chain"
+  foreach cell $chain {
+    if {$branch_mean - $tree_mean <= $branch_target} break
+    set old [$cell getMaster]
+    set worst_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    if {![faster $cell]} continue
+    set worst_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    if {$worst_after < min($worst_before, 0.0)} {
+      puts "  [$cell getName] kept [$old getName]: worst setup [format %.1f $worst_after] ps\
+        against [format %.1f $worst_before]"
+      $cell swapMaster $old
+      continue
+    }
+    incr branch_swaps
+    set latencies [sink_latencies]
+    set tree_mean [mean_of $latencies [dict keys $latencies]]
+    set branch_mean [mean_of $latencies $sinks]
+  }
+  puts "  now [format %.1f $branch_mean] ps against [format %.1f $tree_mean] ps"
+  lappend stage_figures late_branch_[regsub -all {[^A-Za-z0-9]} $name _]_ps \
+    [format %.1f [expr {$branch_mean - $tree_mean}]]
+}
+lappend stage_figures late_branch_swaps $branch_swaps
+
+# ============================================================================
+# Setup by swaps
+# ============================================================================
+
+# At sign-off 72 endpoints missed setup at SS: update-port inputs by up to
+# 22.9 ps, where the hold cell that repair put at the input buffer drives
+# the wire out to the queue register (137 ps at 10 fF, 235 ps of slew), and
+# the crossbar's sum registers by up to 17.8 ps, from a queue's bank flags
+# on a late branch. The cells of a path that misses setup take the SLVT
+# flavour, the cell next to the endpoint first, and a swap stays only if
+# the endpoint gains setup and keeps its hold slack above the common ECO's
+# hold target (its port target on paths from inputs).
+#
+# The flow read 15 input endpoints under 0 ps where sign-off read 72, so
+# input paths are worked on up to $input_setup_target ps; the others up to
+# $setup_target ps.
+set input_setup_target 25.0
+set setup_target 8.0
+set setup_swaps 0
+for {set round 0} {$round < 3} {incr round} {
+  set work {}
+  set counts {}
+  foreach {from target hold_floor} [list $hold_inputs $input_setup_target $port_hold_target \
+      {} $setup_target $hold_target] {
+    set from_option [expr {[llength $from] ? [list -from $from] : {}}]
+    set ends [find_timing_paths {*}$from_option -path_delay max -sort_by_slack \
+      -group_path_count 500 -endpoint_path_count 1 -slack_max $target]
+    lappend counts [llength $ends]
+    foreach end $ends {
+      # The path's pins run from the endpoint back to its start, so the
+      # cell next to the endpoint comes first
+      set cells {}
+      foreach pin [[$end path] pins] {
+        if {[get_property $pin direction] ne "output"} continue
+        if {[string first / [get_full_name $pin]] < 0} continue
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} break
+        lappend cells [get_full_name [$pin instance]]
+      }
+      lappend work [get_full_name [[$end path] pin]] $cells $target $hold_floor
+    }
+  }
+  lassign $counts input_count all_count
+  puts "Setup round $round: $input_count input-port endpoints under $input_setup_target ps,\
+    $all_count endpoints under $setup_target ps"
+  if {![llength $work]} break
+  set swapped_now 0
+  foreach {endpoint_name cells target hold_floor} $work {
+    set endpoint [get_pins -quiet $endpoint_name]
+    if {$endpoint eq ""} {
+      set endpoint [get_ports $endpoint_name]
+    }
+    foreach name $cells {
+      set inst [sta::sta_to_db_inst [get_cells $name]]
+      set old [$inst getMaster]
+      set before [get_property $endpoint slack_max]
+      if {$before >= $target} break
+      if {![faster $inst]} continue
+      if {[get_property $endpoint slack_max] <= $before ||
+          [get_property $endpoint slack_min] < $hold_floor} {
+        $inst swapMaster $old
+        continue
+      }
+      incr setup_swaps
+      incr swapped_now
+    }
+  }
+  if {!$swapped_now} break
+}
+lappend stage_figures setup_swaps $setup_swaps
+
+# ============================================================================
+# Hold swaps on the level's own targets
+# ============================================================================
+
+# Worst setup slack through each pin of a cell, the paths that a swap of the
+# cell can move
+proc pin_setups {inst} {
+  set found {}
+  foreach term [$inst getITerms] {
+    if {![$term isInputSignal] && ![$term isOutputSignal]} continue
+    set pin [get_pins -quiet [$inst getName]/[[$term getMTerm] getName]]
+    if {$pin eq ""} continue
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && $slack < 1e6} {
+      dict set found [get_full_name $pin] $slack
+    }
+  }
+  return $found
+}
+
+# A swap keeps the setup of every path through the cell at its value before
+# the swap or at $keep ps, whichever is less. A guard on the level's worst
+# slack alone let a first try of these steps take up1_valid into its port
+# clock gate from the setup swaps' target to -22.3 ps, through an input
+# buffer that it shares with a hold path.
+proc setup_kept {before keep} {
+  dict for {name slack} $before {
+    if {[get_property [get_pins $name] slack_max] < min($slack, $keep)} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Slower flavours along the data paths to the given endpoints, up to a hold
+# target; with launch set, the launching register too. A swap stays only if
+# the endpoint gains hold and every path through the cell keeps its setup
+# as above. Returns the number of swaps.
+proc hold_by_swaps {label ends_command target keep launch} {
+  set swaps 0
+  puts "$label: worst setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps before"
+  for {set round 0} {$round < 3} {incr round} {
+    set work {}
+    foreach end [{*}$ends_command -path_delay min -sort_by_slack \
+        -group_path_count 500 -endpoint_path_count 1 -slack_max $target] {
+      set drivers {}
+      foreach pin [lrange [[$end path] pins] 1 end] {
+        if {[string first / [get_full_name $pin]] < 0} break
+        if {[get_property $pin direction] ne "output"} continue
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {[[$inst getMaster] isBlock]} break
+        if {[[$inst getMaster] isSequential] && !$launch} break
+        lappend drivers [get_full_name [$pin instance]]
+        if {[[$inst getMaster] isSequential]} break
+      }
+      lappend work [get_full_name [[$end path] pin]] $drivers
+    }
+    puts "$label round $round: [expr {[llength $work] / 2}] endpoints under $target ps"
+    if {![llength $work]} break
+    set swapped_now 0
+    foreach {endpoint_name drivers} $work {
+      set endpoint [get_pins $endpoint_name]
+      foreach name $drivers {
+        set inst [sta::sta_to_db_inst [get_cells $name]]
+        set master [slower $inst]
+        if {$master eq "" || $master eq "NULL"} continue
+        set before [get_property $endpoint slack_min]
+        if {$before >= $target} break
+        set setups [pin_setups $inst]
+        set old [$inst getMaster]
+        $inst swapMaster $master
+        if {[get_property $endpoint slack_min] <= $before || ![setup_kept $setups $keep]} {
+          $inst swapMaster $old
+          continue
+        }
+        incr swaps
+        incr swapped_now
+      }
+    }
+    if {!$swapped_now} break
+  }
+  puts "$label: worst setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps after $swaps swaps"
+  return $swaps
+}
+
+# Paths from the update ports are worked on up to 25 ps of hold, over the
+# common ECO's 15 ps: with that target alone, sign-off read up2_data[30]
+# into its queue register at -0.5 ps of hold at FF. The setup that they
+# keep is the setup swaps' target for input paths.
+set port_hold_goal 25.0
+lappend stage_figures port_hold_swaps \
+  [hold_by_swaps "Port hold" [list find_timing_paths -from $hold_inputs] \
+    $port_hold_goal $input_setup_target 0]
+
+# With the free branch moved, sign-off still read two address pins of bank
+# 0's SRAM at -1.6 and -0.6 ps of hold at FF, where the flow read them above
+# 0 ps: the SRAM views are typical only, and the flow's extraction is not
+# sign-off's. Paths into the SRAMs' input pins are worked on up to
+# $sram_hold_target ps, the launching register included: the bank's
+# pipeline registers drive the address pins through one cell or none, and a
+# try without the registers made 7 swaps and left 45 pins under the target.
+# Register swaps come after the common ECO's hold swaps, which it calls as
+# level_eco_after_hold: in the session of a try that swapped registers
+# first, the level's worst setup slack read -1,201 ps (+9.8 ps in a fresh
+# session on the same database), and the common hold swaps, which guard
+# that figure, then made none.
+set sram_hold_target 8.0
+
+proc level_eco_after_hold {} {
+  global block macros stage_figures sram_hold_target setup_target
+  set sram_pins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $macros} continue
+    foreach term [$inst getITerms] {
+      if {[$term isInputSignal] && ![regexp {^[rw]?clk$} [[$term getMTerm] getName]]} {
+        lappend sram_pins [get_pins [$inst getName]/[[$term getMTerm] getName]]
+      }
+    }
+  }
+  lappend stage_figures sram_hold_swaps \
+    [hold_by_swaps "SRAM hold" [list find_timing_paths -to $sram_pins] \
+      $sram_hold_target $setup_target 1]
+  leaf_hold_swaps
+}
+
+# A port path whose cells have no slower flavour left is helped from the
+# clock side: the leaf buffer that clocks its register takes the faster
+# flavour. After a run with the steps above, sign-off read up2_data[30]
+# into g_port[2].u_queue.candidate[55] at -0.45 ps of hold at FF, where
+# the flow read +1.95 ps (its reference register, chosen without
+# parasitics, is not sign-off's), and its three cells were all RVT; with
+# the register's leaf buffer in SLVT, a sign-off session of the same
+# corner read +1.20 ps there and +0.19 ps at worst. Input endpoints under
+# $leaf_hold_target ps are taken, one leaf each; a swap stays only if the
+# endpoint gains hold and every register on the leaf keeps the hold of the
+# paths that it launches and the setup of its data pin at their values
+# before the swap or at the common targets, whichever is less.
+# Like the SRAM pins' register swaps, this step comes last, after the
+# common hold swaps: in a run that made it before them, the session read
+# -1,260.7 ps of worst setup after its one swap (+9.8 ps in the final
+# stage's fresh session), the common hold swaps, which guard that figure,
+# made none, and sign-off read -4.9 ps of hold at FF on bank 3's
+# read_record, which had passed in the run before.
+set leaf_hold_target 5.0
+
+proc leaf_hold_swaps {} {
+  global hold_inputs hold_target setup_target leaf_hold_target stage_figures
+  set leaf_swaps 0
+  set leaves_tried {}
+  foreach end [find_timing_paths -from $hold_inputs -path_delay min -sort_by_slack \
+      -group_path_count 100 -endpoint_path_count 1 -slack_max $leaf_hold_target] {
+    set end_pin [[$end path] pin]
+    set endpoint_name [get_full_name $end_pin]
+    set register [sta::sta_to_db_inst [$end_pin instance]]
+    if {![[$register getMaster] isSequential]} continue
+    set clock_term [$register findITerm CLK]
+    if {$clock_term eq "NULL" || [$clock_term getNet] eq "NULL"} continue
+    set leaf {}
+    foreach term [[$clock_term getNet] getITerms] {
+      if {[$term isOutputSignal]} {
+        set leaf [$term getInst]
+      }
+    }
+    if {$leaf eq "" || ![regexp {^BUF} [[$leaf getMaster] getName]]} continue
+    if {[$leaf getName] in $leaves_tried} continue
+    lappend leaves_tried [$leaf getName]
+    # Hold launched from and setup captured by each register on the leaf
+    set guards {}
+    foreach term [[[$leaf findITerm Y] getNet] getITerms] {
+      if {[$term isOutputSignal]} continue
+      set load [$term getInst]
+      if {![[$load getMaster] isSequential]} continue
+      foreach mterm {QN D} side {slack_min slack_max} floor [list $hold_target $setup_target] {
+        set pin [get_pins -quiet [$load getName]/$mterm]
+        if {$pin eq ""} continue
+        set slack [get_property $pin $side]
+        if {[string is double -strict $slack] && $slack < 1e6} {
+          lappend guards [get_full_name $pin] $side [expr {min($slack, $floor)}]
+        }
+      }
+    }
+    set endpoint [get_pins $endpoint_name]
+    set before [get_property $endpoint slack_min]
+    set old [$leaf getMaster]
+    if {![faster $leaf]} continue
+    set keep [expr {[get_property $endpoint slack_min] > $before}]
+    foreach {name side floor} $guards {
+      if {[get_property [get_pins $name] $side] < $floor} {
+        set keep 0
+      }
+    }
+    if {!$keep} {
+      $leaf swapMaster $old
+      continue
+    }
+    puts "Leaf [$leaf getName] for $endpoint_name: hold [format %.2f $before] ->\
+      [format %.2f [get_property $endpoint slack_min]] ps"
+    incr leaf_swaps
+  }
+  lappend stage_figures leaf_swaps $leaf_swaps
+}
