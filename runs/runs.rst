@@ -58,4 +58,13 @@ Date        Level  Stage reached    RTL           WNS (ps)  TNS      Hold   Over
 2026-12-24  xeng   global route     same          -47.8     -120     +8.0   0      --     3,207      2026-12-24-rebuild
                    (gated roots
                    kept)
+2026-12-24  xeng   global route     same          +10.5     0        +8.4   0      --     3,254      2026-12-24-eco-top
+                   (tree repeaters,
+                   scan pins)
+2026-12-24  xacc   ECO, GDS         same          +7.1      0        +0.19  0      0      10,073     2026-12-24-eco-top
+                   (sign-off, pass)
+2026-12-24  xeng   global route     same          -0.1      -0.1     +7.8   0      --     3,157      2026-12-24-eco-top
+                   (final views)
+2026-12-24  xeng   routed, GDS      same          -15.4     -403     -14.2  0      0      --         2026-12-24-eco-top
+                   (sign-off)
 ==========  =====  ===============  ============  ========  =======  =====  =====  =====  =========  ======================

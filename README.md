@@ -8,24 +8,23 @@ partition integrates them in eight SRAM banks behind a crossbar, and the top
 level broadcasts the input, queues the finished visibilities and holds the
 register port. It has 22 SRAMs.
 
-**The design is not signed off.** The tile signs off (SIGNOFF PASS: +32.4 ps
-setup at SS, +4.5 ps hold at FF). The accumulator passes every sign-off
-item but two: slack (setup -22.9 ps at SS on 72 update-port input
-endpoints, hold -10.6 ps at FF on 87 SRAM address endpoints) and clocks
-(port-register skew 73.7 ps at SS on 9 of 1,062 port registers). The top,
-built on views of the accumulator's global route, passed every sign-off
-item but hold and port-register skew, which those views set; on the final
-views it has reached global route (hold met, setup -47.8 ps at SS on a
-scan output). See *Open items*, `runs/2026-12-24-rebuild.rst` and
+**The design is not signed off.** The tile and the accumulator sign off
+(SIGNOFF PASS: the tile +32.4 ps setup at SS and +4.5 ps hold at FF, the
+accumulator +7.1 ps and +0.19 ps). The top, built and routed on the
+partitions' final views and recorded at sign-off, passes every item but
+four: slack (setup -15.4 ps at SS on 36 endpoints from `vis_ready`, hold
+-14.2 ps at FF on 13 scan-in pins), port-register skew (57.2 ps on 1 of
+369), signal slew (2 pins over 320 ps) and static drop (2.10% at VDD
+against 2%). See *Open items*, `runs/2026-12-24-eco-top.rst` and
 `signoff/pending`.
 
 ![The slice after routing](doc/images/xeng_route.png)
 
 *The slice (318.0 x 238.5 um) routed, after its ECO stage, in the build on
-the accumulator's global-route views (see `runs/2026-12-24-rebuild.rst`):
-tiles 0 and 1 on the north side, 2 and 3 on the south, the accumulator
-between them with its M7 crossings, and the queue region to its east.
-Made by `scripts/layout_picture.tcl` from that build's final database.*
+the partitions' final views (see `runs/2026-12-24-eco-top.rst`): tiles 0
+and 1 on the north side, 2 and 3 on the south, the accumulator between
+them with its M7 crossings, and the queue region to its east. Made by
+`scripts/layout_picture.tcl` from that build's final database.*
 
 ![Cross-multiply tile after routing](doc/images/xtile_route.png)
 
@@ -49,16 +48,16 @@ views and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS with OCV | 941 ps | sign-off: xtile +32.4 ps setup, +4.5 ps hold; xacc -22.9 ps setup (72 endpoints), -10.6 ps hold (87 endpoints); top: see *Open items* | `runs/2026-12-24-rebuild.rst` |
+| Core clock at SS with OCV | 941 ps | sign-off: xtile +32.4 ps setup, +4.5 ps hold; xacc +7.1 ps setup, +0.19 ps hold; top -15.4 ps setup (36 endpoints), -14.2 ps hold at FF (13 endpoints); flat across the levels (`make flat-timing`, func): -36.8 ps setup at SS, -14.2 ps hold at FF | `runs/2026-12-24-eco-top.rst` |
 | Throughput | 2.000 cycles per vector | 2.000 (workload), 2.000 (rollover) | testbench, `make ci` |
 | Update latency | 6 cycles | 6 cycles on every bank, on the RTL and on the accumulator's clock-tree netlist | `make update-latency` |
-| Insertion delay, skew | 595 ps, 100 ps | inside the partitions at SS (flow extraction): xtile 347 to 396 ps, xacc 329 to 488 ps; the top's tree after global route on the final views spans 147 to 824 ps (rclk and the partitions' mean arrivals included), so neither target is met | `runs/2026-12-24-rebuild.rst` |
-| Port-register spread | 5% of the period (47 ps) | xtile passes; xacc 73.7 ps at SS on 9 of 1,062 port registers | sign-off, `runs/2026-12-24-rebuild.rst` |
-| Utilization | tiles 54%, accumulator 46% | routed, without fill: xtile 64.4%, xacc 57.9%; the proposed outline for RTL freeze (specification, section 4.1) meets both | `runs/2026-12-24-rebuild.rst` |
-| SLVT share | at most 28% | xtile 6.0%, xacc 7.5%, top 3.5% (global route) | stage reports, `runs/2026-12-24-rebuild.rst` |
-| Static IR drop | 3% (2% top, 1% partitions) | sign-off, over each level's supply pins: xtile 0.44%, xacc 0.31%; top 0.84% (built on the accumulator's global-route views) | `runs/2026-12-24-rebuild.rst` |
+| Insertion delay, skew | 595 ps, 100 ps | `make clock-insertion` on the final files, clk at SS: 728 to 892 ps, skew 163.5 ps (FF: 448 to 573 ps, 125.6 ps); rclk passes (166 to 176 ps); neither clk target is met | `runs/2026-12-24-eco-top.rst` |
+| Port-register spread | 5% of the period (47 ps) | sign-off: xtile and xacc pass (xacc 37.7 ps at SS); the top 57.2 ps at SS on 1 of 369 port registers | `runs/2026-12-24-eco-top.rst` |
+| Utilization | tiles 54%, accumulator 46% | `make design-targets` on the final databases: xtile 63.9%, xacc 57.5% (both over; the proposed outline for RTL freeze, specification section 4.1, meets both) | `runs/2026-12-24-eco-top.rst` |
+| SLVT share | at most 28% | `make design-targets`: xtile 6.0%, xacc 7.5%, top 3.9%, slice 6.3% | `runs/2026-12-24-eco-top.rst` |
+| Static IR drop | 3% (2% top, 1% partitions) | sign-off, over each level's supply pins: xtile 0.44%, xacc 0.31%; top 2.10% at VDD (over its 2%) | `runs/2026-12-24-eco-top.rst` |
 | Cells | about 110,000 | synthesis: xtile 22,300 (x4), xacc 37,915, about 140,000 with the top; routed without fill xtile 26,283, xacc 60,905 | `runs/2026-12-24-rebuild.rst` |
-| Scan shift | every chain shifts | xtile (4,087 flops), xacc (7,733 and 7,734) and the top (8 chains, 73,564 bits, partitions included) pass on their final netlists | `scripts/scan_shift.sh`, `runs/2026-12-24-rebuild.rst` |
+| Scan shift | every chain shifts | xtile (4,087 flops), xacc (2 chains, 30,934 bits) and the top (8 chains, 73,564 bits, partitions included) pass on their final netlists | `scripts/scan_shift.sh`, `runs/2026-12-24-eco-top.rst` |
 
 ## Layout of the repository
 
@@ -113,25 +112,22 @@ hours and runs outside CI.
 The open items of each level are listed, with their reasons, in
 `signoff/pending`. The main ones:
 
-* The accumulator's slack and port-register skew: hold cells placed at
-  its update-port input pins (setup -22.9 ps at SS), SRAM clocks up to
-  60 ps after the mean (hold -10.6 ps at FF into the SRAM address pins)
-  and the sparse free branch of its tree (9 port registers up to 73.7 ps
-  after the mean). Each fix takes the partition back to its clock-tree
-  stage.
-* The top: built on the accumulator's global-route views it passed
-  sign-off's static drop (0.84%), LVS, equivalence, crossings and
-  electrical checks, and missed hold and port skew from views whose clock
-  arrival was not the routed accumulator's. On the final views its tree
-  stage met a clock gate that drove 180 um of wire to its relocated root
-  buffer; with the root buffer left beside the gate it reached global
-  route with hold met (+8.0 ps at FF) and setup -47.8 ps at SS on the scan
-  output `scan_out[2]`, and was not routed further. The top has no recorded
-  sign-off run, and insertion delay (595 ps) and skew (100 ps) are not met.
+* The top: setup at SS from `vis_ready` into the output registers (one
+  buffer drives 64 loads), hold at FF on scan-in pins of pointer
+  registers on the tree's free branch, whose data paths have no slower
+  flavour left, one port register 57 ps before the mean, two pins over
+  the slew limit on a long broadcast net, and 2.10% of static drop over
+  the accumulator. The slack and skew point at the top's tree (its wire
+  repeaters are SLVT buffers of mixed sizes, the tree's own are LVT
+  BUFx12); the slew and drop need placement, routing and grid changes.
+  Each takes the top back to its tree or floorplan.
+* Insertion delay (595 ps) and skew (100 ps) are not met at the top (892
+  and 164 ps at SS, `make clock-insertion`), and flat timing across the
+  levels misses setup by 36.8 ps at SS and hold by 14.2 ps at FF (`make
+  flat-timing`, func mode).
 * The rated input of one vector every two cycles is missed on some full
   tables that keep the bank rule: 2.078 cycles per vector at worst where the
   reference model gives 2.000 (`make rate-probe`, specification section 7).
-* Flat timing and clock insertion at the top, and `make signoff` from a
-  clean checkout, were not run.
+* `make signoff` from a clean checkout was not run.
 * Size is over the estimates (specification, section 2), and the routed
   utilization is over the partition targets until the outline grows.
