@@ -212,6 +212,16 @@ runs named (those rows were removed), and left four items open:
   with 183 mW in all; the build on the accumulator's global-route views
   read 0.84% with 127 mW.
 
+The rows of ``signoff/pending`` that this run found passing (DRC, LVS,
+levels, record and the rest) were removed and the four open items written
+with their causes, and the run was repeated with ``--record``: SIGNOFF
+OPEN, 25 items pass, ir, slack, clocks and electrical open, with the same
+figures. Its mutation item passed, and named two surviving mutants of the
+control logic: ``rtl/xeng_registers.sv`` line 244 (bit 0 of the constant
+in ``table_state <= TABLE_IDLE`` inverted) and ``rtl/xtile_results.sv``
+line 143 (``!prepare_active`` stuck at 1). No test was added for them in
+this run; both stand as listed weaknesses of the bench.
+
 3 Results
 =========
 
@@ -222,7 +232,8 @@ xtile                      +32.4 ps             +4.5 ps              sign-off, r
                                                                      (rebuild run)
 xacc                       +7.1 ps              +0.19 ps             sign-off, recorded,
                                                                      SIGNOFF PASS
-xeng                       -15.4 ps             -14.2 ps             sign-off, recorded
+xeng                       -15.4 ps             -14.2 ps             sign-off, recorded,
+                                                                     SIGNOFF OPEN
 =========================  ===================  ===================  ===================
 
 The accumulator's sign-off: 28 items pass, among them port-register skew
@@ -234,6 +245,8 @@ The project's own checks on the final files of all three levels:
 
 * ``make scan-shift`` passed on the accumulator (2 chains, 30,934 bits)
   and on the top (8 chains, 73,564 bits, the partitions included);
+* ``make update-latency`` passed on the RTL and on the accumulator's
+  final netlist (6 cycles on every bank);
 * ``make design-targets`` failed on utilization, as before: xtile 63.9%
   and xacc 57.5% against 54% and 46%; SLVT 6.0%, 7.5% and 3.9% (6.3% on
   the slice) and the six channels (11.9 to 12.0 um against 12 um) pass;
@@ -248,8 +261,8 @@ The project's own checks on the final files of all three levels:
 4 Not run
 =========
 
-``make signoff`` from a clean checkout. ``make update-latency`` on the
-accumulator's final netlist of this run (it passed on the rebuild run's).
+``make signoff`` from a clean checkout. ``make ci`` passed 12 of 12 in a
+clean clone with an empty HOME at commit b17e0c7.
 The partitions' tree stage script changed (the repeater step, which their
 settings leave out), so their stage stamps no longer match; their builds
 were not repeated for it. The tile was not rebuilt: its ECO script

@@ -50,7 +50,7 @@ views and are estimates.
 |---|---|---|---|
 | Core clock at SS with OCV | 941 ps | sign-off: xtile +32.4 ps setup, +4.5 ps hold; xacc +7.1 ps setup, +0.19 ps hold; top -15.4 ps setup (36 endpoints), -14.2 ps hold at FF (13 endpoints); flat across the levels (`make flat-timing`, func): -36.8 ps setup at SS, -14.2 ps hold at FF | `runs/2026-12-24-eco-top.rst` |
 | Throughput | 2.000 cycles per vector | 2.000 (workload), 2.000 (rollover) | testbench, `make ci` |
-| Update latency | 6 cycles | 6 cycles on every bank, on the RTL and on the accumulator's clock-tree netlist | `make update-latency` |
+| Update latency | 6 cycles | 6 cycles on every bank, on the RTL and on the accumulator's final netlist | `make update-latency`, `runs/2026-12-24-eco-top.rst` |
 | Insertion delay, skew | 595 ps, 100 ps | `make clock-insertion` on the final files, clk at SS: 728 to 892 ps, skew 163.5 ps (FF: 448 to 573 ps, 125.6 ps); rclk passes (166 to 176 ps); neither clk target is met | `runs/2026-12-24-eco-top.rst` |
 | Port-register spread | 5% of the period (47 ps) | sign-off: xtile and xacc pass (xacc 37.7 ps at SS); the top 57.2 ps at SS on 1 of 369 port registers | `runs/2026-12-24-eco-top.rst` |
 | Utilization | tiles 54%, accumulator 46% | `make design-targets` on the final databases: xtile 63.9%, xacc 57.5% (both over; the proposed outline for RTL freeze, specification section 4.1, meets both) | `runs/2026-12-24-eco-top.rst` |
@@ -128,6 +128,10 @@ The open items of each level are listed, with their reasons, in
 * The rated input of one vector every two cycles is missed on some full
   tables that keep the bank rule: 2.078 cycles per vector at worst where the
   reference model gives 2.000 (`make rate-probe`, specification section 7).
+* Two mutants of the control logic survive the bench (sign-off's
+  mutation item passes and names them): `rtl/xeng_registers.sv` line 244
+  and `rtl/xtile_results.sv` line 143 (`runs/2026-12-24-eco-top.rst`,
+  section 2.8). No test covers them yet.
 * `make signoff` from a clean checkout was not run.
 * Size is over the estimates (specification, section 2), and the routed
   utilization is over the partition targets until the outline grows.
