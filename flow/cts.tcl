@@ -359,11 +359,36 @@ lappend stage_figures sram_clock_pins $hung
 # wire rather than cells, its gate came 138 ps before the mean arrival at
 # SS and 115 ps after it at FF, so that the link inputs behind it needed
 # six hold cells and then missed setup by 43 ps.
+#
+# The repair picks each repeater's size and flavour for its wire, and at the
+# top it left SLVT BUFx4f to BUFx16f beside the tree's LVT BUFx12. A branch
+# built of the other flavour scales differently between corners: at the
+# top's sign-off a broadcast register stood 57 ps early at SS. Where the
+# level names cts_repeater_cell, every repeater takes that cell.
 if {[info exists cts_max_wire_length]} {
-  set before [llength [$block getInsts]]
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+  }
   repair_clock_nets -max_wire_length $cts_max_wire_length
+  set repeaters 0
+  set swapped 0
+  if {[info exists cts_repeater_cell]} {
+    set repeater_master [[ord::get_db] findMaster $cts_repeater_cell]
+    if {$repeater_master eq "NULL"} {
+      error "no cell $cts_repeater_cell for the clock repeaters"
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]]} continue
+    incr repeaters
+    if {[info exists cts_repeater_cell] && [$inst getMaster] ne $repeater_master} {
+      $inst swapMaster $repeater_master
+      incr swapped
+    }
+  }
   detailed_placement
-  lappend stage_figures clock_repeaters [expr {[llength [$block getInsts]] - $before}]
+  lappend stage_figures clock_repeaters $repeaters clock_repeaters_swapped $swapped
 }
 
 # ============================================================================
@@ -379,6 +404,86 @@ estimate_parasitics -placement
 
 detailed_placement
 estimate_parasitics -placement
+
+# ============================================================================
+# Leaf balance
+# ============================================================================
+
+# The tree builder balances its register tree against the macro tree and
+# the gated branches only coarsely. At the top's first sign-off the
+# registers' clock arrivals at SS spread from 728 to 880 ps: the leaves of
+# the free branch nearest the root came 50 to 60 ps before the mean, the
+# output queue's second stage 35 ps before it. Those early leaves set the
+# hold misses into the late branches (the flow's hold cells could not
+# close them after routing), a port register 57 ps before the mean, and
+# the reference register of the port budgets, which sign-off and the flow
+# picked 26 ps apart. Where the level sets cts_balance_tolerance (ps),
+# each leaf net whose registers come on average more than that before the
+# clock's mean arrival at the slow corner gets a chain of buffers of the
+# tree's cell ahead of its registers, one for each cts_balance_step ps of
+# the shortfall, standing at the registers' centre. Late leaves are left as
+# they are: a later branch can only be made earlier by a new tree.
+proc balance_clock_leaves {tolerance step cell} {
+  set block [ord::get_db_block]
+  set leaves 0
+  set added 0
+  set before_spread {}
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    set groups {}
+    set all {}
+    dict for {pin corners} $pins {
+      if {![dict exists $corners slow]} {
+        error "balance: no slow-corner latency at [get_full_name $pin]"
+      }
+      set latency [expr {[dict get $corners slow] * 1e12}]
+      set term [sta::sta_to_db_pin $pin]
+      dict lappend groups [[$term getNet] getName] [list $pin $term $latency]
+      lappend all $latency
+    }
+    set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+    lappend before_spread $clock [format %.1f [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
+    dict for {net_name members} $groups {
+      set sum 0.0
+      set x 0
+      set y 0
+      set sinks {}
+      foreach member $members {
+        lassign $member pin term latency
+        set sum [expr {$sum + $latency}]
+        set box [$term getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+        lappend sinks $pin
+      }
+      set count [llength $members]
+      set short [expr {$mean - $sum / $count}]
+      if {$short <= $tolerance} continue
+      set buffers [expr {max(1, round($short / $step))}]
+      set location [list [ord::dbu_to_microns [expr {$x / $count}]] [ord::dbu_to_microns [expr {$y / $count}]]]
+      for {set i 0} {$i < $buffers} {incr i} {
+        insert_buffer -buffer_cell $cell -load_pins $sinks -location $location \
+          -buffer_name clkbuf_balance_ -net_name clknet_balance_
+      }
+      puts [format "balance %s: %d registers %.1f ps before the mean of %s, %d buffers" \
+        $net_name $count $short $clock $buffers]
+      incr leaves
+      incr added $buffers
+    }
+  }
+  foreach net [$block getNets] {
+    if {[string match clknet_balance_* [$net getName]]} {
+      $net setSigType CLOCK
+    }
+  }
+  lappend ::stage_figures clock_leaves_balanced $leaves clock_balance_buffers $added \
+    clock_spread_before_balance_ps $before_spread
+}
+
+if {[info exists cts_balance_tolerance]} {
+  balance_clock_leaves $cts_balance_tolerance $cts_balance_step $cts_balance_cell
+  detailed_placement
+  estimate_parasitics -placement
+}
 
 # The 10 ps hold margin covers flat timing at the top, which reads hold
 # inside a block a few ps worse than the block alone.

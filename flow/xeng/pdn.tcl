@@ -35,8 +35,11 @@ foreach layer {M5 M6} {
 # made most of sign-off's 20 mV (2.85%) static drop at the accumulator
 # (with M5 and M6 taken as ideal the drop was 2.9 mV).
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 4.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 6.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 6.0
+# M8 and M9 every 10 um: at 20 um the accumulator's current ran along M8
+# straps of 4.3 mA each towards its middle, and sign-off read 2.10% static
+# drop there against 2%. They carry no signal routes.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.0 -offset 6.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.0 -offset 6.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

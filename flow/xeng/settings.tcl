@@ -47,13 +47,19 @@ set max_utilization 90
 set hold_buffer_percent 100
 
 # Setup margin of the repairs after the clock tree and after global route,
-# in ps
-set setup_margin 10
+# in ps. The port budgets count from the register nearest the mean clock
+# arrival, which the flow picks with both corners loaded and sign-off with
+# one: at the first sign-off the two stood 26 ps apart, and vis_ready into
+# the output registers, +10.3 ps in the flow, read -15.4 ps.
+set setup_margin 25
 
 # Slew margin of electrical repair before routing, in % of the limit. Routed
 # signal slew read up to 12% over the flow's estimate on long nets (322 ps
-# against the 320 ps limit on a broadcast register's input).
-set slew_margin 20
+# against the 320 ps limit on a broadcast register's input) with a margin of
+# 10%, and with 20% two broadcast nets that cross a partition, 112 and
+# 121 um with no room for a repeater on the way, read 330 and 363 ps at
+# sign-off.
+set slew_margin 40
 
 # Clock tree repairs after the tree builder, in um: tree buffers standing
 # further than this outside their loads' box move to it, and register
@@ -68,5 +74,14 @@ set cts_leaf_extent  40
 set cts_keep_gated_roots 1
 
 # Longest wire between a clock tree cell and its load, in um; the tree
-# builder's own repair allows about 150 um on BUFx12
+# builder's own repair allows about 150 um on BUFx12. Its repeaters take the
+# tree's own cell.
 set cts_max_wire_length 60
+set cts_repeater_cell BUFx12_ASAP7_75t_L
+
+# Leaves whose registers come more than this before the clock's mean
+# arrival at SS (ps) get buffers of this cell ahead of them, one for each
+# step (about one BUFx12 with a short wire at SS)
+set cts_balance_tolerance 12
+set cts_balance_step      22
+set cts_balance_cell      BUFx12_ASAP7_75t_L
