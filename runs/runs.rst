@@ -67,4 +67,9 @@ Date        Level  Stage reached    RTL           WNS (ps)  TNS      Hold   Over
                    (final views)
 2026-12-24  xeng   routed, GDS      same          -15.4     -403     -14.2  0      0      --         2026-12-24-eco-top
                    (sign-off)
+2026-12-24  xeng   routed, GDS      same          +17.5     0        -15.5  0      0      3,347      2026-12-24-top-tree
+                   (tree balance,
+                   sign-off)
+2026-12-24  xeng   global route     same          --        --       --     --     --     --         2026-12-24-top-tree
+                   (stopped)
 ==========  =====  ===============  ============  ========  =======  =====  =====  =====  =========  ======================

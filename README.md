@@ -12,11 +12,10 @@ register port. It has 22 SRAMs.
 (SIGNOFF PASS: the tile +32.4 ps setup at SS and +4.5 ps hold at FF, the
 accumulator +7.1 ps and +0.19 ps). The top, built and routed on the
 partitions' final views and recorded at sign-off, passes every item but
-four: slack (setup -15.4 ps at SS on 36 endpoints from `vis_ready`, hold
--14.2 ps at FF on 13 scan-in pins), port-register skew (57.2 ps on 1 of
-369), signal slew (2 pins over 320 ps) and static drop (2.10% at VDD
-against 2%). See *Open items*, `runs/2026-12-24-eco-top.rst` and
-`signoff/pending`.
+two: slack (hold -15.5 ps at FF on 97 endpoints, 96 of them scan-in pins
+between gated branches of its clock tree; setup passes at +24.5 ps) and
+signal slew (339.6 ps on one broadcast register's input against 320 ps).
+See *Open items*, `runs/2026-12-24-top-tree.rst` and `signoff/pending`.
 
 ![The slice after routing](doc/images/xeng_route.png)
 
@@ -48,14 +47,14 @@ views and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS with OCV | 941 ps | sign-off: xtile +32.4 ps setup, +4.5 ps hold; xacc +7.1 ps setup, +0.19 ps hold; top -15.4 ps setup (36 endpoints), -14.2 ps hold at FF (13 endpoints); flat across the levels (`make flat-timing`, func): -36.8 ps setup at SS, -14.2 ps hold at FF | `runs/2026-12-24-eco-top.rst` |
+| Core clock at SS with OCV | 941 ps | sign-off: xtile +32.4 ps setup, +4.5 ps hold; xacc +7.1 ps setup, +0.19 ps hold; top +24.5 ps setup, -15.5 ps hold at FF (97 endpoints); flat across the levels (`make flat-timing`, func): +21.7 ps setup at SS, -15.5 ps hold at FF | `runs/2026-12-24-top-tree.rst` |
 | Throughput | 2.000 cycles per vector | 2.000 (workload), 2.000 (rollover) | testbench, `make ci` |
 | Update latency | 6 cycles | 6 cycles on every bank, on the RTL and on the accumulator's final netlist | `make update-latency`, `runs/2026-12-24-eco-top.rst` |
-| Insertion delay, skew | 595 ps, 100 ps | `make clock-insertion` on the final files, clk at SS: 728 to 892 ps, skew 163.5 ps (FF: 448 to 573 ps, 125.6 ps); rclk passes (166 to 176 ps); neither clk target is met | `runs/2026-12-24-eco-top.rst` |
-| Port-register spread | 5% of the period (47 ps) | sign-off: xtile and xacc pass (xacc 37.7 ps at SS); the top 57.2 ps at SS on 1 of 369 port registers | `runs/2026-12-24-eco-top.rst` |
+| Insertion delay, skew | 595 ps, 100 ps | `make clock-insertion` on the final files, clk at SS: 858 to 1,007 ps, skew 149.8 ps (FF: 533 to 648 ps, 114.4 ps); rclk passes (177 to 190 ps); neither clk target is met | `runs/2026-12-24-top-tree.rst` |
+| Port-register spread | 5% of the period (47 ps) | sign-off: xtile, xacc (37.7 ps at SS) and the top pass | `runs/2026-12-24-eco-top.rst`, `runs/2026-12-24-top-tree.rst` |
 | Utilization | tiles 54%, accumulator 46% | `make design-targets` on the final databases: xtile 63.9%, xacc 57.5% (both over; the proposed outline for RTL freeze, specification section 4.1, meets both) | `runs/2026-12-24-eco-top.rst` |
 | SLVT share | at most 28% | `make design-targets`: xtile 6.0%, xacc 7.5%, top 3.9%, slice 6.3% | `runs/2026-12-24-eco-top.rst` |
-| Static IR drop | 3% (2% top, 1% partitions) | sign-off, over each level's supply pins: xtile 0.44%, xacc 0.31%; top 2.10% at VDD (over its 2%) | `runs/2026-12-24-eco-top.rst` |
+| Static IR drop | 3% (2% top, 1% partitions) | sign-off, over each level's supply pins: xtile 0.44%, xacc 0.31%, top 1.13% at VDD with 185 mW | `runs/2026-12-24-top-tree.rst` |
 | Cells | about 110,000 | synthesis: xtile 22,300 (x4), xacc 37,915, about 140,000 with the top; routed without fill xtile 26,283, xacc 60,905 | `runs/2026-12-24-rebuild.rst` |
 | Scan shift | every chain shifts | xtile (4,087 flops), xacc (2 chains, 30,934 bits) and the top (8 chains, 73,564 bits, partitions included) pass on their final netlists | `scripts/scan_shift.sh`, `runs/2026-12-24-eco-top.rst` |
 
@@ -112,26 +111,32 @@ hours and runs outside CI.
 The open items of each level are listed, with their reasons, in
 `signoff/pending`. The main ones:
 
-* The top: setup at SS from `vis_ready` into the output registers (one
-  buffer drives 64 loads), hold at FF on scan-in pins of pointer
-  registers on the tree's free branch, whose data paths have no slower
-  flavour left, one port register 57 ps before the mean, two pins over
-  the slew limit on a long broadcast net, and 2.10% of static drop over
-  the accumulator. The slack and skew point at the top's tree (its wire
-  repeaters are SLVT buffers of mixed sizes, the tree's own are LVT
-  BUFx12); the slew and drop need placement, routing and grid changes.
-  Each takes the top back to its tree or floorplan.
-* Insertion delay (595 ps) and skew (100 ps) are not met at the top (892
-  and 164 ps at SS, `make clock-insertion`), and flat timing across the
-  levels misses setup by 36.8 ps at SS and hold by 14.2 ps at FF (`make
-  flat-timing`, func mode).
+* The top: hold at FF on scan-in pins, mostly from one receive queue's
+  gated branch into the next, where the routed clock wires read 22 ps
+  worse than the global-route estimate and the ECO's swaps had no slower
+  flavour left, and one broadcast net of 118 um with no repeater over the
+  slew limit. A larger hold margin at global route, tried with a bound on
+  signal wire length, did not finish its incremental global route in 40
+  minutes. Buffer insertion with routing in the ECO stage is not built.
+* Insertion delay (595 ps) and skew (100 ps) are not met at the top
+  (1,007 and 150 ps at SS, `make clock-insertion`), and flat timing across
+  the levels misses hold by 15.5 ps at FF in func mode and by 2.7 ps in
+  shift mode; setup passes (`make flat-timing`).
 * The rated input of one vector every two cycles is missed on some full
   tables that keep the bank rule: 2.078 cycles per vector at worst where the
   reference model gives 2.000 (`make rate-probe`, specification section 7).
 * Two mutants of the control logic survive the bench (sign-off's
-  mutation item passes and names them): `rtl/xeng_registers.sv` line 244
-  and `rtl/xtile_results.sv` line 143 (`runs/2026-12-24-eco-top.rst`,
-  section 2.8). No test covers them yet.
+  mutation item passes, 18 of 20 control mutants caught, and names them):
+  `rtl/xeng_registers.sv` line 244 and `rtl/xtile_results.sv` line 143.
+  The testbench notes, section 4, give both as changes that no port test
+  can see. Each was also made by hand in a copy of the RTL and all 11
+  bench runs passed on it. On the first, with a port monitor, records and
+  register accesses matched the real RTL's and one table access of 3,184
+  was acknowledged one rclk cycle later (the interface leaves an access's
+  latency open). On the second, an assertion in a copy of the result
+  buffer found no group loaded while another was being prepared in any
+  tile or run; that is a simulation, not a proof, and sign-off's own
+  proof of that mutant does not finish. No test was added.
 * `make signoff` from a clean checkout was not run.
 * Size is over the estimates (specification, section 2), and the routed
   utilization is over the partition targets until the outline grows.
