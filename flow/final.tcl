@@ -4,7 +4,9 @@
 
 source flow/common.tcl
 source flow/corners.tcl
-open_corner_stage 5_3_eco
+# The last ECO stage of the level: the routed ECO where the level has
+# settings for it, else the threshold swaps
+open_corner_stage [expr {[file exists flow/$level/eco_route.tcl] ? "5_4_eco_route" : "5_3_eco"}]
 
 # Filler and decap cells of every threshold flavour close every row, since
 # the placer fills a gap with cells of its neighbours' flavour

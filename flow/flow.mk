@@ -10,6 +10,7 @@
 FLOW_THREADS           := 4
 FLOW_THREADS_5_2_route := 8
 FLOW_THREADS_5_3_eco   := 8
+FLOW_THREADS_5_4_eco_route := 8
 # The accumulator's route runs alone, while the top waits for its views
 FLOW_THREADS_xacc_5_2_route := 14
 FLOW_OPENROAD          := openroad -no_init -exit -threads $(FLOW_THREADS)
@@ -167,7 +168,8 @@ $(eval $(call flow_stage,xeng,4_1_cts,cts,flow/cts.tcl,build/xeng/3_3_detail_pla
 $(eval $(call flow_stage,xeng,5_1_global_route,global-route,flow/global_route.tcl,build/xeng/4_1_cts.odb flow/corners.tcl))
 $(eval $(call flow_stage,xeng,5_2_route,route,flow/detail_route.tcl,build/xeng/5_1_global_route.odb flow/corners.tcl))
 $(eval $(call flow_stage,xeng,5_3_eco,eco,flow/eco.tcl,build/xeng/5_2_route.odb flow/corners.tcl flow/extract.tcl))
-$(eval $(call flow_stage,xeng,6_final,final,flow/final.tcl,build/xeng/5_3_eco.odb flow/corners.tcl))
+$(eval $(call flow_stage,xeng,5_4_eco_route,eco-route,flow/eco_route.tcl,build/xeng/5_3_eco.odb flow/corners.tcl flow/extract.tcl flow/xeng/eco_route.tcl))
+$(eval $(call flow_stage,xeng,6_final,final,flow/final.tcl,build/xeng/5_4_eco_route.odb flow/corners.tcl))
 build/xeng/6_final.spef build/xeng/6_final.def build/xeng/6_final.v: build/xeng/6_final.odb ;
 $(eval $(call flow_gds,xeng,$(foreach level,$(FLOW_PARTITIONS),build/$(level)/6_final.gds)))
 
