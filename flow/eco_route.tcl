@@ -7,8 +7,9 @@
 # on scan-in pins fed straight from the previous flop's output (the path
 # has no cell to swap), and slew on long nets whose driver is already the
 # fastest flavour. This stage repairs both on the extracted parasitics with
-# new cells, legalizes only the new and resized cells and routes again only
-# the nets that they touch.
+# new cells, legalizes only the new and resized cells, removes the wires of
+# the nets that they touch and routes those nets again. The router's repair
+# passes may move neighbouring wires as well.
 
 source flow/common.tcl
 source flow/corners.tcl

@@ -72,4 +72,7 @@ Date        Level  Stage reached    RTL           WNS (ps)  TNS      Hold   Over
                    sign-off)
 2026-12-24  xeng   global route     same          --        --       --     --     --     --         2026-12-24-top-tree
                    (stopped)
+2026-12-24  xeng   routed ECO,      same          +17.5     0        +0.5   0      0      3,366      2026-12-24-eco-route
+                   GDS (sign-off,
+                   pass)
 ==========  =====  ===============  ============  ========  =======  =====  =====  =====  =========  ======================

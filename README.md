@@ -8,21 +8,21 @@ partition integrates them in eight SRAM banks behind a crossbar, and the top
 level broadcasts the input, queues the finished visibilities and holds the
 register port. It has 22 SRAMs.
 
-**The design is not signed off.** The tile and the accumulator sign off
-(SIGNOFF PASS: the tile +32.4 ps setup at SS and +4.5 ps hold at FF, the
-accumulator +7.1 ps and +0.19 ps). The top, built and routed on the
-partitions' final views and recorded at sign-off, passes every item but
-two: slack (hold -15.5 ps at FF on 97 endpoints, 96 of them scan-in pins
-between gated branches of its clock tree; setup passes at +24.5 ps) and
-signal slew (339.6 ps on one broadcast register's input against 320 ps).
-See *Open items*, `runs/2026-12-24-top-tree.rst` and `signoff/pending`.
+**Every level signs off** (SIGNOFF PASS): the tile (+32.4 ps setup at SS,
++4.5 ps hold at FF), the accumulator (+7.1 ps, +0.19 ps) and the top on the
+partitions' final views (+27.4 ps setup, +0.54 ps hold), each recorded with
+`signoff run signoff/LEVEL.toml --record`; the top's run is in
+`runs/2026-12-24-eco-route.rst`. The project's own checks still miss some
+targets of the requirements: clock insertion delay and skew, the
+partitions' utilization, one hold path in flat timing across the levels
+(-0.7 ps) and the input rate on some full tables. See *Open items*.
 
 ![The slice after routing](doc/images/xeng_route.png)
 
-*The slice (318.0 x 238.5 um) routed, after its ECO stage, in the build on
-the partitions' final views (see `runs/2026-12-24-eco-top.rst`): tiles 0
-and 1 on the north side, 2 and 3 on the south, the accumulator between
-them with its M7 crossings, and the queue region to its east. Made by
+*The slice (318.0 x 238.5 um) routed, after its routed ECO stage, in the
+build that signed off (see `runs/2026-12-24-eco-route.rst`): tiles 0 and 1
+on the north side, 2 and 3 on the south, the accumulator between them with
+its M7 crossings, and the queue region to its east. Made by
 `scripts/layout_picture.tcl` from that build's final database.*
 
 ![Cross-multiply tile after routing](doc/images/xtile_route.png)
@@ -47,16 +47,16 @@ views and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS with OCV | 941 ps | sign-off: xtile +32.4 ps setup, +4.5 ps hold; xacc +7.1 ps setup, +0.19 ps hold; top +24.5 ps setup, -15.5 ps hold at FF (97 endpoints); flat across the levels (`make flat-timing`, func): +21.7 ps setup at SS, -15.5 ps hold at FF | `runs/2026-12-24-top-tree.rst` |
+| Core clock at SS with OCV | 941 ps | sign-off: xtile +32.4 ps setup, +4.5 ps hold; xacc +7.1 ps setup, +0.19 ps hold; top +27.4 ps setup, +0.54 ps hold; flat across the levels (`make flat-timing`, func): +21.7 ps setup at SS, -0.7 ps hold at FF on one endpoint (a tile into the register block) | `runs/2026-12-24-eco-route.rst` |
 | Throughput | 2.000 cycles per vector | 2.000 (workload), 2.000 (rollover) | testbench, `make ci` |
 | Update latency | 6 cycles | 6 cycles on every bank, on the RTL and on the accumulator's final netlist | `make update-latency`, `runs/2026-12-24-eco-top.rst` |
-| Insertion delay, skew | 595 ps, 100 ps | `make clock-insertion` on the final files, clk at SS: 858 to 1,007 ps, skew 149.8 ps (FF: 533 to 648 ps, 114.4 ps); rclk passes (177 to 190 ps); neither clk target is met | `runs/2026-12-24-top-tree.rst` |
+| Insertion delay, skew | 595 ps, 100 ps | `make clock-insertion` on the final files, clk at SS: 858 to 1,008 ps, skew 150.6 ps (FF: 533 to 648 ps, 114.4 ps); rclk passes (177 to 190 ps); neither clk target is met | `runs/2026-12-24-eco-route.rst` |
 | Port-register spread | 5% of the period (47 ps) | sign-off: xtile, xacc (37.7 ps at SS) and the top pass | `runs/2026-12-24-eco-top.rst`, `runs/2026-12-24-top-tree.rst` |
 | Utilization | tiles 54%, accumulator 46% | `make design-targets` on the final databases: xtile 63.9%, xacc 57.5% (both over; the proposed outline for RTL freeze, specification section 4.1, meets both) | `runs/2026-12-24-eco-top.rst` |
-| SLVT share | at most 28% | `make design-targets`: xtile 6.0%, xacc 7.5%, top 3.9%, slice 6.3% | `runs/2026-12-24-eco-top.rst` |
-| Static IR drop | 3% (2% top, 1% partitions) | sign-off, over each level's supply pins: xtile 0.44%, xacc 0.31%, top 1.13% at VDD with 185 mW | `runs/2026-12-24-top-tree.rst` |
+| SLVT share | at most 28% | `make design-targets`: xtile 6.0%, xacc 7.5%, top 3.5%, slice 6.2% | `runs/2026-12-24-eco-route.rst` |
+| Static IR drop | 3% (2% top, 1% partitions) | sign-off, over each level's supply pins: xtile 0.44%, xacc 0.31%, top 1.13% at VDD with 184.7 mW | `runs/2026-12-24-eco-route.rst` |
 | Cells | about 110,000 | synthesis: xtile 22,300 (x4), xacc 37,915, about 140,000 with the top; routed without fill xtile 26,283, xacc 60,905 | `runs/2026-12-24-rebuild.rst` |
-| Scan shift | every chain shifts | xtile (4,087 flops), xacc (2 chains, 30,934 bits) and the top (8 chains, 73,564 bits, partitions included) pass on their final netlists | `scripts/scan_shift.sh`, `runs/2026-12-24-eco-top.rst` |
+| Scan shift | every chain shifts | xtile (4,087 flops), xacc (2 chains, 30,934 bits) and the top (8 chains, 73,564 bits, partitions included) pass on their final netlists | `scripts/scan_shift.sh`, `runs/2026-12-24-eco-route.rst` |
 
 ## Layout of the repository
 
@@ -96,7 +96,7 @@ through placement, `signoff run --early` at every level and the floorplan
 check. It ends with a line `N passed, N failed`.
 
 Other targets: `make <level>-synth`, `make <level>-place`, `make
-<level>-cts`, `make <level>-route`, `make <level>-final`, `make <level>-gds`,
+<level>-cts`, `make <level>-route`, `make xeng-eco-route`, `make <level>-final`, `make <level>-gds`,
 `make <level>-views` and the stages between them (see `flow/flow.mk`),
 `make <level>-check-floorplan`, `make model` (reference model and Murphi
 models), `make model-faults`, `make check-reset-x`, `make scan-shift`,
@@ -108,20 +108,15 @@ hours and runs outside CI.
 
 ## Open items
 
-The open items of each level are listed, with their reasons, in
-`signoff/pending`. The main ones:
+`signoff/pending` is empty: every level signs off. The project's own
+checks and other open items:
 
-* The top: hold at FF on scan-in pins, mostly from one receive queue's
-  gated branch into the next, where the routed clock wires read 22 ps
-  worse than the global-route estimate and the ECO's swaps had no slower
-  flavour left, and one broadcast net of 118 um with no repeater over the
-  slew limit. A larger hold margin at global route, tried with a bound on
-  signal wire length, did not finish its incremental global route in 40
-  minutes. Buffer insertion with routing in the ECO stage is not built.
 * Insertion delay (595 ps) and skew (100 ps) are not met at the top
-  (1,007 and 150 ps at SS, `make clock-insertion`), and flat timing across
-  the levels misses hold by 15.5 ps at FF in func mode and by 2.7 ps in
-  shift mode; setup passes (`make flat-timing`).
+  (1,008 and 151 ps at SS, `make clock-insertion`).
+* Flat timing across the levels misses hold by 0.7 ps at FF in func mode
+  on one path, from tile 1's table read register into the register
+  block, which the top's hold repair left at +5.0 ps on the tile's view
+  before its routing; setup and shift mode pass (`make flat-timing`).
 * The rated input of one vector every two cycles is missed on some full
   tables that keep the bank rule: 2.078 cycles per vector at worst where the
   reference model gives 2.000 (`make rate-probe`, specification section 7).
@@ -137,6 +132,17 @@ The open items of each level are listed, with their reasons, in
   buffer found no group loaded while another was being prepared in any
   tile or run; that is a simulation, not a proof, and sign-off's own
   proof of that mutant does not finish. No test was added.
-* `make signoff` from a clean checkout was not run.
+* `make signoff` from a clean checkout was not run. The partitions'
+  signed-off builds came before the latest changes to the shared stage
+  scripts (the tree stage's leaf balance and repeater cell, which only the
+  top sets, the extraction and final stages' choice of input), so a
+  plain `make` rebuilds them; that rebuild was not run.
+* The top's routed ECO stage can retry its router after DRT-1231. The
+  signed-off build did not need it; a trial with more cells did, and was
+  left with 90 routing violations (`runs/2026-12-24-eco-route.rst`).
+* One stopped build of the top gave other placement figures than the
+  first at settings that those stages do not read; a later rebuild at the
+  first build's settings repeated it byte for byte. The cause of the
+  difference was not looked for.
 * Size is over the estimates (specification, section 2), and the routed
   utilization is over the partition targets until the outline grows.
