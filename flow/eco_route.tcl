@@ -167,39 +167,62 @@ foreach port [all_inputs] {
     lappend hold_inputs $port
   }
 }
-set port_cells 0
-for {set round 0} {$round < 3} {incr round} {
-  # A search frees the paths of the one before it: names first
-  set ends {}
-  foreach end [find_timing_paths -from $hold_inputs -path_delay min -sort_by_slack \
-      -group_path_count 1000 -endpoint_path_count 1 -slack_max $eco_port_hold_target] {
-    lappend ends [get_full_name [[$end path] pin]]
+
+# Delay cells at the endpoints of the paths that the search options select,
+# up to the target, one a round for three rounds; returns the count
+proc hold_cells {label search target} {
+  global eco_hold_setup_margin
+  set cells 0
+  for {set round 0} {$round < 3} {incr round} {
+    # A search frees the paths of the one before it: names first
+    set ends {}
+    foreach end [find_timing_paths {*}$search -path_delay min -sort_by_slack \
+        -group_path_count 1000 -endpoint_path_count 1 -slack_max $target] {
+      lappend ends [get_full_name [[$end path] pin]]
+    }
+    puts "$label hold round $round: [llength $ends] endpoints under $target ps"
+    if {![llength $ends]} break
+    set inserted 0
+    foreach name $ends {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} continue
+      if {[get_property $pin slack_min] >= $target} continue
+      # Room for one more cell at SS: about 36 ps at light load
+      if {[get_property $pin slack_max] < $eco_hold_setup_margin + 40.0} continue
+      set term [sta::sta_to_db_pin $pin]
+      lassign [$term getAvgXY] found x y
+      set location [expr {$found ? [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] : {}}]
+      # Without a name the command stops in the database's name maker; the
+      # database appends a number to each name given
+      puts "$label hold cell before $name"
+      insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $pin \
+        -buffer_name eco_${label}_hold -net_name eco_${label}_hold_net \
+        {*}[expr {[llength $location] ? [list -location $location] : {}}]
+      incr inserted
+    }
+    incr cells $inserted
+    if {!$inserted} break
   }
-  puts "Port hold round $round: [llength $ends] endpoints under $eco_port_hold_target ps"
-  if {![llength $ends]} break
-  set inserted 0
-  foreach name $ends {
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} continue
-    if {[get_property $pin slack_min] >= $eco_port_hold_target} continue
-    # Room for one more cell at SS: about 36 ps at light load
-    if {[get_property $pin slack_max] < $eco_hold_setup_margin + 40.0} continue
-    set term [sta::sta_to_db_pin $pin]
-    lassign [$term getAvgXY] found x y
-    set location [expr {$found ? [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] : {}}]
-    # Without a name the command stops in the database's name maker; the
-    # database appends a number to each name given
-    puts "port hold cell before $name"
-    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $pin \
-      -buffer_name eco_port_hold -net_name eco_port_hold_net \
-      {*}[expr {[llength $location] ? [list -location $location] : {}}]
-    incr inserted
-  }
-  incr port_cells $inserted
-  if {!$inserted} break
+  return $cells
 }
+figure eco_port_hold_cells [hold_cells port [list -from $hold_inputs] $eco_port_hold_target]
+
+# Paths from the partitions' outputs into the top read up to 5.7 ps worse in
+# flat timing than on the partitions' views, for the same reason: with
+# this stage at the port target alone, u_tile1/u_table.cfg_rdata[0] into
+# u_registers.table_rdata[28] read -0.7 ps at FF in flat timing, where the
+# hold repair had left it at +5.0 ps. Such paths get delay cells up to the
+# block target.
+set block_outputs {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $blocks} {
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==output"] {
+      lappend block_outputs $pin
+    }
+  }
+}
+figure eco_block_hold_cells [hold_cells block [list -through $block_outputs] $eco_block_hold_target]
 set_dont_use $delay_cells
-figure eco_port_hold_cells $port_cells
 
 # ============================================================================
 # Legalization of the new and resized cells

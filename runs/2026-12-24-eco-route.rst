@@ -16,7 +16,10 @@ partitions' final files, at 4 threads a stage and 8 for detailed routing
 and the two ECO stages. A new stage, ``5_4_eco_route``, then ran on that
 build's threshold-swap ECO, followed by the final stage and the GDS.
 Four trials of the new stage ran first, in a scratch folder, on a copy of
-the first build's ECO database. The recorded sign-off ran with ``-j 12``.
+the first build's ECO database. The stage then ran a second time, with
+delay cells on paths from the partitions' outputs (section 2.6); that
+build's final files are the ones kept, and sections 3 and 4 give both.
+The recorded sign-offs ran with ``-j 12``.
 
 2 Findings and fixes
 ====================
@@ -126,10 +129,26 @@ The worst hold path after the stage runs from ``g_receive[2]`` into
 report). The margin of 5 ps came out as +0.5 ps once routed: the
 estimate of the new wires was 4.5 ps short.
 
+2.6 Second run of the stage: paths from the partitions
+-------------------------------------------------------
+
+Flat timing on the first run's final files (section 4) missed hold by
+0.7 ps at FF on ``u_tile1/u_table.cfg_rdata[0]`` into
+``u_registers.table_rdata[28]``, which the hold repair had left at
++5.0 ps on the tile's view: a view gives one clock arrival for all of a
+partition's registers. The stage now also puts delay cells on paths
+through the partitions' outputs up to 10 ps. On the same ECO database it
+added 14 such cells, all on ``u_registers.table_rdata`` data pins, beside
+the same 4 slew buffers, 258 hold cells and 55 port cells (331 cells, 662
+nets rerouted). The router again finished in one run with 0 violations
+and no antenna violation. On the flow's extraction: setup +17.5 ps at SS,
+hold +0.5 ps at FF, +9.9 ps at TT, +12.6 ps at SS, no input pin over
+280 ps; 22,597 cells without fill, 3,366.9 um2.
+
 3 Sign-off
 ==========
 
-``signoff run signoff/xeng.toml --only timing -j 12`` on the build's final
+``signoff run signoff/xeng.toml --only timing -j 12`` on the first run's final
 files first read setup +27.4 ps at SS and hold +0.54 ps, and failed only on
 the two rows of ``signoff/pending`` that no longer had a failure under
 them. The rows were removed, and
@@ -146,11 +165,18 @@ them. The rows were removed, and
 has no antenna rules), rebuilt, faults, record. The run took 28 minutes,
 the DRC deck most of it.
 
-The build ran the flow of commit d590e9e; later commits changed only a
-comment of ``flow/eco_route.tcl`` and the records.
+The first run of the stage used the flow of commit d590e9e.
+
+On the second run's final files, ``signoff run signoff/xeng.toml -j 12
+--record`` (with ``signoff/pending`` empty) gave **SIGNOFF PASS xeng: 29
+passed**, the same items not applicable: setup +27.1 ps at SS, hold
++0.53 ps, IR 1.13% with 184.7 mW, DRC and LVS pass, the same two surviving
+mutants. This is the recorded run in ``runs/signoff.csv``.
 
 4 Own checks on the final files
 ===============================
+
+On the first run's files:
 
 * ``scripts/scan_shift.sh xeng`` passed: 8 chains, 73,564 bits, with the
   new delay cells on the scan-in paths.
@@ -166,6 +192,17 @@ comment of ``flow/eco_route.tcl`` and the records.
 * ``make design-targets`` failed as before on the partitions'
   utilization (xtile 63.9%, xacc 57.5% against 54% and 46%). The top's
   SLVT share is 3.5% and its channels pass.
+
+On the second run's files:
+
+* ``make flat-timing`` passed: worst setup +21.7 ps (func, SS), worst hold
+  +0.2 ps (func, FF, inside the accumulator); across the partitions'
+  boundaries +3.8 ps at FF in func mode and +4.9 ps in shift mode.
+* ``scripts/scan_shift.sh xeng`` passed: 8 chains, 73,564 bits.
+* ``make clock-insertion`` failed: clk at SS 857.8 to 1,008.4 ps, skew
+  150.5 ps; at FF 533.4 to 647.8 ps, skew 114.4 ps. rclk passes.
+* ``make design-targets`` failed on the partitions' utilization only, as
+  above; the top's SLVT share is 3.5%, the slice's 6.2%.
 
 5 Not run
 =========

@@ -75,4 +75,8 @@ Date        Level  Stage reached    RTL           WNS (ps)  TNS      Hold   Over
 2026-12-24  xeng   routed ECO,      same          +17.5     0        +0.5   0      0      3,366      2026-12-24-eco-route
                    GDS (sign-off,
                    pass)
+2026-12-24  xeng   routed ECO,      same          +17.5     0        +0.5   0      0      3,367      2026-12-24-eco-route
+                   GDS (block
+                   paths, sign-off,
+                   pass)
 ==========  =====  ===============  ============  ========  =======  =====  =====  =====  =========  ======================

@@ -16,9 +16,11 @@
 # 5 ps, 227 delay cells, routed clean in one pass, +3.4 ps at FF once
 # extracted; with 8 ps and the port cells, 528 cells, and the router left
 # 90 violations in the receive queues east of the accumulator. Paths from
-# input ports are taken up to the port target (see the stage).
+# input ports are taken up to the port target, and paths from the
+# partitions' outputs up to the block target (see the stage).
 set eco_slew_target       280.0
 set eco_slew_cell         BUFx4f_ASAP7_75t_L
 set eco_hold_margin       5
 set eco_hold_setup_margin 10
 set eco_port_hold_target  15
+set eco_block_hold_target 10

@@ -10,12 +10,12 @@ register port. It has 22 SRAMs.
 
 **Every level signs off** (SIGNOFF PASS): the tile (+32.4 ps setup at SS,
 +4.5 ps hold at FF), the accumulator (+7.1 ps, +0.19 ps) and the top on the
-partitions' final views (+27.4 ps setup, +0.54 ps hold), each recorded with
+partitions' final views (+27.1 ps setup, +0.53 ps hold), each recorded with
 `signoff run signoff/LEVEL.toml --record`; the top's run is in
 `runs/2026-12-24-eco-route.rst`. The project's own checks still miss some
 targets of the requirements: clock insertion delay and skew, the
-partitions' utilization, one hold path in flat timing across the levels
-(-0.7 ps) and the input rate on some full tables. See *Open items*.
+partitions' utilization and the input rate on some full tables. Flat
+timing across the levels passes. See *Open items*.
 
 ![The slice after routing](doc/images/xeng_route.png)
 
@@ -47,10 +47,10 @@ views and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS with OCV | 941 ps | sign-off: xtile +32.4 ps setup, +4.5 ps hold; xacc +7.1 ps setup, +0.19 ps hold; top +27.4 ps setup, +0.54 ps hold; flat across the levels (`make flat-timing`, func): +21.7 ps setup at SS, -0.7 ps hold at FF on one endpoint (a tile into the register block) | `runs/2026-12-24-eco-route.rst` |
+| Core clock at SS with OCV | 941 ps | sign-off: xtile +32.4 ps setup, +4.5 ps hold; xacc +7.1 ps setup, +0.19 ps hold; top +27.1 ps setup, +0.53 ps hold; flat across the levels (`make flat-timing`): +21.7 ps setup at SS, +0.2 ps hold at FF | `runs/2026-12-24-eco-route.rst` |
 | Throughput | 2.000 cycles per vector | 2.000 (workload), 2.000 (rollover) | testbench, `make ci` |
 | Update latency | 6 cycles | 6 cycles on every bank, on the RTL and on the accumulator's final netlist | `make update-latency`, `runs/2026-12-24-eco-top.rst` |
-| Insertion delay, skew | 595 ps, 100 ps | `make clock-insertion` on the final files, clk at SS: 858 to 1,008 ps, skew 150.6 ps (FF: 533 to 648 ps, 114.4 ps); rclk passes (177 to 190 ps); neither clk target is met | `runs/2026-12-24-eco-route.rst` |
+| Insertion delay, skew | 595 ps, 100 ps | `make clock-insertion` on the final files, clk at SS: 858 to 1,008 ps, skew 150.5 ps (FF: 533 to 648 ps, 114.4 ps); rclk passes (177 to 190 ps); neither clk target is met | `runs/2026-12-24-eco-route.rst` |
 | Port-register spread | 5% of the period (47 ps) | sign-off: xtile, xacc (37.7 ps at SS) and the top pass | `runs/2026-12-24-eco-top.rst`, `runs/2026-12-24-top-tree.rst` |
 | Utilization | tiles 54%, accumulator 46% | `make design-targets` on the final databases: xtile 63.9%, xacc 57.5% (both over; the proposed outline for RTL freeze, specification section 4.1, meets both) | `runs/2026-12-24-eco-top.rst` |
 | SLVT share | at most 28% | `make design-targets`: xtile 6.0%, xacc 7.5%, top 3.5%, slice 6.2% | `runs/2026-12-24-eco-route.rst` |
@@ -112,11 +112,7 @@ hours and runs outside CI.
 checks and other open items:
 
 * Insertion delay (595 ps) and skew (100 ps) are not met at the top
-  (1,008 and 151 ps at SS, `make clock-insertion`).
-* Flat timing across the levels misses hold by 0.7 ps at FF in func mode
-  on one path, from tile 1's table read register into the register
-  block, which the top's hold repair left at +5.0 ps on the tile's view
-  before its routing; setup and shift mode pass (`make flat-timing`).
+  (1,008 and 150.5 ps at SS, `make clock-insertion`).
 * The rated input of one vector every two cycles is missed on some full
   tables that keep the bank rule: 2.078 cycles per vector at worst where the
   reference model gives 2.000 (`make rate-probe`, specification section 7).
