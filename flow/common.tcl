@@ -225,9 +225,21 @@ proc place_bus {ports edge start end layers} {
   }
 }
 
+# Objects in the dictionary order of their names, so that bus bits come in
+# bit order (data[2] before data[10]). The objects themselves are handles
+# whose text is a memory address: sorted as they are, a bus came out in an
+# order that changed from one build folder to another.
+proc sort_by_name {objects} {
+  set keyed {}
+  foreach object $objects {
+    lappend keyed [list [get_full_name $object] $object]
+  }
+  lmap entry [lsort -dictionary -index 0 $keyed] {lindex $entry 1}
+}
+
 # Ports of a bus in bit order
 proc bus_ports {pattern} {
-  lsort -dictionary [get_ports $pattern]
+  sort_by_name [get_ports $pattern]
 }
 
 # ============================================================================

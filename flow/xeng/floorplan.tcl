@@ -66,7 +66,7 @@ proc place_block {cell x y orientation} {
 # are on the south edge in R0, so the southern tiles are mirrored (MX) to
 # face the accumulator. Every partition starts at the west strip, which
 # puts each tile's update pins over the accumulator's.
-set tiles [lsort -dictionary [get_cells -filter "ref_name == xtile" *]]
+set tiles [sort_by_name [get_cells -filter "ref_name == xtile" *]]
 set acc   [get_cells -filter "ref_name == xacc" *]
 if {[llength $tiles] != 4 || [llength $acc] != 1} {
   error "expected four tiles and one accumulator, found [llength $tiles] and [llength $acc]"
@@ -106,7 +106,7 @@ lappend stage_figures north_channel_um [format %.3f [expr {$north_y - $acc_y - $
 # of the queue region, level with the middle of the accumulator. Their pins
 # face west toward the receive queues and the scheduler. The strip east of
 # them holds the output buffer beside the visibility pins.
-set queue_cells [lsort -dictionary [get_cells -filter "ref_name == fakeregfile_128x64" *]]
+set queue_cells [sort_by_name [get_cells -filter "ref_name == fakeregfile_128x64" *]]
 lassign [master_size [lindex $queue_cells 0]] queue_width queue_height
 set output_strip 10.0
 set queue_x [snap [expr {$slice_width - $output_strip - $queue_width}] $site_width]
