@@ -299,6 +299,51 @@ if {$blocked} {
   pass "every pin clear of the supply straps"
 }
 
+# The bits of a bus stand in bit order along their edge: on each edge and
+# layer that a bus uses, its pins taken by index move one way only
+set bits {}
+foreach port [$block getBTerms] {
+  if {[$port getSigType] in {POWER GROUND}} continue
+  if {![regexp {^(.+)\[([0-9]+)\]$} [$port getName] -> base index]} continue
+  set edge [pin_edge $port]
+  set box  [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+  if {$edge in {top bottom}} {
+    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+  } else {
+    set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  dict lappend bits "$base $edge [[$box getTechLayer] getName]" [list $index $centre]
+}
+set buses {}
+set unordered {}
+dict for {key entries} $bits {
+  set base [lindex $key 0]
+  if {$base ni $buses} {
+    lappend buses $base
+  }
+  set direction 0
+  set previous ""
+  foreach entry [lsort -integer -index 0 $entries] {
+    set centre [lindex $entry 1]
+    if {$previous ne ""} {
+      set step [expr {$centre > $previous ? 1 : ($centre < $previous ? -1 : 0)}]
+      if {$step == 0 || ($direction != 0 && $step != $direction)} {
+        lappend unordered $key
+        break
+      }
+      set direction $step
+    }
+    set previous $centre
+  }
+}
+if {![llength $buses]} {
+  fail "no bus ports found"
+} elseif {[llength $unordered]} {
+  fail "[llength $unordered] bus groups out of bit order along their edge, such as [lindex $unordered 0]"
+} else {
+  pass "[llength $buses] buses in bit order along their edges"
+}
+
 # ============================================================================
 # Macros: orientation and keep-out
 # ============================================================================
