@@ -217,6 +217,47 @@ foreach clock $clocks {
   foreach entry [lreverse [lrange $ranked end-4 end]] {
     puts $report [format "  %9.1f  %s" [lindex $entry 1] [lindex $entry 0]]
   }
+
+  # By level: each partition's sinks, and the latency at the cells that its
+  # clock port drives, which is the top's share of its sinks' latency
+  set by_level {}
+  foreach entry $ranked {
+    set owner top
+    foreach {instance level} $partitions {
+      if {[string first $instance/ [lindex $entry 0]] == 0} {
+        set owner $instance
+        break
+      }
+    }
+    dict lappend by_level $owner [lindex $entry 1]
+  }
+  puts $report "By level: latency at the partition's clock port, then its sinks"
+  dict for {owner values} $by_level {
+    set port_text "       --"
+    if {$owner ne "top"} {
+      set port_values {}
+      foreach net [get_nets -quiet $owner/$clock] {
+        foreach pin [get_pins -quiet -of_objects $net] {
+          if {[get_property $pin is_hierarchical]} continue
+          if {[get_property $pin direction] ne "input"} continue
+          if {[string first $owner/ [get_full_name $pin]] != 0} continue
+          set value [get_property $pin arrival_max_rise]
+          if {$value ne ""} {
+            lappend port_values $value
+          }
+        }
+      }
+      if {![llength $port_values]} {
+        puts "Error: no arrival at the cells behind $owner's $clock port"
+        exit 1
+      }
+      set port_text [format "%9.1f" [tcl::mathfunc::min {*}$port_values]]
+    }
+    set count [llength $values]
+    puts $report [format "  %-10s port %s  sinks %6d  min %7.1f  mean %7.1f  max %7.1f" $owner $port_text \
+      $count [tcl::mathfunc::min {*}$values] [expr {[tcl::mathop::+ {*}$values] / $count}] \
+      [tcl::mathfunc::max {*}$values]]
+  }
 }
 close $report
 
