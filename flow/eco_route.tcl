@@ -291,9 +291,14 @@ global_route -end_incremental -congestion_report_file $build/reports/5_4_congest
 
 # A trial of this stage stopped in the router's third pass with DRT-1231,
 # a scan-in pin without an access point, on a net whose cells had not
-# moved. The router's output goes to a file as well; on that error the
-# pins' nets lose their wires too and the router runs again, up to three
-# times. Any other error stops the stage.
+# moved. The router's output goes to a file as well. With only the pins'
+# nets unrouted for a second run, that trial was left with 90 violations
+# in the receive queues, and the rebuild at commit 70b259c, stopped on the
+# scan enable's pin of a receive-queue register, with 197 (110 shorts) over
+# the whole die. On that error every signal and clock net now loses its
+# wires, the global route's guides are kept, and the router runs once
+# more. Any other error, or a second stop, ends the stage, and so do
+# violations left at the end: the database is not saved with them.
 proc find_iterm {name} {
   set block [ord::get_db_block]
   foreach candidate [list $name [string map {\\ {}} $name]] {
@@ -321,17 +326,23 @@ while 1 {
   set file [open $log]
   set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $file]]
   close $file
-  if {![llength $pins] || $route_attempts >= 4} {
+  if {![llength $pins] || $route_attempts >= 2} {
     error "detailed routing failed: $message"
   }
   foreach {match name} $pins {
     set net [[find_iterm $name] getNet]
-    puts "router error on $name: net [$net getName] loses its wires"
+    puts "router error on $name (net [$net getName])"
+  }
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
+      incr unrouted
     }
   }
+  puts "$unrouted nets lose their wires; the router runs again on the global route's guides"
 }
 figure route_attempts $route_attempts
 
@@ -344,6 +355,9 @@ if {[file exists $build/reports/5_4_eco_route_drc.rpt]} {
   close $report
 }
 figure route_drc_violations $violations
+if {$violations} {
+  error "detailed routing left $violations violations"
+}
 
 global_connect
 check_placement -verbose
