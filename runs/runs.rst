@@ -59,10 +59,12 @@ Date        Level  Stage reached    RTL           WNS (ps)  TNS      Hold   Over
                    (gated roots
                    kept)
 2026-12-24  xeng   global route     same          +10.5     0        +8.4   0      --     3,254      2026-12-24-eco-top
-                   (tree repeaters,
+                   (tree
+                   repeaters,
                    scan pins)
 2026-12-24  xacc   ECO, GDS         same          +7.1      0        +0.19  0      0      10,073     2026-12-24-eco-top
-                   (sign-off, pass)
+                   (sign-off,
+                   pass)
 2026-12-24  xeng   global route     same          -0.1      -0.1     +7.8   0      --     3,157      2026-12-24-eco-top
                    (final views)
 2026-12-24  xeng   routed, GDS      same          -15.4     -403     -14.2  0      0      --         2026-12-24-eco-top
@@ -77,6 +79,22 @@ Date        Level  Stage reached    RTL           WNS (ps)  TNS      Hold   Over
                    pass)
 2026-12-24  xeng   routed ECO,      same          +17.5     0        +0.5   0      0      3,367      2026-12-24-eco-route
                    GDS (block
-                   paths, sign-off,
+                   paths,
+                   sign-off,
                    pass)
+2026-12-24  xtile  routed, GDS      same          +13.9     0        +3.9   0      0      3,753      2026-12-24-bit-order
+                   (bit order,
+                   sign-off, pass)
+2026-12-24  xacc   routed, GDS      same          +13.4     0        -12.9  0      0      10,022     2026-12-24-bit-order
+                   (bit order,
+                   sign-off, 2
+                   items open)
+2026-12-24  xeng   routed ECO       same          +17.5     0        +4.8   0      197    3,325      2026-12-24-bit-order
+                   (bit order,
+                   retry left
+                   violations)
+2026-12-24  xeng   routed ECO       same          +17.5     0        --     0      197    --         2026-12-24-bit-order
+                   (all nets
+                   rerouted,
+                   stopped)
 ==========  =====  ===============  ============  ========  =======  =====  =====  =====  =========  ======================

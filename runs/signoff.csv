@@ -3,18 +3,18 @@ xacc,bench_cycles_per_vector,2
 xacc,bench_rollover_cycles_per_vector,2
 xacc,bench_steady_end_ns,19941.2
 xacc,bench_steady_start_ns,14159.7
-xacc,cell_area_um2,10072.5
+xacc,cell_area_um2,10021.5
 xacc,core_area_um2,27285.1
 xacc,die_area_um2,28080
 xacc,excepted_endpoints,0
 xacc,exceptions,2
-xacc,hold_slack_ns,0.000186
+xacc,hold_slack_ns,-0.012862
 xacc,period_ns,0.941
-xacc,power_mw,55.4151
-xacc,setup_slack_ns,0.007052
+xacc,power_mw,55.3288
+xacc,setup_slack_ns,0.01335
 xacc,synth_cells,37915
 xacc,timed_endpoints,65180
-xacc,wire_length_um,467236
+xacc,wire_length_um,456712
 xeng,bench_cycles_per_vector,2
 xeng,bench_rollover_cycles_per_vector,2
 xeng,bench_steady_end_ns,19941.2
@@ -36,15 +36,15 @@ xtile,bench_cycles_per_vector,2
 xtile,bench_rollover_cycles_per_vector,2
 xtile,bench_steady_end_ns,19941.2
 xtile,bench_steady_start_ns,14159.7
-xtile,cell_area_um2,3770.75
+xtile,cell_area_um2,3752.63
 xtile,core_area_um2,6768.39
 xtile,die_area_um2,7181.46
 xtile,excepted_endpoints,0
 xtile,exceptions,2
-xtile,hold_slack_ns,0.004511
+xtile,hold_slack_ns,0.003949
 xtile,period_ns,0.941
-xtile,power_mw,26.2668
-xtile,setup_slack_ns,0.032436
+xtile,power_mw,26.1971
+xtile,setup_slack_ns,0.012524
 xtile,synth_cells,22300
 xtile,timed_endpoints,17016
-xtile,wire_length_um,148066
+xtile,wire_length_um,145614

@@ -8,33 +8,40 @@ partition integrates them in eight SRAM banks behind a crossbar, and the top
 level broadcasts the input, queues the finished visibilities and holds the
 register port. It has 22 SRAMs.
 
-**Every level signs off** (SIGNOFF PASS): the tile (+32.4 ps setup at SS,
-+4.5 ps hold at FF), the accumulator (+7.1 ps, +0.19 ps) and the top on the
-partitions' final views (+27.1 ps setup, +0.53 ps hold), each recorded with
-`signoff run signoff/LEVEL.toml --record`; the top's run is in
-`runs/2026-12-24-eco-route.rst`. The project's own checks still miss some
-targets of the requirements: clock insertion delay and skew, the
-partitions' utilization and the input rate on some full tables. Flat
-timing across the levels passes. See *Open items*.
+**Every level is rebuilt by `make` from the committed files**, from an
+empty build folder (`runs/2026-12-24-bit-order.rst`). The tile signs off
+(SIGNOFF PASS, +12.5 ps setup at SS, +3.9 ps hold at FF). The accumulator
+is open on two items listed in `signoff/pending`: hold at FF on 25
+scan-in pins (-12.9 ps) and the port-register spread (68.35 ps against
+47.05 ps), both under one late branch of its clock tree. The top's rebuild on those partitions stopped in its routed ECO stage
+with 197 routing violations and was not signed off; the top's last SIGNOFF
+PASS (`runs/2026-12-24-eco-route.rst`) was on partitions whose pins stood
+in an order that the committed flow no longer gives. Each
+level's sign-off ran with `signoff run signoff/LEVEL.toml --record`. The
+project's own checks still miss some targets of the requirements: clock
+insertion delay and skew, the partitions' utilization and the input rate
+on some full tables. See *Open items*.
 
 ![The slice after routing](doc/images/xeng_route.png)
 
 *The slice (318.0 x 238.5 um) routed, after its routed ECO stage, in the
-build that signed off (see `runs/2026-12-24-eco-route.rst`): tiles 0 and 1
+build of commit 63f03c9 that signed off (see `runs/2026-12-24-eco-route.rst`;
+the rebuild's top did not finish): tiles 0 and 1
 on the north side, 2 and 3 on the south, the accumulator between them with
 its M7 crossings, and the queue region to its east. Made by
 `scripts/layout_picture.tcl` from that build's final database.*
 
 ![Cross-multiply tile after routing](doc/images/xtile_route.png)
 
-*The cross-multiply tile (143.0 x 50.2 um) after detailed routing, with the
-two block-buffer register files and the table at the top edge. Made the
-same way (`make doc/images/xtile_route.png`).*
+*The cross-multiply tile (143.0 x 50.2 um) after detailed routing in the
+rebuild of `runs/2026-12-24-bit-order.rst`, with the two block-buffer
+register files and the table at the top edge. Made the same way (`make
+doc/images/xtile_route.png`).*
 
 ![Accumulator partition after routing](doc/images/xacc_route.png)
 
-*The accumulator partition (260.0 x 108.0 um) after detailed routing: the
-eight bank SRAMs in one row, four each side of the crossbar, the update
+*The accumulator partition (260.0 x 108.0 um) after detailed routing in the
+same rebuild: the eight bank SRAMs in one row, four each side of the crossbar, the update
 ports on the north and south edges and the record ports on the east edge.
 Made the same way (`make doc/images/xacc_route.png`).*
 
@@ -47,16 +54,16 @@ views and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS with OCV | 941 ps | sign-off: xtile +32.4 ps setup, +4.5 ps hold; xacc +7.1 ps setup, +0.19 ps hold; top +27.1 ps setup, +0.53 ps hold; flat across the levels (`make flat-timing`): +21.7 ps setup at SS, +0.2 ps hold at FF | `runs/2026-12-24-eco-route.rst` |
+| Core clock at SS with OCV | 941 ps | rebuild, sign-off: xtile +12.5 ps setup, +3.9 ps hold; xacc +13.35 ps setup, -12.9 ps hold at FF on 25 scan-in pins (open); top not signed off. Before the rebuild, on partitions with pins in handle order: top +27.1 ps, +0.53 ps, flat +21.7 ps, +0.2 ps | `runs/2026-12-24-bit-order.rst`, `runs/2026-12-24-eco-route.rst` |
 | Throughput | 2.000 cycles per vector | 2.000 (workload), 2.000 (rollover) | testbench, `make ci` |
-| Update latency | 6 cycles | 6 cycles on every bank, on the RTL and on the accumulator's final netlist | `make update-latency`, `runs/2026-12-24-eco-top.rst` |
-| Insertion delay, skew | 595 ps, 100 ps | `make clock-insertion` on the final files, clk at SS: 858 to 1,008 ps, skew 150.5 ps (FF: 533 to 648 ps, 114.4 ps); rclk passes (177 to 190 ps); neither clk target is met | `runs/2026-12-24-eco-route.rst` |
-| Port-register spread | 5% of the period (47 ps) | sign-off: xtile, xacc (37.7 ps at SS) and the top pass | `runs/2026-12-24-eco-top.rst`, `runs/2026-12-24-top-tree.rst` |
-| Utilization | tiles 54%, accumulator 46% | `make design-targets` on the final databases: xtile 63.9%, xacc 57.5% (both over; the proposed outline for RTL freeze, specification section 4.1, meets both) | `runs/2026-12-24-eco-top.rst` |
-| SLVT share | at most 28% | `make design-targets`: xtile 6.0%, xacc 7.5%, top 3.5%, slice 6.2% | `runs/2026-12-24-eco-route.rst` |
-| Static IR drop | 3% (2% top, 1% partitions) | sign-off, over each level's supply pins: xtile 0.44%, xacc 0.31%, top 1.13% at VDD with 184.7 mW | `runs/2026-12-24-eco-route.rst` |
-| Cells | about 110,000 | synthesis: xtile 22,300 (x4), xacc 37,915, about 140,000 with the top; routed without fill xtile 26,283, xacc 60,905 | `runs/2026-12-24-rebuild.rst` |
-| Scan shift | every chain shifts | xtile (4,087 flops), xacc (2 chains, 30,934 bits) and the top (8 chains, 73,564 bits, partitions included) pass on their final netlists | `scripts/scan_shift.sh`, `runs/2026-12-24-eco-route.rst` |
+| Update latency | 6 cycles | 6 cycles on every bank, on the RTL and on the rebuilt accumulator's final netlist | `make update-latency`, `runs/2026-12-24-bit-order.rst` |
+| Insertion delay, skew | 595 ps, 100 ps | not measured on the rebuild. Before it, `make clock-insertion`, clk at SS: 858 to 1,008 ps, skew 150.5 ps (FF: 533 to 648 ps, 114.4 ps), of which about 500 ps to the partitions' clock ports; rclk passes; neither clk target is met | `runs/2026-12-24-bit-order.rst`, section 2.3 |
+| Port-register spread | 5% of the period (47 ps) | rebuild, sign-off: xtile 30.9 ps at SS passes; xacc 68.35 ps at SS on 4 of 1,062 registers (open) | `runs/2026-12-24-bit-order.rst` |
+| Utilization | tiles 54%, accumulator 46% | rebuild, sign-off's figure: xtile 64.1%, xacc 57.7% (both over; `make design-targets` was not run on the rebuild; the proposed outline for RTL freeze, specification section 4.1, meets both) | `runs/2026-12-24-bit-order.rst` |
+| SLVT share | at most 28% | rebuild, flow's final reports: xtile 5.8%, xacc 7.5%. Before it, `make design-targets`: top 3.5%, slice 6.2% | `runs/2026-12-24-bit-order.rst`, `runs/2026-12-24-eco-route.rst` |
+| Static IR drop | 3% (2% top, 1% partitions) | rebuild, sign-off over each level's supply pins: xtile 0.40% with 26.2 mW, xacc 0.16% with 55.3 mW. Before it: top 1.13% at VDD with 184.7 mW | `runs/2026-12-24-bit-order.rst`, `runs/2026-12-24-eco-route.rst` |
+| Cells | about 110,000 | synthesis: xtile 22,300 (x4), xacc 37,915, about 140,000 with the top; routed without fill in the rebuild xtile 26,058, xacc 60,162 | `runs/2026-12-24-bit-order.rst` |
+| Scan shift | every chain shifts | rebuild: xtile (4,087 flops) and xacc (2 chains, 30,934 bits) pass on their final netlists. Before it, the top (8 chains, 73,564 bits, partitions included) passed | `scripts/scan_shift.sh`, `runs/2026-12-24-bit-order.rst` |
 
 ## Layout of the repository
 
@@ -108,11 +115,28 @@ hours and runs outside CI.
 
 ## Open items
 
-`signoff/pending` is empty: every level signs off. The project's own
-checks and other open items:
+`signoff/pending` lists the accumulator's two open sign-off items:
 
-* Insertion delay (595 ps) and skew (100 ps) are not met at the top
-  (1,008 and 150.5 ps at SS, `make clock-insertion`).
+* Hold at FF: 25 scan-in pins of bank 2's record header miss by up to
+  12.9 ps. Their clock comes about 120 ps after their scan predecessors'
+  at FF, at the far end of one branch net of the free tree
+  (`clknet_2_2_0_net9555_regs`, 62.6 fF to 13 leaf buffers over
+  91 x 81 um), whose leaf buffers take 90 ps.
+* Port-register spread: 4 of 1,062 port registers (bank 3's record ready
+  copies) stand 68.35 ps after the mean clock arrival at SS, against
+  47.05 ps, on the same branch net.
+
+The tree stage puts repeaters on long tree wires only where a level sets
+`cts_max_wire_length`; the top sets it and the accumulator does not.
+Setting it there and rebuilding the accumulator from its tree stage, and
+the top after it, was not run.
+
+The project's own checks and other open items:
+
+* Insertion delay (595 ps) and skew (100 ps) were not met at the top
+  before the rebuild (1,008 and 150.5 ps at SS, `make clock-insertion`),
+  with about 500 ps spent before the partitions' clock ports; the
+  rebuild's top did not finish, so they were not measured again.
 * The rated input of one vector every two cycles is missed on some full
   tables that keep the bank rule: 2.078 cycles per vector at worst where the
   reference model gives 2.000 (`make rate-probe`, specification section 7).
@@ -128,17 +152,21 @@ checks and other open items:
   buffer found no group loaded while another was being prepared in any
   tile or run; that is a simulation, not a proof, and sign-off's own
   proof of that mutant does not finish. No test was added.
-* `make signoff` from a clean checkout was not run. The partitions'
-  signed-off builds came before the latest changes to the shared stage
-  scripts (the tree stage's leaf balance and repeater cell, which only the
-  top sets, the extraction and final stages' choice of input), so a
-  plain `make` rebuilds them; that rebuild was not run.
-* The top's routed ECO stage can retry its router after DRT-1231. The
-  signed-off build did not need it; a trial with more cells did, and was
-  left with 90 routing violations (`runs/2026-12-24-eco-route.rst`).
-* One stopped build of the top gave other placement figures than the
-  first at settings that those stages do not read; a later rebuild at the
-  first build's settings repeated it byte for byte. The cause of the
-  difference was not looked for.
+* Every level was built from an empty build folder with the targets that
+  `make signoff` builds, and the sign-off command ran on each level; the
+  single command `make signoff` itself was not run.
+* The top's rebuild stopped in its routed ECO stage. The first router run
+  stopped with DRT-1231 on a scan-enable pin in the receive queues, and
+  both a second run on that net alone and a second run of every net on
+  the global route's guides ended with the same 197 violations, 59 of
+  them on the nets of the stage's two slew buffers
+  (`runs/2026-12-24-bit-order.rst`, section 3.3). The stage now stops on
+  violations rather than saving them; the cause was not found, and the
+  top was not signed off on the rebuilt partitions.
+* Until commit 70b259c the pins of a bus were placed in the order of
+  their handles in memory, which changed with the build folder; that is
+  the likely cause of the different placement figures of one stopped
+  build of the top (`runs/2026-12-24-top-tree.rst`), whose databases were
+  not kept, so it was not confirmed there.
 * Size is over the estimates (specification, section 2), and the routed
   utilization is over the partition targets until the outline grows.
