@@ -226,7 +226,13 @@ lie on the nets of the stage's two slew buffers (``eco_slew_net11925``
 43, ``eco_slew_net11924`` 16, many along M2 in the north channel at
 y = 171.1 um), 26 on ``net2706``. The stage stopped with "detailed
 routing left 197 violations", and make stopped with it. The cause was
-not found, and no other change was tried.
+not found, and no other change was tried. One lead, read from the
+stage's log and not tested: the stage puts each slew buffer halfway
+between the net's driver and its loads, and both points, (233.8, 117.7)
+on ``net2706`` and (47.4, 116.4) on ``net11459``, lie inside the
+accumulator's outline (y from 62.6 to 170.6 um), so the legaliser had to
+take them out of the block; the violations on their nets lie just north
+of the accumulator's edge.
 
 4 Sign-off
 ==========

@@ -162,7 +162,9 @@ The project's own checks and other open items:
   them on the nets of the stage's two slew buffers
   (`runs/2026-12-24-bit-order.rst`, section 3.3). The stage now stops on
   violations rather than saving them; the cause was not found, and the
-  top was not signed off on the rebuilt partitions.
+  top was not signed off on the rebuilt partitions. Both slew buffers'
+  halfway points lie inside the accumulator's outline, which is a lead
+  that was not tested.
 * Until commit 70b259c the pins of a bus were placed in the order of
   their handles in memory, which changed with the build folder; that is
   the likely cause of the different placement figures of one stopped
