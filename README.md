@@ -8,19 +8,21 @@ partition integrates them in eight SRAM banks behind a crossbar, and the top
 level broadcasts the input, queues the finished visibilities and holds the
 register port. It has 22 SRAMs.
 
-**Every level is rebuilt by `make` from the committed files**, from an
-empty build folder (`runs/2026-12-24-bit-order.rst`). The tile signs off
-(SIGNOFF PASS, +12.5 ps setup at SS, +3.9 ps hold at FF). The accumulator
-is open on two items listed in `signoff/pending`: hold at FF on 25
-scan-in pins (-12.9 ps) and the port-register spread (68.35 ps against
-47.05 ps), both under one late branch of its clock tree. The top's rebuild on those partitions stopped in its routed ECO stage
-with 197 routing violations and was not signed off; the top's last SIGNOFF
-PASS (`runs/2026-12-24-eco-route.rst`) was on partitions whose pins stood
-in an order that the committed flow no longer gives. Each
-level's sign-off ran with `signoff run signoff/LEVEL.toml --record`. The
-project's own checks still miss some targets of the requirements: clock
-insertion delay and skew, the partitions' utilization and the input rate
-on some full tables. See *Open items*.
+**The flow ran again on every level from an empty build folder**
+(`runs/2026-12-24-bit-order.rst`), after a fix that puts the pins of each
+bus in bit order. The tile signs off (SIGNOFF PASS, +12.5 ps setup at SS,
++3.9 ps hold at FF). The accumulator is open on two items listed in
+`signoff/pending`: hold at FF on 25 scan-in pins (-12.9 ps) and the
+port-register spread (68.35 ps against 47.05 ps), both under one late
+branch of its clock tree. The top's rebuild on those partitions stopped
+in its routed ECO stage with 197 routing violations and was not signed
+off; the top's last SIGNOFF PASS (`runs/2026-12-24-eco-route.rst`) was on
+partitions whose pins stood in an order that the committed flow no
+longer gives. The partitions' sign-offs ran with `signoff run
+signoff/LEVEL.toml --record`. The project's own checks still miss some
+targets of the requirements: clock insertion delay and skew, the
+partitions' utilization and the input rate on some full tables. See
+*Open items*.
 
 ![The slice after routing](doc/images/xeng_route.png)
 
