@@ -259,7 +259,7 @@ xacc"`` passed (the tile's 4,087 flops; the accumulator's 2 chains,
 30,934 bits). ``make flat-timing``, ``make clock-insertion``, ``make
 design-targets`` and the top's scan shift need the top's final files and
 were not run. ``make ci`` passed 12 of 12 in a clean clone with an empty
-HOME at 2066a9b and again at 164600f.
+HOME at 2066a9b, at 164600f and at 0f4e684.
 
 6 Open
 ======
