@@ -13,6 +13,8 @@ FLOW_THREADS_5_3_eco   := 8
 FLOW_THREADS_5_4_eco_route := 8
 # The accumulator's route runs alone, while the top waits for its views
 FLOW_THREADS_xacc_5_2_route := 14
+# The accumulator's routed ECO runs beside the top's stages
+FLOW_THREADS_xacc_5_4_eco_route := 6
 FLOW_OPENROAD          := openroad -no_init -exit -threads $(FLOW_THREADS)
 
 # The platform sets DONT_USE_CELLS itself, so the flop without a scan twin
@@ -59,6 +61,9 @@ build/$(1)/1_synth.v: build/$(1)/1_synth.inputs
 $(1)-synth: build/$(1)/1_synth.v
 endef
 
+# A level with its own settings for the routed ECO (flow/LEVEL/eco_route.tcl)
+# runs that stage after the threshold swaps; the final stage then reads it.
+
 # One OpenROAD stage: reads the previous database, writes its own
 # $(1) level, $(2) stage, $(3) target name, $(4) script, $(5) previous output
 define flow_stage
@@ -102,7 +107,8 @@ $(call flow_stage,$(1),4_1_cts,cts,flow/cts.tcl,build/$(1)/3_3_detail_place.odb 
 $(call flow_stage,$(1),5_1_global_route,global-route,flow/global_route.tcl,build/$(1)/4_1_cts.odb flow/corners.tcl)
 $(call flow_stage,$(1),5_2_route,route,flow/detail_route.tcl,build/$(1)/5_1_global_route.odb flow/corners.tcl)
 $(call flow_stage,$(1),5_3_eco,eco,flow/eco.tcl,build/$(1)/5_2_route.odb flow/corners.tcl flow/extract.tcl $(wildcard flow/$(1)/eco.tcl))
-$(call flow_stage,$(1),6_final,final,flow/final.tcl,build/$(1)/5_3_eco.odb flow/corners.tcl)
+$(if $(wildcard flow/$(1)/eco_route.tcl),$(call flow_stage,$(1),5_4_eco_route,eco-route,flow/eco_route.tcl,build/$(1)/5_3_eco.odb flow/corners.tcl flow/extract.tcl flow/eco_session.tcl flow/eco_detail_route.tcl flow/$(1)/eco_route.tcl))
+$(call flow_stage,$(1),6_final,final,flow/final.tcl,build/$(1)/$(if $(wildcard flow/$(1)/eco_route.tcl),5_4_eco_route,5_3_eco).odb flow/corners.tcl)
 build/$(1)/6_final.spef build/$(1)/6_final.def build/$(1)/6_final.v: build/$(1)/6_final.odb ;
 $(call flow_gds,$(1))
 
@@ -168,7 +174,7 @@ $(eval $(call flow_stage,xeng,4_1_cts,cts,flow/cts.tcl,build/xeng/3_3_detail_pla
 $(eval $(call flow_stage,xeng,5_1_global_route,global-route,flow/global_route.tcl,build/xeng/4_1_cts.odb flow/corners.tcl))
 $(eval $(call flow_stage,xeng,5_2_route,route,flow/detail_route.tcl,build/xeng/5_1_global_route.odb flow/corners.tcl))
 $(eval $(call flow_stage,xeng,5_3_eco,eco,flow/eco.tcl,build/xeng/5_2_route.odb flow/corners.tcl flow/extract.tcl))
-$(eval $(call flow_stage,xeng,5_4_eco_route,eco-route,flow/eco_route.tcl,build/xeng/5_3_eco.odb flow/corners.tcl flow/extract.tcl flow/xeng/eco_route.tcl))
+$(eval $(call flow_stage,xeng,5_4_eco_route,eco-route,flow/eco_route.tcl,build/xeng/5_3_eco.odb flow/corners.tcl flow/extract.tcl flow/eco_session.tcl flow/eco_detail_route.tcl flow/xeng/eco_route.tcl))
 $(eval $(call flow_stage,xeng,6_final,final,flow/final.tcl,build/xeng/5_4_eco_route.odb flow/corners.tcl))
 build/xeng/6_final.spef build/xeng/6_final.def build/xeng/6_final.v: build/xeng/6_final.odb ;
 $(eval $(call flow_gds,xeng,$(foreach level,$(FLOW_PARTITIONS),build/$(level)/6_final.gds)))

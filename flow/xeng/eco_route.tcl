@@ -18,7 +18,17 @@
 # 90 violations in the receive queues east of the accumulator. Paths from
 # input ports are taken up to the port target, and paths from the
 # partitions' outputs up to the block target (see the stage).
-set eco_slew_target       280.0
+#
+# The slew target is 300 ps. With 280 ps, the rebuild at commit 70b259c
+# buffered two nets at 289.7 and 282.4 ps (u_tile1/cfg_wdata[26] and a
+# broadcast repeater's input, each a wire of about 200 um round the
+# accumulator). Both buffers were legalized into the strips beside the
+# accumulator, where every track already carries a long wire, and the
+# router left 197 violations, 100 of them on those two nets and their
+# halves. A net that gets no buffer keeps its wires unless a hold cell
+# touches it, so the 40 ps allowance for rerouted wires is not needed
+# there; 20 ps are kept under the 320 ps limit.
+set eco_slew_target       300.0
 set eco_slew_cell         BUFx4f_ASAP7_75t_L
 set eco_hold_margin       5
 set eco_hold_setup_margin 10
