@@ -144,7 +144,13 @@ figure eco_slew_buffers $slew_buffers
 # delay cells on its data path bypassed where the earlier clock no longer
 # needs them (below); the hold that the move takes from the paths that
 # the register launches is left to the hold repair that follows. A level
-# sets these four figures to use this step.
+# sets these four figures to use this step. No level sets them now: on the
+# accumulator the step moved its 7 port registers over 35 ps (4 of them
+# over the 47.05 ps limit) to -6.5 to +8.7 ps of the mean, as read on the
+# extraction from before the moves, but with the stage's 191 delay cells
+# the router still had 2,067 violations after its second pass, at 40
+# minutes a pass on 6 threads, and that run was stopped (run record
+# "Routed ECO in a session of its own", section 3.2).
 
 # The cell that drives a net, or {}
 proc net_driver {net} {
