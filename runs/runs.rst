@@ -97,4 +97,13 @@ Date        Level  Stage reached    RTL           WNS (ps)  TNS      Hold   Over
                    (all nets
                    rerouted,
                    stopped)
+2026-12-25  xeng   routed ECO       same          +17.5     0        +2.9   0      0      3,325      2026-12-25-eco-session
+                   (own routing
+                   session, trial)
+2026-12-25  xacc   routed ECO       same          --        --       --     0      2,067  --         2026-12-25-eco-session
+                   (trial,
+                   stopped)
+2026-12-25  xeng   routed, GDS      same          +17.5     0        +2.9   0      0      3,325      2026-12-25-eco-session
+                   (sign-off open:
+                   levels)
 ==========  =====  ===============  ============  ========  =======  =====  =====  =====  =========  ======================

@@ -8,30 +8,29 @@ partition integrates them in eight SRAM banks behind a crossbar, and the top
 level broadcasts the input, queues the finished visibilities and holds the
 register port. It has 22 SRAMs.
 
-**The flow ran again on every level from an empty build folder**
+**Every level was built again from an empty build folder**
 (`runs/2026-12-24-bit-order.rst`), after a fix that puts the pins of each
-bus in bit order. The tile signs off (SIGNOFF PASS, +12.5 ps setup at SS,
-+3.9 ps hold at FF). The accumulator is open on two items listed in
-`signoff/pending`: hold at FF on 25 scan-in pins (-12.9 ps) and the
-port-register spread (68.35 ps against 47.05 ps), both under one late
-branch of its clock tree. The top's rebuild on those partitions stopped
-in its routed ECO stage with 197 routing violations and was not signed
-off; the top's last SIGNOFF PASS (`runs/2026-12-24-eco-route.rst`) was on
-partitions whose pins stood in an order that the committed flow no
-longer gives. The partitions' sign-offs ran with `signoff run
-signoff/LEVEL.toml --record`. The project's own checks still miss some
-targets of the requirements: clock insertion delay and skew, the
-partitions' utilization and the input rate on some full tables. See
-*Open items*.
+bus in bit order, and the top's routed ECO stage now routes in a session
+of its own (`runs/2026-12-25-eco-session.rst`). The tile signs off
+(SIGNOFF PASS, +12.5 ps setup at SS, +3.9 ps hold at FF). The
+accumulator is open on two items listed in `signoff/pending`: hold at FF
+on 25 scan-in pins (-12.9 ps) and four port registers up to 68.35 ps
+from the mean clock arrival against 47.05 ps, on late leaves of its
+free clock tree. The top on those partitions passes every sign-off item but `levels`,
+which reads the accumulator's run (SIGNOFF OPEN, 28 passed: +32.1 ps
+setup at SS, +2.9 ps hold at FF, DRC and LVS clean). The sign-offs
+ran with `signoff run signoff/LEVEL.toml --record`. The project's own
+checks still miss some targets of the requirements: clock insertion
+delay and skew, the partitions' utilization and the input rate on some
+full tables. See *Open items*.
 
 ![The slice after routing](doc/images/xeng_route.png)
 
-*The slice (318.0 x 238.5 um) routed, after its routed ECO stage, in the
-build of commit 63f03c9 that signed off (see `runs/2026-12-24-eco-route.rst`;
-the rebuild's top did not finish): tiles 0 and 1
-on the north side, 2 and 3 on the south, the accumulator between them with
-its M7 crossings, and the queue region to its east. Made by
-`scripts/layout_picture.tcl` from that build's final database.*
+*The slice (318.0 x 238.5 um) after its routed ECO stage, in the rebuild of
+`runs/2026-12-25-eco-session.rst`: tiles 0 and 1 on the north side, 2 and
+3 on the south, the accumulator between them with its M7 crossings, and
+the queue region to its east. Made by `scripts/layout_picture.tcl` from
+the final database (`make doc/images/xeng_route.png`).*
 
 ![Cross-multiply tile after routing](doc/images/xtile_route.png)
 
@@ -56,16 +55,16 @@ views and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS with OCV | 941 ps | rebuild, sign-off: xtile +12.5 ps setup, +3.9 ps hold; xacc +13.35 ps setup, -12.9 ps hold at FF on 25 scan-in pins (open); top not signed off. Before the rebuild, on partitions with pins in handle order: top +27.1 ps, +0.53 ps, flat +21.7 ps, +0.2 ps | `runs/2026-12-24-bit-order.rst`, `runs/2026-12-24-eco-route.rst` |
+| Core clock at SS with OCV | 941 ps | rebuild, sign-off: xtile +12.5 ps setup, +3.9 ps hold; xacc +13.35 ps setup, -12.9 ps hold at FF on 25 scan-in pins (open); top +32.1 ps setup, +2.9 ps hold at FF. `make flat-timing` on the whole rebuild: setup +4.7 ps at SS; hold -12.9 ps at FF (193 endpoints: the accumulator's 25 and the broadcast into tiles 0 and 1, down to -10.2 ps) and -3.1 ps at SS, a miss | `runs/2026-12-24-bit-order.rst`, `runs/2026-12-25-eco-session.rst` |
 | Throughput | 2.000 cycles per vector | 2.000 (workload), 2.000 (rollover) | testbench, `make ci` |
 | Update latency | 6 cycles | 6 cycles on every bank, on the RTL and on the rebuilt accumulator's final netlist | `make update-latency`, `runs/2026-12-24-bit-order.rst` |
-| Insertion delay, skew | 595 ps, 100 ps | not measured on the rebuild. Before it, `make clock-insertion`, clk at SS: 858 to 1,008 ps, skew 150.5 ps (FF: 533 to 648 ps, 114.4 ps), of which about 500 ps to the partitions' clock ports; rclk passes; neither clk target is met | `runs/2026-12-24-bit-order.rst`, section 2.3 |
-| Port-register spread | 5% of the period (47 ps) | rebuild, sign-off: xtile 30.9 ps at SS passes; xacc 68.35 ps at SS on 4 of 1,062 registers (open) | `runs/2026-12-24-bit-order.rst` |
-| Utilization | tiles 54%, accumulator 46% | rebuild, sign-off's figure: xtile 64.1%, xacc 57.7% (both over; `make design-targets` was not run on the rebuild; the proposed outline for RTL freeze, specification section 4.1, meets both) | `runs/2026-12-24-bit-order.rst` |
-| SLVT share | at most 28% | rebuild, flow's final reports: xtile 5.8%, xacc 7.5%. Before it, `make design-targets`: top 3.5%, slice 6.2% | `runs/2026-12-24-bit-order.rst`, `runs/2026-12-24-eco-route.rst` |
-| Static IR drop | 3% (2% top, 1% partitions) | rebuild, sign-off over each level's supply pins: xtile 0.40% with 26.2 mW, xacc 0.16% with 55.3 mW. Before it: top 1.13% at VDD with 184.7 mW | `runs/2026-12-24-bit-order.rst`, `runs/2026-12-24-eco-route.rst` |
-| Cells | about 110,000 | synthesis: xtile 22,300 (x4), xacc 37,915, about 140,000 with the top; routed without fill in the rebuild xtile 26,058, xacc 60,162 | `runs/2026-12-24-bit-order.rst` |
-| Scan shift | every chain shifts | rebuild: xtile (4,087 flops) and xacc (2 chains, 30,934 bits) pass on their final netlists. Before it, the top (8 chains, 73,564 bits, partitions included) passed | `scripts/scan_shift.sh`, `runs/2026-12-24-bit-order.rst` |
+| Insertion delay, skew | 595 ps, 100 ps | `make clock-insertion` on the rebuild, clk at SS: 646 to 908 ps, skew 261.4 ps (FF: 404 to 565 ps, 161.3 ps), with the partitions' clock ports reached at 297 to 502 ps; rclk passes (176.2 ps, 12.5 ps); neither clk target is met | `runs/2026-12-25-eco-session.rst`, section 5 |
+| Port-register spread | 5% of the period (47 ps) | rebuild, sign-off at SS: xtile 30.9 ps and top 32.9 ps pass; xacc 68.35 ps on 4 of 1,062 registers (open) | `runs/2026-12-24-bit-order.rst`, `runs/2026-12-25-eco-session.rst` |
+| Utilization | tiles 54%, accumulator 46% | `make design-targets` on the rebuild: xtile 63.7%, xacc 57.3% (both over; the proposed outline for RTL freeze, specification section 4.1, meets both); top 80.2% with no target | `runs/2026-12-25-eco-session.rst`, section 5 |
+| SLVT share | at most 28% | `make design-targets` on the rebuild: xtile 6.2%, xacc 7.7%, top 3.8%, slice 6.4% | `runs/2026-12-25-eco-session.rst`, section 5 |
+| Static IR drop | 3% (2% top, 1% partitions) | rebuild, sign-off over each level's supply pins: xtile 0.40% with 26.2 mW, xacc 0.16% with 55.3 mW, top 1.13% with 183.0 mW | `runs/2026-12-24-bit-order.rst`, `runs/2026-12-25-eco-session.rst` |
+| Cells | about 110,000 | synthesis: xtile 22,300 (x4), xacc 37,915, about 140,000 with the top; routed without fill in the rebuild xtile 26,058, xacc 60,162, top 21,995 (186,389 in all) | `runs/2026-12-24-bit-order.rst`, `runs/2026-12-25-eco-session.rst` |
+| Scan shift | every chain shifts | rebuild: xtile (4,087 flops), xacc (2 chains, 30,934 bits) and the top (8 chains, 73,564 bits, partitions included) pass on their final netlists | `scripts/scan_shift.sh`, `runs/2026-12-24-bit-order.rst`, `runs/2026-12-25-eco-session.rst` |
 
 ## Layout of the repository
 
@@ -117,28 +116,42 @@ hours and runs outside CI.
 
 ## Open items
 
-`signoff/pending` lists the accumulator's two open sign-off items:
+`signoff/pending` lists the accumulator's two open sign-off items; the
+top's `levels` item is open with them, since it reads the accumulator's
+sign-off:
 
 * Hold at FF: 25 scan-in pins of bank 2's record header miss by up to
   12.9 ps. Their clock comes about 120 ps after their scan predecessors'
   at FF, at the far end of one branch net of the free tree
   (`clknet_2_2_0_net9555_regs`, 62.6 fF to 13 leaf buffers over
   91 x 81 um), whose leaf buffers take 90 ps.
-* Port-register spread: 4 of 1,062 port registers (bank 3's record ready
-  copies) stand 68.35 ps after the mean clock arrival at SS, against
-  47.05 ps, on the same branch net.
+* Port-register spread: 4 of 1,062 port registers (the record ready
+  copies of banks 1 and 3, the reset register and port 3's update ready)
+  stand up to 68.35 ps after the mean clock arrival at SS, against
+  47.05 ps, on late leaves of the free tree.
 
 The tree stage puts repeaters on long tree wires only where a level sets
 `cts_max_wire_length`; the top sets it and the accumulator does not.
 Setting it there and rebuilding the accumulator from its tree stage, and
-the top after it, was not run.
+the top after it, was not run. The routed ECO stage can move late port
+registers to leaves near the mean and bypass delay cells that the move
+makes needless; on the accumulator it did so for 7 registers, but with
+the stage's 191 delay cells its routing still had 2,067 violations after
+two passes of 40 to 50 minutes and was stopped, so no level uses that
+step (`runs/2026-12-25-eco-session.rst`, section 3.2).
 
 The project's own checks and other open items:
 
-* Insertion delay (595 ps) and skew (100 ps) were not met at the top
-  before the rebuild (1,008 and 150.5 ps at SS, `make clock-insertion`),
-  with about 500 ps spent before the partitions' clock ports; the
-  rebuild's top did not finish, so they were not measured again.
+* Insertion delay (595 ps) and skew (100 ps) are not met: on the rebuild
+  clk reaches its sinks at 646 to 908 ps at SS (skew 261.4 ps), and the
+  top reaches the partitions' clock ports at 297 to 502 ps against the
+  specification's 250 ps trunk (`make clock-insertion`).
+* Flat timing across the hierarchy misses hold on the rebuild
+  (`make flat-timing`): -12.9 ps at FF inside the accumulator (its open
+  item) and down to -10.2 ps on the broadcast registers' paths into tiles
+  0 and 1, where the top's sign-off on the tiles' views reads +2.9 ps at
+  worst; -3.1 ps at SS on one path into tile 3. Setup passes (+4.7 ps at
+  SS).
 * The rated input of one vector every two cycles is missed on some full
   tables that keep the bank rule: 2.078 cycles per vector at worst where the
   reference model gives 2.000 (`make rate-probe`, specification section 7).
@@ -157,16 +170,12 @@ The project's own checks and other open items:
 * Every level was built from an empty build folder with the targets that
   `make signoff` builds, and the sign-off command ran on each level; the
   single command `make signoff` itself was not run.
-* The top's rebuild stopped in its routed ECO stage. The first router run
-  stopped with DRT-1231 on a scan-enable pin in the receive queues, and
-  both a second run on that net alone and a second run of every net on
-  the global route's guides ended with the same 197 violations, 59 of
-  them on the nets of the stage's two slew buffers
-  (`runs/2026-12-24-bit-order.rst`, section 3.3). The stage now stops on
-  violations rather than saving them; the cause was not found, and the
-  top was not signed off on the rebuilt partitions. Both slew buffers'
-  halfway points lie inside the accumulator's outline, which is a lead
-  that was not tested.
+* The routed ECO stage's router stops with DRT-1231 (a pin without an
+  access point) on a scan-enable pin that no edit touched, in the
+  session of the edits and in a session of its own alike. The stage
+  takes the wires off the named pins' nets and routes again; at the top
+  the second routing session ends with 0 violations. The cause in the
+  router was not found (`runs/2026-12-25-eco-session.rst`, section 2.2).
 * Until commit 70b259c the pins of a bus were placed in the order of
   their handles in memory, which changed with the build folder; that is
   the likely cause of the different placement figures of one stopped
