@@ -249,6 +249,8 @@ top of this record), run one after another beside the top's sign-off:
   partitions included. The partitions' own scan shift, reset-x and update
   latency passed on the rebuild before (run record "Every level rebuilt
   from an empty build folder", section 5) and were not run again.
+* ``make ci`` passed 12 of 12 in a clean clone with an empty HOME at
+  3deef8d, in 10.5 minutes.
 
 
 6 Open
