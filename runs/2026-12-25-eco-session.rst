@@ -174,11 +174,18 @@ scan enable pins of two bank 7 record registers; the second session left
 2,664 violations after its first pass (50 minutes) and 2,067 after its
 second (40 minutes), and was stopped there. The accumulator's 5_4
 database was not made, its final stage still reads the threshold-swap
-ECO, and its two sign-off items stay open. The cause of so many
-violations was not looked for; the 114 port cells, which sign-off does
-not need (the accumulator's port hold passes), and the rerouted
-scan-enable and tree nets are the first things to take out of such a
-run.
+ECO, and its two sign-off items stay open.
+
+A second trial, run by hand at 14 threads with the port target at 0 ps
+(so without the 114 port cells, which sign-off does not need: the
+accumulator's port hold passes), made the same moves and bypasses and
+the same 77 hold cells: 81 cells added, 6 removed, 171 nets rerouted.
+Its routing session met no DRT-1231, but its first pass still ended
+with 2,370 violations after 27 minutes, and it was stopped there. The
+port cells are therefore not the cause. Among the rerouted nets are the
+three branch nets of the free tree that the four new leaf buffers hang
+on (each spans about 90 x 80 um) and the old and new leaf nets; whether
+their rerouting causes the violations was not looked at.
 
 4 Sign-off
 ==========
@@ -259,7 +266,11 @@ top of this record), run one after another beside the top's sign-off:
 * The accumulator's two sign-off items, and with them the top's
   ``levels`` item. Next: repeaters on the accumulator's tree wires
   (``cts_max_wire_length``, as the top sets) and a rebuild from its tree
-  stage, or the routed ECO of section 3.2 without the port cells.
+  stage, since the routed ECO of section 3.2 did not route in either
+  trial. The top must then be built again on the new views.
+* Flat hold across the partitions: -10.2 ps at FF on the broadcast into
+  tiles 0 and 1, where the top's sign-off on the tiles' views reads
+  +2.9 ps (section 5).
 * Clock insertion and skew, the partitions' utilization, the rate probe
   and the two surviving mutants stand as before.
 * The single ``make signoff`` command was not run.

@@ -103,6 +103,10 @@ Date        Level  Stage reached    RTL           WNS (ps)  TNS      Hold   Over
 2026-12-25  xacc   routed ECO       same          --        --       --     0      2,067  --         2026-12-25-eco-session
                    (trial,
                    stopped)
+2026-12-25  xacc   routed ECO       same          --        --       --     0      2,370  --         2026-12-25-eco-session
+                   (trial without
+                   port cells,
+                   stopped)
 2026-12-25  xeng   routed, GDS      same          +17.5     0        +2.9   0      0      3,325      2026-12-25-eco-session
                    (sign-off open:
                    levels)

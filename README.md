@@ -137,8 +137,9 @@ the top after it, was not run. The routed ECO stage can move late port
 registers to leaves near the mean and bypass delay cells that the move
 makes needless; on the accumulator it did so for 7 registers, but with
 the stage's 191 delay cells its routing still had 2,067 violations after
-two passes of 40 to 50 minutes and was stopped, so no level uses that
-step (`runs/2026-12-25-eco-session.rst`, section 3.2).
+two passes of 40 to 50 minutes and was stopped; a second trial without
+the 114 port cells still had 2,370 after its first pass. No level uses
+that step (`runs/2026-12-25-eco-session.rst`, section 3.2).
 
 The project's own checks and other open items:
 
