@@ -91,6 +91,101 @@ puts -nonewline $file [join $out \n]
 close $file
 puts "clock-tree paths set to the mean arrival, $mean"
 
+# ============================================================================
+# Derates in the input checks
+# ============================================================================
+
+# write_timing_model leaves out the level's timing derates (5% on cells and
+# wires, 10% on SRAMs): a tile view written with them and without them read
+# the same hold constraint at bc_data[85] at FF, 147.6 ps. The top derates
+# the view's clock-to-output arcs as it derates any cell, but a setup or hold
+# check is a value, not a delay, so the block's internal clock and data
+# delays behind its inputs lose the derate. Flat timing across the levels
+# read hold on the broadcast into tile 1 at -10.2 ps where sign-off on the
+# views read +2.9 ps, and the derate on that path's 221 ps of capture
+# clock and 67 ps of data is 14 ps. Each input check of the view gets the
+# difference between the worst slack from its pin without the derates and
+# with them, for each check and edge, with the inputs' external delays at 0
+# so that only the block's own delays count.
+proc input_slacks {ports clock} {
+  set slacks {}
+  foreach port $ports {
+    set name [get_full_name $port]
+    foreach check {min max} {
+      foreach edge {rise fall} {
+        set ends [find_timing_paths -${edge}_from $port -path_delay $check \
+          -group_path_count 1 -endpoint_path_count 1 -unique_paths_to_endpoint]
+        if {[llength $ends]} {
+          dict set slacks $name $check $edge [expr {[[lindex $ends 0] slack] * 1e12}]
+        }
+      }
+    }
+  }
+  return $slacks
+}
+
+set clocks [all_clocks]
+if {[llength $clocks] != 1} {
+  error "derates: [llength $clocks] clocks, the view edit takes one"
+}
+set clock [lindex $clocks 0]
+set clock_ports {}
+foreach source [get_property $clock sources] {
+  lappend clock_ports [get_full_name $source]
+}
+set data_inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni $clock_ports} {
+    lappend data_inputs $port
+  }
+}
+set_input_delay 0 -clock $clock $data_inputs
+set derated [input_slacks $data_inputs $clock]
+unset_timing_derate
+set nominal [input_slacks $data_inputs $clock]
+
+set file [open $view]
+set text [read $file]
+close $file
+set out {}
+set pin {}
+set check {}
+set edited 0
+set largest 0.0
+foreach line [split $text \n] {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    set check {}
+  } elseif {[regexp {timing_type : (hold|setup)_rising;} $line -> type]} {
+    set check [expr {$type eq "hold" ? "min" : "max"}]
+  } elseif {[regexp {timing_type : } $line]} {
+    set check {}
+  } elseif {$check ne {} && [regexp {^\s*(rise|fall)_constraint\((\S+)\)} $line -> edge template]} {
+    if {$template ne "scalar"} {
+      error "$view: $pin has a $template constraint, the derate edit takes scalars"
+    }
+  } elseif {$check ne {} && [regexp {^(\s*values\(")([-0-9.eE+]+)("\);)$} $line -> head value tail]} {
+    if {![dict exists $derated $pin $check $edge] || ![dict exists $nominal $pin $check $edge]} {
+      error "$view: no $check path from the $edge edge at $pin for its derate"
+    }
+    set delta [expr {[dict get $nominal $pin $check $edge] - [dict get $derated $pin $check $edge]}]
+    if {$delta < -0.01} {
+      error [format "%s: %s %s check at %s gains %.2f ps with the derates" $view $edge $check $pin [expr {-$delta}]]
+    }
+    set delta [expr {max(0.0, $delta)}]
+    set largest [expr {max($largest, $delta)}]
+    set line $head[format %.5f [expr {$value + $delta}]]$tail
+    incr edited
+  }
+  lappend out $line
+}
+if {$edited == 0} {
+  error "$view: no input check found for the derate edit"
+}
+set file [open $view w]
+puts -nonewline $file [join $out \n]
+close $file
+puts [format "derates added to %d input checks, %.2f ps at most" $edited $largest]
+
 # The abstract is the same at every corner and comes with the slow view
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build/views/$level.lef
