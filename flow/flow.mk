@@ -156,24 +156,26 @@ $(foreach level,$(FLOW_PARTITIONS),$(eval $(call flow_views,$(level))))
 # Top level
 # ============================================================================
 
-# The partitions are blocks with the views above. The floorplan stage hashes
-# them, so a new view starts the top again.
+# The partitions are blocks with the views above. Every stage of the top
+# hashes them, so a new view starts the top again from its floorplan: a view
+# with new timing left the floorplan's database as it was, and a stamp on
+# the floorplan alone then kept every later stage.
 FLOW_VIEWS := $(foreach level,$(FLOW_PARTITIONS),build/$(level)/views/$(level).lef \
   $(foreach corner,$(FLOW_CORNERS),build/$(level)/views/$(level)_$(corner).lib))
 
 $(eval $(call flow_synth,xeng))
 $(eval $(call flow_stage,xeng,2_1_floorplan,floorplan,flow/xeng/floorplan.tcl,build/xeng/1_synth.v $(FLOW_VIEWS)))
-$(eval $(call flow_stage,xeng,2_2_scan,scan,flow/scan_swap.tcl,build/xeng/2_1_floorplan.odb))
-$(eval $(call flow_stage,xeng,2_3_pdn,pdn,flow/xeng/pdn.tcl,build/xeng/2_2_scan.odb))
-$(eval $(call flow_stage,xeng,3_1_global_place,global-place,flow/global_place.tcl,build/xeng/2_3_pdn.odb))
-$(eval $(call flow_stage,xeng,3_2_repair,repair,flow/repair.tcl,build/xeng/3_1_global_place.odb))
-$(eval $(call flow_stage,xeng,3_3_detail_place,place,flow/detail_place.tcl,build/xeng/3_2_repair.odb))
-$(eval $(call flow_stage,xeng,4_1_cts,cts,flow/cts.tcl,build/xeng/3_3_detail_place.odb flow/corners.tcl))
-$(eval $(call flow_stage,xeng,5_1_global_route,global-route,flow/global_route.tcl,build/xeng/4_1_cts.odb flow/corners.tcl))
-$(eval $(call flow_stage,xeng,5_2_route,route,flow/detail_route.tcl,build/xeng/5_1_global_route.odb flow/corners.tcl))
-$(eval $(call flow_stage,xeng,5_3_eco,eco,flow/eco.tcl,build/xeng/5_2_route.odb flow/corners.tcl flow/extract.tcl))
-$(eval $(call flow_stage,xeng,5_4_eco_route,eco-route,flow/eco_route.tcl,build/xeng/5_3_eco.odb flow/corners.tcl flow/extract.tcl flow/eco_session.tcl flow/eco_detail_route.tcl flow/xeng/eco_route.tcl))
-$(eval $(call flow_stage,xeng,6_final,final,flow/final.tcl,build/xeng/5_4_eco_route.odb flow/corners.tcl))
+$(eval $(call flow_stage,xeng,2_2_scan,scan,flow/scan_swap.tcl,build/xeng/2_1_floorplan.odb $(FLOW_VIEWS)))
+$(eval $(call flow_stage,xeng,2_3_pdn,pdn,flow/xeng/pdn.tcl,build/xeng/2_2_scan.odb $(FLOW_VIEWS)))
+$(eval $(call flow_stage,xeng,3_1_global_place,global-place,flow/global_place.tcl,build/xeng/2_3_pdn.odb $(FLOW_VIEWS)))
+$(eval $(call flow_stage,xeng,3_2_repair,repair,flow/repair.tcl,build/xeng/3_1_global_place.odb $(FLOW_VIEWS)))
+$(eval $(call flow_stage,xeng,3_3_detail_place,place,flow/detail_place.tcl,build/xeng/3_2_repair.odb $(FLOW_VIEWS)))
+$(eval $(call flow_stage,xeng,4_1_cts,cts,flow/cts.tcl,build/xeng/3_3_detail_place.odb flow/corners.tcl $(FLOW_VIEWS)))
+$(eval $(call flow_stage,xeng,5_1_global_route,global-route,flow/global_route.tcl,build/xeng/4_1_cts.odb flow/corners.tcl $(FLOW_VIEWS)))
+$(eval $(call flow_stage,xeng,5_2_route,route,flow/detail_route.tcl,build/xeng/5_1_global_route.odb flow/corners.tcl $(FLOW_VIEWS)))
+$(eval $(call flow_stage,xeng,5_3_eco,eco,flow/eco.tcl,build/xeng/5_2_route.odb flow/corners.tcl flow/extract.tcl $(FLOW_VIEWS)))
+$(eval $(call flow_stage,xeng,5_4_eco_route,eco-route,flow/eco_route.tcl,build/xeng/5_3_eco.odb flow/corners.tcl flow/extract.tcl flow/eco_session.tcl flow/eco_detail_route.tcl flow/xeng/eco_route.tcl $(FLOW_VIEWS)))
+$(eval $(call flow_stage,xeng,6_final,final,flow/final.tcl,build/xeng/5_4_eco_route.odb flow/corners.tcl $(FLOW_VIEWS)))
 build/xeng/6_final.spef build/xeng/6_final.def build/xeng/6_final.v: build/xeng/6_final.odb ;
 $(eval $(call flow_gds,xeng,$(foreach level,$(FLOW_PARTITIONS),build/$(level)/6_final.gds)))
 
