@@ -76,10 +76,15 @@ build/$(1)/$(2).odb: build/$(1)/$(2).inputs
 $(1)-$(3): build/$(1)/$(2).odb
 endef
 
-# GDS of a level from its final DEF, with the blocks' GDS at the top
-# $(1) level, $(2) GDS of the hardened blocks
+# GDS of a level from its final DEF, with the blocks' GDS and abstracts at
+# the top. Its inputs are stamped by content like a stage's: the stream
+# carries the date that it was written, so a GDS written again, even of the
+# same database, is not the GDS that a level's sign-off judged.
+# $(1) level, $(2) GDS and abstracts of the hardened blocks
 define flow_gds
-build/$(1)/6_final.gds: build/$(1)/6_final.odb flow/gds.sh $(2)
+$(call flow_stamp,$(1),6_gds,build/$(1)/6_final.odb flow/gds.sh flow/$(1)/settings.tcl $(2))
+
+build/$(1)/6_final.gds: build/$(1)/6_gds.inputs
 	flow/gds.sh $(1) > build/$(1)/6_gds.log 2>&1 || (tail -30 build/$(1)/6_gds.log; exit 1)
 
 .PHONY: $(1)-gds
@@ -177,7 +182,7 @@ $(eval $(call flow_stage,xeng,5_3_eco,eco,flow/eco.tcl,build/xeng/5_2_route.odb 
 $(eval $(call flow_stage,xeng,5_4_eco_route,eco-route,flow/eco_route.tcl,build/xeng/5_3_eco.odb flow/corners.tcl flow/extract.tcl flow/eco_session.tcl flow/eco_detail_route.tcl flow/xeng/eco_route.tcl $(FLOW_VIEWS)))
 $(eval $(call flow_stage,xeng,6_final,final,flow/final.tcl,build/xeng/5_4_eco_route.odb flow/corners.tcl $(FLOW_VIEWS)))
 build/xeng/6_final.spef build/xeng/6_final.def build/xeng/6_final.v: build/xeng/6_final.odb ;
-$(eval $(call flow_gds,xeng,$(foreach level,$(FLOW_PARTITIONS),build/$(level)/6_final.gds)))
+$(eval $(call flow_gds,xeng,$(foreach level,$(FLOW_PARTITIONS),build/$(level)/6_final.gds build/$(level)/views/$(level).lef)))
 
 # The top is checked on its global placement until it has later stages
 .PHONY: xeng-check-floorplan
