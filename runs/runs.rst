@@ -110,4 +110,17 @@ Date        Level  Stage reached    RTL           WNS (ps)  TNS      Hold   Over
 2026-12-25  xeng   routed, GDS      same          +17.5     0        +2.9   0      0      3,325      2026-12-25-eco-session
                    (sign-off open:
                    levels)
+2026-12-25  xacc   clock tree       same          +2.5      0        -46.9  --     --     9,776      2026-12-25-views-derate
+                   (repeaters,
+                   trial, stopped
+                   in global
+                   route)
+2026-12-25  xacc   routed ECO       same          +13.4     0        +5.0   --     2,050  --         2026-12-25-views-derate
+                   (one tree
+                   buffer out,
+                   trial, stopped)
+2026-12-25  xeng   routed, GDS      same          +25.4     0        +3.4   0      0      3,342      2026-12-25-views-derate
+                   (derated views,
+                   sign-off open:
+                   levels)
 ==========  =====  ===============  ============  ========  =======  =====  =====  =====  =========  ======================

@@ -10,24 +10,26 @@ register port. It has 22 SRAMs.
 
 **Every level was built again from an empty build folder**
 (`runs/2026-12-24-bit-order.rst`), after a fix that puts the pins of each
-bus in bit order, and the top's routed ECO stage now routes in a session
-of its own (`runs/2026-12-25-eco-session.rst`). The tile signs off
-(SIGNOFF PASS, +12.5 ps setup at SS, +3.9 ps hold at FF). The
+bus in bit order. The partitions' timing views now carry the derates of
+their SDC in their input checks, which the view writer left out, and the
+top was rebuilt on them (`runs/2026-12-25-views-derate.rst`). The tile
+signs off (SIGNOFF PASS, +12.5 ps setup at SS, +3.9 ps hold at FF). The
 accumulator is open on two items listed in `signoff/pending`: hold at FF
 on 25 scan-in pins (-12.9 ps) and four port registers up to 68.35 ps
 from the mean clock arrival against 47.05 ps, on late leaves of its
-free clock tree. The top on those partitions passes every sign-off item but `levels`,
-which reads the accumulator's run (SIGNOFF OPEN, 28 passed: +32.1 ps
-setup at SS, +2.9 ps hold at FF, DRC and LVS clean). The sign-offs
-ran with `signoff run signoff/LEVEL.toml --record`. The project's own
+free clock tree. The top passes every sign-off item but `levels`,
+which reads the accumulator's run (SIGNOFF OPEN, 28 passed: +20.3 ps
+setup at SS, +3.4 ps hold at FF, DRC and LVS clean), and flat timing
+across the levels now passes but for the accumulator's 25 pins. The
+sign-offs ran with `signoff run signoff/LEVEL.toml --record`. The project's own
 checks still miss some targets of the requirements: clock insertion
 delay and skew, the partitions' utilization and the input rate on some
 full tables. See *Open items*.
 
 ![The slice after routing](doc/images/xeng_route.png)
 
-*The slice (318.0 x 238.5 um) after its routed ECO stage, in the rebuild of
-`runs/2026-12-25-eco-session.rst`: tiles 0 and 1 on the north side, 2 and
+*The slice (318.0 x 238.5 um) after its routed ECO stage, in the build of
+`runs/2026-12-25-views-derate.rst`: tiles 0 and 1 on the north side, 2 and
 3 on the south, the accumulator between them with its M7 crossings, and
 the queue region to its east. Made by `scripts/layout_picture.tcl` from
 the final database (`make doc/images/xeng_route.png`).*
@@ -55,16 +57,16 @@ views and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS with OCV | 941 ps | rebuild, sign-off: xtile +12.5 ps setup, +3.9 ps hold; xacc +13.35 ps setup, -12.9 ps hold at FF on 25 scan-in pins (open); top +32.1 ps setup, +2.9 ps hold at FF. `make flat-timing` on the whole rebuild: setup +4.7 ps at SS; hold -12.9 ps at FF (193 endpoints: the accumulator's 25 and the broadcast into tiles 0 and 1, down to -10.2 ps) and -3.1 ps at SS, a miss | `runs/2026-12-24-bit-order.rst`, `runs/2026-12-25-eco-session.rst` |
+| Core clock at SS with OCV | 941 ps | sign-off: xtile +12.5 ps setup, +3.9 ps hold; xacc +13.35 ps setup, -12.9 ps hold at FF on 25 scan-in pins (open); top on the derated views +20.3 ps setup, +3.4 ps hold at FF. `make flat-timing`: setup +13.3 ps at SS; across the partitions hold +2.8 ps at FF and +13.6 ps at SS; inside the accumulator its 25 pins at -12.9 ps at FF, a miss | `runs/2026-12-24-bit-order.rst`, `runs/2026-12-25-views-derate.rst` |
 | Throughput | 2.000 cycles per vector | 2.000 (workload), 2.000 (rollover) | testbench, `make ci` |
 | Update latency | 6 cycles | 6 cycles on every bank, on the RTL and on the rebuilt accumulator's final netlist | `make update-latency`, `runs/2026-12-24-bit-order.rst` |
-| Insertion delay, skew | 595 ps, 100 ps | `make clock-insertion` on the rebuild, clk at SS: 646 to 908 ps, skew 261.4 ps (FF: 404 to 565 ps, 161.3 ps), with the partitions' clock ports reached at 297 to 502 ps; rclk passes (176.2 ps, 12.5 ps); neither clk target is met | `runs/2026-12-25-eco-session.rst`, section 5 |
-| Port-register spread | 5% of the period (47 ps) | rebuild, sign-off at SS: xtile 30.9 ps and top 32.9 ps pass; xacc 68.35 ps on 4 of 1,062 registers (open) | `runs/2026-12-24-bit-order.rst`, `runs/2026-12-25-eco-session.rst` |
-| Utilization | tiles 54%, accumulator 46% | `make design-targets` on the rebuild: xtile 63.7%, xacc 57.3% (both over; the proposed outline for RTL freeze, specification section 4.1, meets both); top 80.2% with no target | `runs/2026-12-25-eco-session.rst`, section 5 |
-| SLVT share | at most 28% | `make design-targets` on the rebuild: xtile 6.2%, xacc 7.7%, top 3.8%, slice 6.4% | `runs/2026-12-25-eco-session.rst`, section 5 |
-| Static IR drop | 3% (2% top, 1% partitions) | rebuild, sign-off over each level's supply pins: xtile 0.40% with 26.2 mW, xacc 0.16% with 55.3 mW, top 1.13% with 183.0 mW | `runs/2026-12-24-bit-order.rst`, `runs/2026-12-25-eco-session.rst` |
-| Cells | about 110,000 | synthesis: xtile 22,300 (x4), xacc 37,915, about 140,000 with the top; routed without fill in the rebuild xtile 26,058, xacc 60,162, top 21,995 (186,389 in all) | `runs/2026-12-24-bit-order.rst`, `runs/2026-12-25-eco-session.rst` |
-| Scan shift | every chain shifts | rebuild: xtile (4,087 flops), xacc (2 chains, 30,934 bits) and the top (8 chains, 73,564 bits, partitions included) pass on their final netlists | `scripts/scan_shift.sh`, `runs/2026-12-24-bit-order.rst`, `runs/2026-12-25-eco-session.rst` |
+| Insertion delay, skew | 595 ps, 100 ps | `make clock-insertion`, clk at SS: 638.8 to 873.6 ps, skew 234.8 ps (FF: 398.8 to 540.3 ps, 141.5 ps); rclk passes (172.6 ps, 19.4 ps); neither clk target is met | `runs/2026-12-25-views-derate.rst`, section 5 |
+| Port-register spread | 5% of the period (47 ps) | sign-off at SS: xtile 30.9 ps and top 31.2 ps pass; xacc 68.35 ps on 4 of 1,062 registers (open) | `runs/2026-12-24-bit-order.rst`, `runs/2026-12-25-views-derate.rst` |
+| Utilization | tiles 54%, accumulator 46% | `make design-targets`: xtile 63.7%, xacc 57.3% (both over; the proposed outline for RTL freeze, specification section 4.1, meets both); top 80.3% with no target | `runs/2026-12-25-views-derate.rst`, section 5 |
+| SLVT share | at most 28% | `make design-targets`: xtile 6.2%, xacc 7.7%, top 3.6%, slice 6.4% | `runs/2026-12-25-views-derate.rst`, section 5 |
+| Static IR drop | 3% (2% top, 1% partitions) | sign-off over each level's supply pins: xtile 0.40% with 26.2 mW, xacc 0.16% with 55.3 mW, top 1.13% with 182.9 mW | `runs/2026-12-24-bit-order.rst`, `runs/2026-12-25-views-derate.rst` |
+| Cells | about 110,000 | synthesis: xtile 22,300 (x4), xacc 37,915, about 140,000 with the top; routed without fill xtile 26,058, xacc 60,162, top 22,490 (186,884 in all) | `runs/2026-12-24-bit-order.rst`, `runs/2026-12-25-views-derate.rst` |
+| Scan shift | every chain shifts | xtile (4,087 flops), xacc (2 chains, 30,934 bits) and the top (8 chains, 73,564 bits, partitions included) pass on their final netlists | `scripts/scan_shift.sh`, `runs/2026-12-25-views-derate.rst` |
 
 ## Layout of the repository
 
@@ -130,29 +132,31 @@ sign-off:
   stand up to 68.35 ps after the mean clock arrival at SS, against
   47.05 ps, on late leaves of the free tree.
 
-The tree stage puts repeaters on long tree wires only where a level sets
-`cts_max_wire_length`; the top sets it and the accumulator does not.
-Setting it there and rebuilding the accumulator from its tree stage, and
-the top after it, was not run. The routed ECO stage can move late port
-registers to leaves near the mean and bypass delay cells that the move
-makes needless; on the accumulator it did so for 7 registers, but with
-the stage's 191 delay cells its routing still had 2,067 violations after
-two passes of 40 to 50 minutes and was stopped; a second trial without
-the 114 port cells still had 2,370 after its first pass. No level uses
-that step (`runs/2026-12-25-eco-session.rst`, section 3.2).
+Both lie on the free tree, the registers behind the tree builder's
+chain of nine delay buffers (`runs/2026-12-25-views-derate.rst`, section
+3). Against the tree stage's estimate, the extracted accumulator put its
+gated branches earlier and the free tree's record registers 23.5 to
+41.2 ps later. Repeaters on the tree's wires (`cts_max_wire_length`, as at
+the top) made the late leaves no earlier on the tree stage's estimate and
+were not kept. On the flow's extraction, taking the last buffer of the
+chain out of the tree puts the latest port register at +45.9 ps from the
+mean (setup +2.6 ps at SS, hold left to repair); a routed ECO trial that
+did so still had 2,050 router violations after its fourth pass, since the
+router works over the whole accumulator and needs as many passes as the
+route stage. The routed ECO stage of the run record
+`runs/2026-12-25-eco-session.rst`, which moves late port registers, is
+unused.
 
 The project's own checks and other open items:
 
-* Insertion delay (595 ps) and skew (100 ps) are not met: on the rebuild
-  clk reaches its sinks at 646 to 908 ps at SS (skew 261.4 ps), and the
-  top reaches the partitions' clock ports at 297 to 502 ps against the
-  specification's 250 ps trunk (`make clock-insertion`).
-* Flat timing across the hierarchy misses hold on the rebuild
-  (`make flat-timing`): -12.9 ps at FF inside the accumulator (its open
-  item) and down to -10.2 ps on the broadcast registers' paths into tiles
-  0 and 1, where the top's sign-off on the tiles' views reads +2.9 ps at
-  worst; -3.1 ps at SS on one path into tile 3. Setup passes (+4.7 ps at
-  SS).
+* Insertion delay (595 ps) and skew (100 ps) are not met: clk reaches
+  its sinks at 638.8 to 873.6 ps at SS (skew 234.8 ps) on the top built
+  on the derated views (`make clock-insertion`).
+* Flat timing across the hierarchy (`make flat-timing`) misses hold only
+  inside the accumulator: its 25 scan-in pins at -12.9 ps at FF (its open
+  item). Across the partitions it passes since the views carry the
+  derates (hold +2.8 ps at FF, +13.6 ps at SS; before, -10.2 ps on the
+  broadcast into tile 1 where sign-off on the views read +2.9 ps).
 * The rated input of one vector every two cycles is missed on some full
   tables that keep the bank rule: 2.078 cycles per vector at worst where the
   reference model gives 2.000 (`make rate-probe`, specification section 7).
