@@ -174,8 +174,8 @@ branches into the free tree lose setup with every ps of the shift.
 The routed ECO stage (``make xacc-eco-route``, 8 threads) ran on the
 signed-off accumulator's threshold-swap ECO database with a step that
 takes listed tree buffers out of the tree (their loads move to the
-buffer's input net) and these settings (in the trial's
-``flow/xacc/eco_route.tcl``, not committed):
+buffer's input net) and these settings in ``flow/xacc/eco_route.tcl``
+(both on the branch ``xacc-tree``, commit 53bd27c, not on the main line):
 
 ::
 
@@ -194,33 +194,38 @@ flow's extraction then reads the signed-off accumulator at +68.3 ps (sign-off:
 
 The edit session took the buffer out, and hold repair put in 7 delay
 cells (hold at FF from -12.9 ps to +5.0 ps before routing): 64 cells added
-or resized, 1 removed, 128 nets' wires removed. The routing session
-stopped once on DRT-1231 at the scan enable pins of two bank 7 record
-registers, as in the earlier trials, and its second try routed on:
+or resized, 1 removed, 128 nets' wires removed. The stage then made its
+three routing tries (``reports/5_4_eco_route.router1.txt`` to
+``router3.txt`` in the trial's build folder):
 
-======================  ==========================  =========================
-Detailed routing pass   The ECO (8 threads)         The signed-off route
-                                                    (14 threads)
-======================  ==========================  =========================
-0                       2,177 (35 min)              27,537 (22 min)
-1                       2,048                       5,215 (28 min)
-2                       2,199                       4,122 (24 min)
-3                       2,050                       203 (16 min)
-4                       --                          20 (3 min)
-5                       --                          0
-======================  ==========================  =========================
+=======  ===================================  ===================================
+Try      Router passes                        End
+=======  ===================================  ===================================
+1        pass 0: 843 violations at 40%        DRT-1231 on the scan enable pins of
+                                              two bank 7 record registers
+2        pass 0: 2,177; pass 1: 2,048         DRT-1231 at 20% of pass 2, on the
+                                              scan enable pins of record
+                                              registers of banks 1 and 2
+3        pass 0: 2,199; pass 1: 2,050         stopped by hand at 10% of pass 2
+=======  ===================================  ===================================
 
-Of the 2,177 violations after the first pass, 702 were M1 and 1,327 M2
-metal spacing. The first pass took 35 minutes and 4 hours 18 minutes of
-processor time, about as much as the route stage's first pass, and its
-track assignment took 263,347 vertical wires: the router worked over the
-whole accumulator, not only the 128 nets, so the stage's routing takes
-about as long as the route stage's. Unlike the route stage, whose fourth
-pass fell to 203, the ECO's count stayed near 2,000 through four passes
-of about 40 minutes, and the trial was stopped there; no database came
-of it, and the step and the settings were not committed. Why the router's
-passes do not close the accumulator's M1 and M2 spacing in this stage, as
-they do at the top, was not found.
+The signed-off route stage of the same accumulator read 27,537, 5,215,
+4,122, 203, 20 and 0 violations after its passes 0 to 5 (22, 28, 24, 16, 3
+and 0 minutes at 14 threads). Of the 2,177 violations after pass 0 of
+try 2, 702 were M1 and 1,327 M2 metal spacing. Pass 0 took 35 minutes and
+4 hours 18 minutes of processor time at 8 threads, and its track
+assignment took 263,347 vertical wires: the router works over the whole
+accumulator, not only the 128 nets, and the stage's routing takes about
+as long as the route stage's.
+
+So no try reached the pass at which the route stage's count fell from
+4,122 to 203: two were ended by DRT-1231 (a pin without an access point),
+each time on scan enable pins of record registers that no edit touched
+and each time on other pins, and the third was stopped. Whether the
+stage's routing would close on the accumulator is therefore not known;
+the earlier trials, stopped after their second pass at about 2,000
+violations, do not show it either. No database came of this trial, and
+the step and the settings stay off the main line.
 
 
 4 Sign-off
@@ -286,7 +291,13 @@ rebuilt on the derated views):
   30,934 bits) and the top (8 chains, 73,564 bits, partitions included),
   on their final netlists.
 
-6 Not run
+6 CI
+====
+
+``make ci`` passed 12 of 12 in a clean clone with an empty HOME at commit
+134fe99, in 12 minutes.
+
+7 Not run
 =========
 
 * The accumulator was not built again; its sign-off of record is the one

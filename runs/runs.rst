@@ -118,7 +118,9 @@ Date        Level  Stage reached    RTL           WNS (ps)  TNS      Hold   Over
 2026-12-25  xacc   routed ECO       same          +13.4     0        +5.0   --     2,050  --         2026-12-25-views-derate
                    (one tree
                    buffer out,
-                   trial, stopped)
+                   trial,
+                   DRT-1231,
+                   stopped)
 2026-12-25  xeng   routed, GDS      same          +25.4     0        +3.4   0      0      3,342      2026-12-25-views-derate
                    (derated views,
                    sign-off open:

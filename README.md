@@ -140,10 +140,11 @@ gated branches earlier and the free tree's record registers 23.5 to
 the top) made the late leaves no earlier on the tree stage's estimate and
 were not kept. On the flow's extraction, taking the last buffer of the
 chain out of the tree puts the latest port register at +45.9 ps from the
-mean (setup +2.6 ps at SS, hold left to repair); a routed ECO trial that
-did so still had 2,050 router violations after its fourth pass, since the
-router works over the whole accumulator and needs as many passes as the
-route stage. The routed ECO stage of the run record
+mean (setup +2.6 ps at SS, hold left to repair). A routed ECO trial that
+did so never reached the router pass at which the route stage's count
+fell from 4,122 to 203: DRT-1231 on scan enable pins of record registers
+ended two of its three tries in their third pass (about 2,000 violations
+after the second), and the third was stopped there. The routed ECO stage of the run record
 `runs/2026-12-25-eco-session.rst`, which moves late port registers, is
 unused.
 
