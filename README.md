@@ -143,8 +143,9 @@ chain out of the tree puts the latest port register at +45.9 ps from the
 mean (setup +2.6 ps at SS, hold left to repair). A routed ECO trial that
 did so never reached the router pass at which the route stage's count
 fell from 4,122 to 203: DRT-1231 on scan enable pins of record registers
-ended two of its three tries in their third pass (about 2,000 violations
-after the second), and the third was stopped there. The routed ECO stage of the run record
+ended two of its three tries, one in its first pass and one in its third
+(about 2,000 violations after its second), and the third was stopped in
+its third pass. The routed ECO stage of the run record
 `runs/2026-12-25-eco-session.rst`, which moves late port registers, is
 unused.
 
