@@ -25,13 +25,31 @@
 # of buffers above it that drive its sinks alone and the chain below it of
 # buffers that are their driver's only load take the SLVT flavour one at a
 # time from the root down, until the branch's
-# mean lies within $branch_target ps of the whole tree's. A swap stays only
-# if the worst setup slack does not fall below its value before the swap
-# or below 0. The paths into the branch lose setup as it moves: in a trial
-# the total negative slack grew by 3 ps over six swaps, and the setup swaps
-# below took every endpoint back over their targets but one.
+# mean lies within $branch_target ps of the whole tree's and none of its
+# port registers stands more than $branch_port_target ps after that mean.
+# A swap stays only if the worst setup slack does not fall below its value
+# before the swap or below $branch_setup_floor ps. The paths into the
+# branch lose setup as it moves, and the setup swaps below work on them
+# (with a floor of -20 ps the chain's last buffer stayed out at -22.8 ps,
+# and the setup swaps then took the worst slack from -18.6 to +14.1 ps):
+# in a trial the total negative slack grew by 3 ps over six swaps, and the
+# setup swaps took every endpoint back over their targets but one.
+#
+# The port registers are the ends of paths from data inputs and the starts
+# of paths to outputs. Sign-off holds their clock arrival at SS within
+# 47.05 ps of the mean arrival of all sinks. With a floor of 0 ps, the free
+# branch's chain stopped at its fourth buffer (the worst setup went from
+# -1.1 to -1.9 ps at the swap), and sign-off read port registers of the
+# branch up to 68.35 ps after the mean. On the extraction of that routed
+# database (flow/eco.tcl's parasitics), the other eight buffers of the
+# chain in SLVT moved the latest port register from +68.3 to +43.9 ps,
+# the worst setup at SS from +13.4 to +0.9 ps, hold at FF from -12.9 to
+# -6.8 ps and hold at SS from +12.4 to -5.1 ps; the register swaps after
+# the hold swaps (below) take those misses.
 set branch_late   30.0
 set branch_target 5.0
+set branch_port_target 42.0
+set branch_setup_floor -30.0
 set branch_min_sinks 20
 
 # Sinks under a tree cell: register and macro clock pins reached through
@@ -95,6 +113,42 @@ proc tree_driver {inst} {
   return {}
 }
 
+# Clock pins of the port registers
+set port_clock_pins {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] in $clock_sources} continue
+  foreach pin [get_fanout -from $port -endpoints_only -flat] {
+    set clock_pin [get_pins -quiet [get_full_name [$pin instance]]/CLK]
+    if {$clock_pin ne ""} {
+      dict set port_clock_pins [get_full_name $clock_pin] 1
+    }
+  }
+}
+foreach port [all_outputs] {
+  foreach pin [get_fanin -to $port -startpoints_only -flat] {
+    if {[get_property $pin is_port]} continue
+    set clock_pin [get_pins -quiet [get_full_name [$pin instance]]/CLK]
+    if {$clock_pin ne ""} {
+      dict set port_clock_pins [get_full_name $clock_pin] 1
+    }
+  }
+}
+if {![dict size $port_clock_pins]} {
+  error "no port register found"
+}
+
+# Latest port register among the sinks, in ps after the mean, or -1e9
+proc latest_port {latencies sinks mean} {
+  global port_clock_pins
+  set latest -1e9
+  foreach name $sinks {
+    if {[dict exists $port_clock_pins $name] && [dict exists $latencies $name]} {
+      set latest [expr {max($latest, [dict get $latencies $name] - $mean)}]
+    }
+  }
+  return $latest
+}
+
 set latencies [sink_latencies]
 set tree_mean [mean_of $latencies [dict keys $latencies]]
 
@@ -138,12 +192,13 @@ dict for {name entry} $late {
     [format %.1f $branch_mean] ps against a mean of [format %.1f $tree_mean] ps,\
     [llength $chain] buffers in its chain"
   foreach cell $chain {
-    if {$branch_mean - $tree_mean <= $branch_target} break
+    if {$branch_mean - $tree_mean <= $branch_target &&
+        [latest_port $latencies $sinks $tree_mean] <= $branch_port_target} break
     set old [$cell getMaster]
     set worst_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
     if {![faster $cell]} continue
     set worst_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
-    if {$worst_after < min($worst_before, 0.0)} {
+    if {$worst_after < min($worst_before, $branch_setup_floor)} {
       puts "  [$cell getName] kept [$old getName]: worst setup [format %.1f $worst_after] ps\
         against [format %.1f $worst_before]"
       $cell swapMaster $old
@@ -154,7 +209,8 @@ dict for {name entry} $late {
     set tree_mean [mean_of $latencies [dict keys $latencies]]
     set branch_mean [mean_of $latencies $sinks]
   }
-  puts "  now [format %.1f $branch_mean] ps against [format %.1f $tree_mean] ps"
+  puts "  now [format %.1f $branch_mean] ps against [format %.1f $tree_mean] ps,\
+    latest port register [format %.1f [latest_port $latencies $sinks $tree_mean]] ps after it"
   lappend stage_figures late_branch_[regsub -all {[^A-Za-z0-9]} $name _]_ps \
     [format %.1f [expr {$branch_mean - $tree_mean}]]
 }
@@ -340,7 +396,7 @@ lappend stage_figures port_hold_swaps \
 set sram_hold_target 8.0
 
 proc level_eco_after_hold {} {
-  global block macros stage_figures sram_hold_target setup_target
+  global block macros stage_figures sram_hold_target setup_target hold_target
   set sram_pins {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $macros} continue
@@ -353,6 +409,17 @@ proc level_eco_after_hold {} {
   lappend stage_figures sram_hold_swaps \
     [hold_by_swaps "SRAM hold" [list find_timing_paths -to $sram_pins] \
       $sram_hold_target $setup_target 1]
+  # Hold misses left after the common hold swaps have no slower flavour on
+  # their data path: scan-in pins fed straight from the previous register
+  # or through delay cells that are RVT already. They take the launching
+  # register's slower flavour. On the extraction of the database named at
+  # the late branch above, with the free branch's chain in SLVT, the RVT
+  # flavour of the 20 launching registers took every hold miss at FF and SS
+  # (-6.8 ps at worst) to +2.4 ps or more, and their outputs kept over
+  # 200 ps of setup at SS.
+  lappend stage_figures register_hold_swaps \
+    [hold_by_swaps "Register hold" [list find_timing_paths -to [all_registers -data_pins]] \
+      $hold_target $setup_target 1]
   leaf_hold_swaps
 }
 
