@@ -217,6 +217,101 @@ dict for {name entry} $late {
 lappend stage_figures late_branch_swaps $branch_swaps
 
 # ============================================================================
+# Late port registers' tree paths
+# ============================================================================
+
+# Sign-off judges port skew at every corner, and the leaves' wires weigh
+# more against the cells at FF. With the free branch's whole chain in SLVT
+# (the step above), sign-off read the port registers within 43.9 ps of the
+# mean at SS but up to 48.1 ps at TT and 50.1 ps at FF, against 47.05 ps:
+# four registers on two leaves of clknet_2_2_0_net9555_regs, 21 ps later at
+# FF than any other port register. On the flow's extraction of that final
+# database (the same figures to 0.1 ps), SLVT on their two leaf buffers
+# took the latest to 45.5 ps at FF, and on the branch buffer above them
+# too to 43.1 ps at FF and 24.2 ps at SS, with the worst setup at SS from
+# +16.3 to -1.5 ps before the setup swaps below.
+#
+# A port register more than $port_late_target ps after the mean at SS or
+# FF takes SLVT on its tree path, from its leaf buffer up to the first
+# cell that is no buffer, one buffer at a time while it stays over the
+# target. A swap stays only if the worst setup slack does not fall below
+# its value before or below $port_setup_floor ps, since the setup swaps
+# below follow.
+set port_late_target 45.0
+set port_setup_floor -40.0
+
+# Latency of every sink at SS and FF, midway between early and late, in ps
+proc corner_latencies {} {
+  set found {}
+  dict for {clock pins} [::clock_arrival::latencies] {
+    dict for {pin corners} $pins {
+      foreach corner {slow fast} {
+        if {[dict exists $corners $corner]} {
+          dict set found $corner [get_full_name $pin] [expr {[dict get $corners $corner] * 1e12}]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Each port register's latest arrival after the mean at SS or FF, in ps
+proc port_lateness {} {
+  global port_clock_pins
+  set found [corner_latencies]
+  set late {}
+  foreach corner {slow fast} {
+    if {![dict exists $found $corner]} {
+      error "no clock latency at the $corner corner"
+    }
+    set values [dict values [dict get $found $corner]]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    dict for {pin value} [dict get $found $corner] {
+      if {![dict exists $port_clock_pins $pin]} continue
+      set after [expr {$value - $mean}]
+      if {![dict exists $late $pin] || $after > [dict get $late $pin]} {
+        dict set late $pin $after
+      }
+    }
+  }
+  return $late
+}
+
+set port_path_swaps 0
+set late_ports [port_lateness]
+set order {}
+dict for {pin_name after} $late_ports {
+  if {$after > $port_late_target} {
+    lappend order [list $after $pin_name]
+  }
+}
+foreach entry [lsort -real -decreasing -index 0 $order] {
+  set pin_name [lindex $entry 1]
+  set cell [driver_inst [get_pins $pin_name]]
+  while {$cell ne "" && [regexp {^BUF} [[$cell getMaster] getName]] &&
+         [dict get $late_ports $pin_name] > $port_late_target} {
+    set old [$cell getMaster]
+    set worst_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    if {[faster $cell]} {
+      set worst_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
+      if {$worst_after < min($worst_before, $port_setup_floor)} {
+        puts "  [$cell getName] kept [$old getName]: worst setup [format %.1f $worst_after] ps\
+          against [format %.1f $worst_before]"
+        $cell swapMaster $old
+      } else {
+        incr port_path_swaps
+        set late_ports [port_lateness]
+        puts "  [$cell getName] in SLVT: worst setup [format %.1f $worst_after] ps"
+      }
+    }
+    set cell [tree_driver $cell]
+  }
+  puts "Port register $pin_name: [format %.1f [lindex $entry 0]] ->\
+    [format %.1f [dict get $late_ports $pin_name]] ps after the mean at SS or FF"
+}
+lappend stage_figures port_path_swaps $port_path_swaps
+
+# ============================================================================
 # Setup by swaps
 # ============================================================================
 
