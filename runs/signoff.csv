@@ -8,10 +8,10 @@ xacc,core_area_um2,27285.1
 xacc,die_area_um2,28080
 xacc,excepted_endpoints,0
 xacc,exceptions,2
-xacc,hold_slack_ns,-0.012862
+xacc,hold_slack_ns,0.002048
 xacc,period_ns,0.941
-xacc,power_mw,55.3288
-xacc,setup_slack_ns,0.01335
+xacc,power_mw,55.3598
+xacc,setup_slack_ns,0.018836
 xacc,synth_cells,37915
 xacc,timed_endpoints,65180
 xacc,wire_length_um,456712
