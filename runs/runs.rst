@@ -125,4 +125,21 @@ Date        Level  Stage reached    RTL           WNS (ps)  TNS      Hold   Over
                    (derated views,
                    sign-off open:
                    levels)
+2026-12-25  xacc   routed, GDS      same          +16.3     0        +2.3   --     0      10,022     2026-12-25-free-branch
+                   (free chain
+                   in SLVT,
+                   sign-off
+                   fail: port
+                   skew at FF)
+2026-12-25  xacc   routed, GDS      same          +24.7     0        +1.4   --     0      10,022     2026-12-25-free-branch
+                   (port paths
+                   in SLVT,
+                   SIGNOFF PASS)
+2026-12-25  xeng   detailed route   same          --        --       --     --     --     --         2026-12-25-free-branch
+                   (first views,
+                   stopped; logs
+                   not kept)
+2026-12-25  xeng   routed, GDS      same          +28.1     0        +2.7   0      0      3,342      2026-12-25-free-branch
+                   (SIGNOFF
+                   PASS)
 ==========  =====  ===============  ============  ========  =======  =====  =====  =====  =========  ======================

@@ -8,28 +8,32 @@ partition integrates them in eight SRAM banks behind a crossbar, and the top
 level broadcasts the input, queues the finished visibilities and holds the
 register port. It has 22 SRAMs.
 
-**Every level was built again from an empty build folder**
+**Every level signs off (SIGNOFF PASS at xtile, xacc and xeng).** Every
+level was built again from an empty build folder
 (`runs/2026-12-24-bit-order.rst`), after a fix that puts the pins of each
-bus in bit order. The partitions' timing views now carry the derates of
-their SDC in their input checks, which the view writer left out, and the
-top was rebuilt on them (`runs/2026-12-25-views-derate.rst`). The tile
-signs off (SIGNOFF PASS, +12.5 ps setup at SS, +3.9 ps hold at FF). The
-accumulator is open on two items listed in `signoff/pending`: hold at FF
-on 25 scan-in pins (-12.9 ps) and four port registers up to 68.35 ps
-from the mean clock arrival against 47.05 ps, on late leaves of its
-free clock tree. The top passes every sign-off item but `levels`,
-which reads the accumulator's run (SIGNOFF OPEN, 28 passed: +20.3 ps
-setup at SS, +3.4 ps hold at FF, DRC and LVS clean), and flat timing
-across the levels now passes but for the accumulator's 25 pins. The
-sign-offs ran with `signoff run signoff/LEVEL.toml --record`. The project's own
-checks still miss some targets of the requirements: clock insertion
-delay and skew, the partitions' utilization and the input rate on some
-full tables. See *Open items*.
+bus in bit order. The partitions' timing views carry the derates of their
+SDC in their input checks (`runs/2026-12-25-views-derate.rst`). The
+accumulator's threshold-swap ECO now gives its free clock branch and the
+tree paths of its latest port registers the SLVT flavour, and the
+launching registers of its last hold misses the RVT flavour, and the top
+was rebuilt on its new views (`runs/2026-12-25-free-branch.rst`):
+
+* tile: +12.5 ps setup at SS, +3.9 ps hold at FF;
+* accumulator: +18.8 ps setup at SS, +2.0 ps hold at FF, port skew
+  45.0 ps at FF against 47.05 ps;
+* top, 29 items with `levels`: +22.9 ps setup at SS, +2.7 ps hold at FF,
+  DRC and LVS clean.
+
+Flat timing across the levels passes (+19.7 ps setup at SS, +2.0 ps hold
+at FF). The sign-offs ran with `signoff run signoff/LEVEL.toml --record`.
+The project's own checks still miss some targets of the requirements:
+clock insertion delay and skew, the partitions' utilization and the input
+rate on some full tables. See *Open items*.
 
 ![The slice after routing](doc/images/xeng_route.png)
 
 *The slice (318.0 x 238.5 um) after its routed ECO stage, in the build of
-`runs/2026-12-25-views-derate.rst`: tiles 0 and 1 on the north side, 2 and
+`runs/2026-12-25-free-branch.rst`: tiles 0 and 1 on the north side, 2 and
 3 on the south, the accumulator between them with its M7 crossings, and
 the queue region to its east. Made by `scripts/layout_picture.tcl` from
 the final database (`make doc/images/xeng_route.png`).*
@@ -57,16 +61,16 @@ views and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS with OCV | 941 ps | sign-off: xtile +12.5 ps setup, +3.9 ps hold; xacc +13.35 ps setup, -12.9 ps hold at FF on 25 scan-in pins (open); top on the derated views +20.3 ps setup, +3.4 ps hold at FF. `make flat-timing`: setup +13.3 ps at SS; across the partitions hold +2.8 ps at FF and +13.6 ps at SS; inside the accumulator its 25 pins at -12.9 ps at FF, a miss | `runs/2026-12-24-bit-order.rst`, `runs/2026-12-25-views-derate.rst` |
+| Core clock at SS with OCV | 941 ps | sign-off: xtile +12.5 ps setup, +3.9 ps hold; xacc +18.8 ps setup, +2.0 ps hold at FF; top +22.9 ps setup, +2.7 ps hold at FF. `make flat-timing` passes: setup +19.7 ps at SS, hold +2.0 ps at FF (across the partitions +31.7 ps setup at SS, +2.6 ps hold at FF) | `runs/2026-12-24-bit-order.rst`, `runs/2026-12-25-free-branch.rst` |
 | Throughput | 2.000 cycles per vector | 2.000 (workload), 2.000 (rollover) | testbench, `make ci` |
-| Update latency | 6 cycles | 6 cycles on every bank, on the RTL and on the rebuilt accumulator's final netlist | `make update-latency`, `runs/2026-12-24-bit-order.rst` |
-| Insertion delay, skew | 595 ps, 100 ps | `make clock-insertion`, clk at SS: 638.8 to 873.6 ps, skew 234.8 ps (FF: 398.8 to 540.3 ps, 141.5 ps); rclk passes (172.6 ps, 19.4 ps); neither clk target is met | `runs/2026-12-25-views-derate.rst`, section 5 |
-| Port-register spread | 5% of the period (47 ps) | sign-off at SS: xtile 30.9 ps and top 31.2 ps pass; xacc 68.35 ps on 4 of 1,062 registers (open) | `runs/2026-12-24-bit-order.rst`, `runs/2026-12-25-views-derate.rst` |
-| Utilization | tiles 54%, accumulator 46% | `make design-targets`: xtile 63.7%, xacc 57.3% (both over; the proposed outline for RTL freeze, specification section 4.1, meets both); top 80.3% with no target | `runs/2026-12-25-views-derate.rst`, section 5 |
-| SLVT share | at most 28% | `make design-targets`: xtile 6.2%, xacc 7.7%, top 3.6%, slice 6.4% | `runs/2026-12-25-views-derate.rst`, section 5 |
-| Static IR drop | 3% (2% top, 1% partitions) | sign-off over each level's supply pins: xtile 0.40% with 26.2 mW, xacc 0.16% with 55.3 mW, top 1.13% with 182.9 mW | `runs/2026-12-24-bit-order.rst`, `runs/2026-12-25-views-derate.rst` |
-| Cells | about 110,000 | synthesis: xtile 22,300 (x4), xacc 37,915, about 140,000 with the top; routed without fill xtile 26,058, xacc 60,162, top 22,490 (186,884 in all) | `runs/2026-12-24-bit-order.rst`, `runs/2026-12-25-views-derate.rst` |
-| Scan shift | every chain shifts | xtile (4,087 flops), xacc (2 chains, 30,934 bits) and the top (8 chains, 73,564 bits, partitions included) pass on their final netlists | `scripts/scan_shift.sh`, `runs/2026-12-25-views-derate.rst` |
+| Update latency | 6 cycles | 6 cycles on every bank, on the RTL and on the accumulator's final netlist | `make update-latency`, `runs/2026-12-25-free-branch.rst` |
+| Insertion delay, skew | 595 ps, 100 ps | `make clock-insertion`, clk at SS: 641.1 to 875.5 ps, skew 234.5 ps (FF: 400.4 to 541.7 ps, 141.3 ps); rclk passes (172.5 ps, 19.4 ps); neither clk target is met | `runs/2026-12-25-free-branch.rst`, section 4 |
+| Port-register spread | 5% of the period (47 ps) | sign-off, worst corner: xtile 30.9 ps at SS; xacc 45.0 ps at FF (29.4 ps at SS); top 31.0 ps at SS | `runs/2026-12-24-bit-order.rst`, `runs/2026-12-25-free-branch.rst` |
+| Utilization | tiles 54%, accumulator 46% | `make design-targets`: xtile 63.7%, xacc 57.3% (both over; the proposed outline for RTL freeze, specification section 4.1, meets both); top 80.3% with no target | `runs/2026-12-25-free-branch.rst`, section 4 |
+| SLVT share | at most 28% | `make design-targets`: xtile 6.2%, xacc 7.7%, top 3.6%, slice 6.4% | `runs/2026-12-25-free-branch.rst`, section 4 |
+| Static IR drop | 3% (2% top, 1% partitions) | sign-off over each level's supply pins: xtile 0.40% with 26.2 mW, xacc 0.16% with 55.4 mW, top 1.13% with 182.9 mW | `runs/2026-12-24-bit-order.rst`, `runs/2026-12-25-free-branch.rst` |
+| Cells | about 110,000 | synthesis: xtile 22,300 (x4), xacc 37,915, about 140,000 with the top; routed without fill xtile 26,058, xacc 60,162, top 22,484 (186,878 in all) | `runs/2026-12-24-bit-order.rst`, `runs/2026-12-25-free-branch.rst` |
+| Scan shift | every chain shifts | xtile (4,087 flops), xacc (2 chains, 30,934 bits) and the top (8 chains, 73,564 bits, partitions included) pass on their final netlists | `scripts/scan_shift.sh`, `runs/2026-12-25-free-branch.rst` |
 
 ## Layout of the repository
 
@@ -118,47 +122,28 @@ hours and runs outside CI.
 
 ## Open items
 
-`signoff/pending` lists the accumulator's two open sign-off items; the
-top's `levels` item is open with them, since it reads the accumulator's
-sign-off:
-
-* Hold at FF: 25 scan-in pins of bank 2's record header miss by up to
-  12.9 ps. Their clock comes about 120 ps after their scan predecessors'
-  at FF, at the far end of one branch net of the free tree
-  (`clknet_2_2_0_net9555_regs`, 62.6 fF to 13 leaf buffers over
-  91 x 81 um), whose leaf buffers take 90 ps.
-* Port-register spread: 4 of 1,062 port registers (the record ready
-  copies of banks 1 and 3, the reset register and port 3's update ready)
-  stand up to 68.35 ps after the mean clock arrival at SS, against
-  47.05 ps, on late leaves of the free tree.
-
-Both lie on the free tree, the registers behind the tree builder's
-chain of nine delay buffers (`runs/2026-12-25-views-derate.rst`, section
-3). Against the tree stage's estimate, the extracted accumulator put its
-gated branches earlier and the free tree's record registers 23.5 to
-41.2 ps later. Repeaters on the tree's wires (`cts_max_wire_length`, as at
-the top) made the late leaves no earlier on the tree stage's estimate and
-were not kept. On the flow's extraction, taking the last buffer of the
-chain out of the tree puts the latest port register at +45.9 ps from the
-mean (setup +2.6 ps at SS, hold left to repair). A routed ECO trial that
-did so never reached the router pass at which the route stage's count
-fell from 4,122 to 203: DRT-1231 on scan enable pins of record registers
-ended two of its three tries, one in its first pass and one in its third
-(about 2,000 violations after its second), and the third was stopped in
-its third pass. The routed ECO stage of the run record
-`runs/2026-12-25-eco-session.rst`, which moves late port registers, is
-unused.
+No sign-off item is pending (`signoff/pending` was removed). The
+accumulator's two former items, hold at FF on 25 scan-in pins and four
+port registers up to 68.35 ps from the mean clock arrival, lay on its
+free clock tree, the registers behind the tree builder's chain of delay
+buffers, which the extracted wires made later than the tree stage's
+estimate (`runs/2026-12-25-views-derate.rst`, section 3). The ECO stage
+now gives that chain and the tree paths of the latest port registers the
+SLVT flavour, and the launching registers of the hold misses left the RVT
+flavour; each is a swap of threshold flavour on the routed database, with
+no new placement or routing (`runs/2026-12-25-free-branch.rst`, section
+2). The accumulator's port skew at FF (45.0 ps against 47.05 ps) and its
+hold at FF (+2.0 ps) pass with little margin. The routed ECO stage that
+moves late port registers to other leaves, or takes tree buffers out,
+does not finish routing on the accumulator and is not used there (run
+records `runs/2026-12-25-eco-session.rst` and
+`runs/2026-12-25-views-derate.rst`, section 3.3).
 
 The project's own checks and other open items:
 
 * Insertion delay (595 ps) and skew (100 ps) are not met: clk reaches
-  its sinks at 638.8 to 873.6 ps at SS (skew 234.8 ps) on the top built
-  on the derated views (`make clock-insertion`).
-* Flat timing across the hierarchy (`make flat-timing`) misses hold only
-  inside the accumulator: its 25 scan-in pins at -12.9 ps at FF (its open
-  item). Across the partitions it passes since the views carry the
-  derates (hold +2.8 ps at FF, +13.6 ps at SS; before, -10.2 ps on the
-  broadcast into tile 1 where sign-off on the views read +2.9 ps).
+  its sinks at 641.1 to 875.5 ps at SS (skew 234.5 ps) on the top of
+  `runs/2026-12-25-free-branch.rst` (`make clock-insertion`).
 * The rated input of one vector every two cycles is missed on some full
   tables that keep the bank rule: 2.078 cycles per vector at worst where the
   reference model gives 2.000 (`make rate-probe`, specification section 7).
@@ -181,8 +166,10 @@ The project's own checks and other open items:
   access point) on a scan-enable pin that no edit touched, in the
   session of the edits and in a session of its own alike. The stage
   takes the wires off the named pins' nets and routes again; at the top
-  the second routing session ends with 0 violations. The cause in the
-  router was not found (`runs/2026-12-25-eco-session.rst`, section 2.2).
+  the second routing session ended with 0 violations (in the top of
+  `runs/2026-12-25-free-branch.rst`, the first session did, with no
+  DRT-1231). The cause in the router was not found
+  (`runs/2026-12-25-eco-session.rst`, section 2.2).
 * Until commit 70b259c the pins of a bus were placed in the order of
   their handles in memory, which changed with the build folder; that is
   the likely cause of the different placement figures of one stopped
