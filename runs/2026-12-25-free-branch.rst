@@ -98,7 +98,7 @@ tree path, from the leaf up: both leaves took the latest to +45.5 ps at
 FF, and the branch buffer above them too to +43.1 ps at FF, with the
 worst setup at SS from +16.3 to -1.5 ps.
 
-A new step after the late-branch step (commit ef4476e) takes each port
+A new step after the late-branch step (commit dcbe4f6) takes each port
 register more than 45 ps after the mean at SS or FF and gives SLVT to
 the buffers of its tree path from its leaf up, while it stays over,
 with a swap kept while the worst setup stays above -40 ps. It swapped
