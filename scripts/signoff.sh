@@ -11,9 +11,10 @@ failed=()
 # Sign-off command, partitions before the top
 for level in "$@"; do
   signoff run "signoff/$level.toml" -j 8 --record --out "build/signoff/$level" >"$out/$level.log" 2>&1
+  # The verdict is the log's last line: "SIGNOFF PASS NAME: ..." and so on
   verdict=$(tail -n 1 "$out/$level.log")
   echo "$level: $verdict"
-  [ "$verdict" = "SIGNOFF PASS" ] || failed+=("signoff:$level")
+  [[ "$verdict" == "SIGNOFF PASS $level:"* ]] || failed+=("signoff:$level")
 done
 
 # Own checks
