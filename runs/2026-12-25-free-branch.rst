@@ -186,10 +186,32 @@ On the same build:
 * ``make update-latency``: PASS, 6 cycles at worst on the RTL and on the
   accumulator's final netlist.
 
-5 Not run
+5 The make signoff command
+==========================
+
+``scripts/signoff.sh`` compared a level's last log line with exactly
+``SIGNOFF PASS``, but that line goes on with the level and the counts,
+so it counted every level as failed; it now takes a line that starts
+with ``SIGNOFF PASS LEVEL:`` (commit abc345c). ``make signoff`` then ran
+once on this build, with every stage up to date (its ``make`` step
+rebuilt nothing), in 91 minutes at 8 cores a sign-off run: xtile, xacc
+and xeng SIGNOFF PASS (28, 28 and 29 passed, with the same figures as
+above in ``runs/signoff.csv``), check-reset-x, scan-shift,
+update-latency and flat-timing PASS, design-targets and clock-insertion
+FAIL as in section 4, so the command ended with ``FAIL: design-targets
+clock-insertion``.
+
+6 CI
+====
+
+``make ci`` passed 12 of 12 in a clean clone with an empty HOME at commit
+9ac7aa1, in 14 minutes.
+
+7 Not run
 =========
 
-* The tile was not built again, and its sign-off was not run again.
-* ``make signoff`` as one command.
+* The tile was not built again; its sign-off ran again only within
+  ``make signoff``.
 * ``make targets-faults`` and the other checks' fault runs: the checks
-  did not change.
+  did not change. ``scripts/signoff.sh`` was seen to fail on the two
+  checks that miss, not on a level that fails sign-off.

@@ -117,8 +117,8 @@ models), `make model-faults`, `make check-reset-x`, `make scan-shift`,
 `make update-latency`, `make rate-probe` (a listed miss: it fails, see
 *Open items*), `make flat-timing`, `make clock-insertion`, `make
 design-targets`. `make signoff` builds every level to GDS, runs the
-sign-off command on each and then the project's own checks; it takes
-hours and runs outside CI.
+sign-off command on each and then the project's own checks; with
+every stage up to date it took 91 minutes, and it runs outside CI.
 
 ## Open items
 
@@ -159,9 +159,11 @@ The project's own checks and other open items:
   buffer found no group loaded while another was being prepared in any
   tile or run; that is a simulation, not a proof, and sign-off's own
   proof of that mutant does not finish. No test was added.
-* Every level was built from an empty build folder with the targets that
-  `make signoff` builds, and the sign-off command ran on each level; the
-  single command `make signoff` itself was not run.
+* `make signoff` fails on the two own checks above that miss their
+  targets, clock insertion and design targets (utilization). It ran once,
+  on the build of `runs/2026-12-25-free-branch.rst` with every stage up to
+  date, in 91 minutes: SIGNOFF PASS at xtile, xacc and xeng, and
+  check-reset-x, scan-shift, update-latency and flat-timing pass.
 * The routed ECO stage's router stops with DRT-1231 (a pin without an
   access point) on a scan-enable pin that no edit touched, in the
   session of the edits and in a session of its own alike. The stage
