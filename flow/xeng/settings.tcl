@@ -74,10 +74,15 @@ set cts_leaf_extent  40
 set cts_keep_gated_roots 1
 
 # Longest wire between a clock tree cell and its load, in um; the tree
-# builder's own repair allows about 150 um on BUFx12. Its repeaters take the
-# tree's own cell.
-set cts_max_wire_length 60
-set cts_repeater_cell BUFx12_ASAP7_75t_L
+# builder's own repair allows about 150 um on BUFx12. With repeaters of the
+# tree's BUFx12 every 60 um, the trunk from the corner to tile 1's clock pin
+# (446 um) took 15 cells and 470 ps at SS after routing, about 30 ps a cell.
+# BUFx24 repeaters every 100 um, tried at the tree stage on the same
+# placement, took that pin from 511 to 396 ps and the accumulator's from 307
+# to 265 ps on the placement estimate; every 150 um gave 351 ps, but with
+# 153 ps of slew at leaf buffers.
+set cts_max_wire_length 100
+set cts_repeater_cell BUFx24_ASAP7_75t_L
 
 # Leaves whose registers come more than this before the clock's mean
 # arrival at SS (ps) get buffers of this cell ahead of them, one for each
