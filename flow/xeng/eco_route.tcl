@@ -34,3 +34,8 @@ set eco_hold_margin       5
 set eco_hold_setup_margin 10
 set eco_port_hold_target  15
 set eco_block_hold_target 10
+
+# Hold that the routed extraction reads under this target (ps) at any corner
+# after the stage's routing is taken up by the launching register's slower
+# flavour (see the routing session, flow/eco_detail_route.tcl)
+set eco_routed_hold_target 2.0
