@@ -99,12 +99,32 @@ margin                      35 ps        skew between trunk taps
 
 Each partition's tree is built of BUFx12 cells on M4 and above, with the
 SRAM clock pins taken off before the tree and given a buffer each after it,
-on the parent net of the nearest leaf buffer. As routed, the accumulator's
-tree spans 301 to 396 ps at SS and the tile's 282 to 345 ps after global
-routing, both over the 310 ps budget. The top's tree builder balances the
-top's registers to those insertion delays, and its first trunks detoured
-round the accumulator, which blocks M1 to M6, so the top has not met the
-insertion and skew targets yet (run record "Clock trees and first route").
+on the parent net of the nearest leaf buffer. The top's trunk takes BUFx24
+repeaters every 100 um at most. In the flat analysis of the routed slice
+at SS (run record "BUFx24 repeaters on the top's clock trunk"):
+
+==========================  ===============  ================================
+Segment                     Measured (ps)    Path
+==========================  ===============  ================================
+corner to partition pin     246 to 351       accumulator first, tile 1
+                                             (446 um away) last
+tile tree                   342 to 405       port buffer, three tree levels,
+                                             a delay buffer, a clock gate,
+                                             three levels under the gate
+accumulator tree            349 to 448       as in the tile; the ungated
+                                             registers sit behind a chain
+                                             of eleven buffers
+all sinks                   595 to 757       skew 163 ps
+==========================  ===============  ================================
+
+Both partition trees are over the 310 ps budget. Tile 1's clock pin lies
+446 um from the corner in x and y, not the 300 um that the budget assumed,
+and the partitions' clock pins are not balanced to one another: the accumulator's comes 105 ps
+before the northern tiles'. The top's tree builder balances the top's
+registers to the partitions' insertion delays with delay buffers. Neither
+target is met. Meeting them needs partition trees within the budget, with
+the clock gates nearer the root and fewer levels, and partition pins that
+the top balances to one another; neither has been built or tried.
 
 The global router closes a layer that lies between a macro's blocked layers
 and the top of its own range. With M7 as the top's highest layer, M7 over

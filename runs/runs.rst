@@ -142,4 +142,28 @@ Date        Level  Stage reached    RTL           WNS (ps)  TNS      Hold   Over
 2026-12-25  xeng   routed, GDS      same          +28.1     0        +2.7   0      0      3,342      2026-12-25-free-branch
                    (SIGNOFF
                    PASS)
+2026-12-25  xeng   clock tree       same          +20.2     0        -24.0  --     --     3,257      2026-12-25-trunk
+                   (BUFx12 every
+                   60 um, trial,
+                   as of record)
+2026-12-25  xeng   clock tree       same          +18.3     0        -22.5  --     --     3,242      2026-12-25-trunk
+                   (BUFx24 every
+                   80 um, trial)
+2026-12-25  xeng   clock tree       same          +24.5     0        -40.2  --     --     3,232      2026-12-25-trunk
+                   (BUFx24 every
+                   100 um, trial)
+2026-12-25  xeng   clock tree       same          +30.3     0        -53.7  --     --     3,255      2026-12-25-trunk
+                   (BUFx24 every
+                   150 um, trial)
+2026-12-25  xeng   routed, GDS      same          +2.6      0        +3.0   0      0      3,319      2026-12-25-trunk
+                   (BUFx24 every
+                   100 um,
+                   sign-off
+                   fail: hold
+                   -0.18 ps at
+                   SS)
+2026-12-25  xeng   routed, GDS      same          +2.6      0        +3.0   0      0      3,319      2026-12-25-trunk
+                   (routed hold
+                   swaps,
+                   SIGNOFF PASS)
 ==========  =====  ===============  ============  ========  =======  =====  =====  =====  =========  ======================

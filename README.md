@@ -15,16 +15,19 @@ bus in bit order. The partitions' timing views carry the derates of their
 SDC in their input checks (`runs/2026-12-25-views-derate.rst`). The
 accumulator's threshold-swap ECO now gives its free clock branch and the
 tree paths of its latest port registers the SLVT flavour, and the
-launching registers of its last hold misses the RVT flavour, and the top
-was rebuilt on its new views (`runs/2026-12-25-free-branch.rst`):
+launching registers of its last hold misses the RVT flavour
+(`runs/2026-12-25-free-branch.rst`). The top's clock trunk now takes
+BUFx24 repeaters every 100 um, which took the clock's latest arrival at
+SS from 875.5 to 757.2 ps, and the top was rebuilt with them
+(`runs/2026-12-25-trunk.rst`):
 
 * tile: +12.5 ps setup at SS, +3.9 ps hold at FF;
 * accumulator: +18.8 ps setup at SS, +2.0 ps hold at FF, port skew
   45.0 ps at FF against 47.05 ps;
-* top, 29 items with `levels`: +22.9 ps setup at SS, +2.7 ps hold at FF,
-  DRC and LVS clean.
+* top, 29 items with `levels`: +36.3 ps setup at SS, +3.0 ps hold at FF
+  (+2.1 ps at TT), DRC and LVS clean.
 
-Flat timing across the levels passes (+19.7 ps setup at SS, +2.0 ps hold
+Flat timing across the levels passes (+28.1 ps setup at SS, +2.0 ps hold
 at FF). The sign-offs ran with `signoff run signoff/LEVEL.toml --record`.
 The project's own checks still miss some targets of the requirements:
 clock insertion delay and skew, the partitions' utilization and the input
@@ -33,7 +36,7 @@ rate on some full tables. See *Open items*.
 ![The slice after routing](doc/images/xeng_route.png)
 
 *The slice (318.0 x 238.5 um) after its routed ECO stage, in the build of
-`runs/2026-12-25-free-branch.rst`: tiles 0 and 1 on the north side, 2 and
+`runs/2026-12-25-trunk.rst`: tiles 0 and 1 on the north side, 2 and
 3 on the south, the accumulator between them with its M7 crossings, and
 the queue region to its east. Made by `scripts/layout_picture.tcl` from
 the final database (`make doc/images/xeng_route.png`).*
@@ -61,16 +64,16 @@ views and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS with OCV | 941 ps | sign-off: xtile +12.5 ps setup, +3.9 ps hold; xacc +18.8 ps setup, +2.0 ps hold at FF; top +22.9 ps setup, +2.7 ps hold at FF. `make flat-timing` passes: setup +19.7 ps at SS, hold +2.0 ps at FF (across the partitions +31.7 ps setup at SS, +2.6 ps hold at FF) | `runs/2026-12-24-bit-order.rst`, `runs/2026-12-25-free-branch.rst` |
+| Core clock at SS with OCV | 941 ps | sign-off: xtile +12.5 ps setup, +3.9 ps hold; xacc +18.8 ps setup, +2.0 ps hold at FF; top +36.3 ps setup, +3.0 ps hold at FF (+2.1 ps at TT). `make flat-timing` passes: setup +28.1 ps at SS, hold +2.0 ps at FF (across the partitions +62.3 ps setup at SS, +2.8 ps hold at FF) | `runs/2026-12-24-bit-order.rst`, `runs/2026-12-25-free-branch.rst`, `runs/2026-12-25-trunk.rst` |
 | Throughput | 2.000 cycles per vector | 2.000 (workload), 2.000 (rollover) | testbench, `make ci` |
 | Update latency | 6 cycles | 6 cycles on every bank, on the RTL and on the accumulator's final netlist | `make update-latency`, `runs/2026-12-25-free-branch.rst` |
-| Insertion delay, skew | 595 ps, 100 ps | `make clock-insertion`, clk at SS: 641.1 to 875.5 ps, skew 234.5 ps (FF: 400.4 to 541.7 ps, 141.3 ps); rclk passes (172.5 ps, 19.4 ps); neither clk target is met | `runs/2026-12-25-free-branch.rst`, section 4 |
-| Port-register spread | 5% of the period (47 ps) | sign-off, worst corner: xtile 30.9 ps at SS; xacc 45.0 ps at FF (29.4 ps at SS); top 31.0 ps at SS | `runs/2026-12-24-bit-order.rst`, `runs/2026-12-25-free-branch.rst` |
-| Utilization | tiles 54%, accumulator 46% | `make design-targets`: xtile 63.7%, xacc 57.3% (both over; the proposed outline for RTL freeze, specification section 4.1, meets both); top 80.3% with no target | `runs/2026-12-25-free-branch.rst`, section 4 |
-| SLVT share | at most 28% | `make design-targets`: xtile 6.2%, xacc 7.7%, top 3.6%, slice 6.4% | `runs/2026-12-25-free-branch.rst`, section 4 |
-| Static IR drop | 3% (2% top, 1% partitions) | sign-off over each level's supply pins: xtile 0.40% with 26.2 mW, xacc 0.16% with 55.4 mW, top 1.13% with 182.9 mW | `runs/2026-12-24-bit-order.rst`, `runs/2026-12-25-free-branch.rst` |
-| Cells | about 110,000 | synthesis: xtile 22,300 (x4), xacc 37,915, about 140,000 with the top; routed without fill xtile 26,058, xacc 60,162, top 22,484 (186,878 in all) | `runs/2026-12-24-bit-order.rst`, `runs/2026-12-25-free-branch.rst` |
-| Scan shift | every chain shifts | xtile (4,087 flops), xacc (2 chains, 30,934 bits) and the top (8 chains, 73,564 bits, partitions included) pass on their final netlists | `scripts/scan_shift.sh`, `runs/2026-12-25-free-branch.rst` |
+| Insertion delay, skew | 595 ps, 100 ps | `make clock-insertion`, clk at SS: 594.7 to 757.2 ps, skew 162.5 ps (FF: 376.0 to 484.0 ps, 108.1 ps); rclk passes (172.4 ps, 19.3 ps); neither clk target is met | `runs/2026-12-25-trunk.rst`, section 4 |
+| Port-register spread | 5% of the period (47 ps) | sign-off, worst corner: xtile 30.9 ps at SS; xacc 45.0 ps at FF (29.4 ps at SS); top 34.3 ps at SS | `runs/2026-12-24-bit-order.rst`, `runs/2026-12-25-free-branch.rst`, `runs/2026-12-25-trunk.rst` |
+| Utilization | tiles 54%, accumulator 46% | `make design-targets`: xtile 63.7%, xacc 57.3% (both over; the proposed outline for RTL freeze, specification section 4.1, meets both); top 80.2% with no target | `runs/2026-12-25-trunk.rst`, section 4 |
+| SLVT share | at most 28% | `make design-targets`: xtile 6.2%, xacc 7.7%, top 4.0%, slice 6.4% | `runs/2026-12-25-trunk.rst`, section 4 |
+| Static IR drop | 3% (2% top, 1% partitions) | sign-off over each level's supply pins: xtile 0.40% with 26.2 mW, xacc 0.16% with 55.4 mW, top 1.13% with 182.7 mW | `runs/2026-12-24-bit-order.rst`, `runs/2026-12-25-free-branch.rst`, `runs/2026-12-25-trunk.rst` |
+| Cells | about 110,000 | synthesis: xtile 22,300 (x4), xacc 37,915, about 140,000 with the top; routed without fill xtile 26,058, xacc 60,162, top 22,236 (186,630 in all) | `runs/2026-12-24-bit-order.rst`, `runs/2026-12-25-free-branch.rst`, `runs/2026-12-25-trunk.rst` |
+| Scan shift | every chain shifts | xtile (4,087 flops), xacc (2 chains, 30,934 bits) and the top (8 chains, 73,564 bits, partitions included) pass on their final netlists | `scripts/scan_shift.sh`, `runs/2026-12-25-free-branch.rst`, `runs/2026-12-25-trunk.rst` (top) |
 
 ## Layout of the repository
 
@@ -142,8 +145,12 @@ records `runs/2026-12-25-eco-session.rst` and
 The project's own checks and other open items:
 
 * Insertion delay (595 ps) and skew (100 ps) are not met: clk reaches
-  its sinks at 641.1 to 875.5 ps at SS (skew 234.5 ps) on the top of
-  `runs/2026-12-25-free-branch.rst` (`make clock-insertion`).
+  its sinks at 594.7 to 757.2 ps at SS (skew 162.5 ps) on the top of
+  `runs/2026-12-25-trunk.rst` (`make clock-insertion`). The tile's tree
+  takes 342 to 405 ps and the accumulator's 349 to 448 ps from their
+  clock pins, against 310 ps; the trunk reaches the accumulator's pin
+  105 ps before the northern tiles'. Specification, section 3.2, gives
+  what a fix needs; it has not been tried.
 * The rated input of one vector every two cycles is missed on some full
   tables that keep the bank rule: 2.078 cycles per vector at worst where the
   reference model gives 2.000 (`make rate-probe`, specification section 7).
@@ -163,14 +170,18 @@ The project's own checks and other open items:
   targets, clock insertion and design targets (utilization). It ran once,
   on the build of `runs/2026-12-25-free-branch.rst` with every stage up to
   date, in 91 minutes: SIGNOFF PASS at xtile, xacc and xeng, and
-  check-reset-x, scan-shift, update-latency and flat-timing pass.
+  check-reset-x, scan-shift, update-latency and flat-timing pass. On the
+  top of `runs/2026-12-25-trunk.rst` its steps for the top ran one by
+  one (sections 3 and 4 there), not as `make signoff`.
 * The routed ECO stage's router stops with DRT-1231 (a pin without an
   access point) on a scan-enable pin that no edit touched, in the
   session of the edits and in a session of its own alike. The stage
   takes the wires off the named pins' nets and routes again; at the top
   the second routing session ended with 0 violations (in the top of
   `runs/2026-12-25-free-branch.rst`, the first session did, with no
-  DRT-1231). The cause in the router was not found
+  DRT-1231; in the top of `runs/2026-12-25-trunk.rst`, the first session
+  stopped on the scan-enable pin of `u_broadcast.bc_data[330]` and the
+  second ended with 0). The cause in the router was not found
   (`runs/2026-12-25-eco-session.rst`, section 2.2).
 * Until commit 70b259c the pins of a bus were placed in the order of
   their handles in memory, which changed with the build folder; that is
