@@ -124,7 +124,11 @@ before the northern tiles'. The top's tree builder balances the top's
 registers to the partitions' insertion delays with delay buffers. Neither
 target is met. Meeting them needs partition trees within the budget, with
 the clock gates nearer the root and fewer levels, and partition pins that
-the top balances to one another; neither has been built or tried.
+the top balances to one another. The partition trees have not been
+changed. Buffers ahead of the earlier partitions' pins, tried after the
+top's tree was built, took 24 ps off the skew on the placement estimate
+but added 31 ps to the latest arrival, since the top's registers, balanced
+before the buffers went in, stayed where they were.
 
 The global router closes a layer that lies between a macro's blocked layers
 and the top of its own range. With M7 as the top's highest layer, M7 over

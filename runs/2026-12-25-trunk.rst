@@ -26,7 +26,7 @@ databases, GDS, views and sign-off are those of record.
 * With the settings of section 2.2, ``make xeng-gds`` rebuilt the top
   from its floorplan (stages at 4 threads, detailed routing and the ECO
   stages at 8). The routed ECO stage then ran again with the step of
-  section 2.3, and sign-off and the project's own checks ran on the
+  section 2.4, and sign-off and the project's own checks ran on the
   result (sections 3 and 4).
 * In a clean clone of the commit of record (cfca1aa) with an empty build
   folder, ``make xtile-gds xtile-views xacc-gds xacc-views xeng-gds``
@@ -84,7 +84,22 @@ The first row repeats the tree stage of record figure for figure. With
 with 100 um, 103 ps of record). The top's settings now take BUFx24
 repeaters every 100 um at most (``flow/xeng/settings.tcl``).
 
-2.3 Hold left by the ECO's routing
+2.3 A balance of the partitions' clock pins
+-------------------------------------------
+
+One more trial at the tree stage, with the 100 um setting and a copy of
+the tree script, put BUFx12 buffers in front of the accumulator's pin
+(5) and the southern tiles' pins (4 and 3) after the tree was built, so
+that each partition's mean sink arrival (its pin plus the mean latency
+inside it, 406.5 ps in the accumulator and 375.8 ps in a tile, from the
+flat analysis of section 2.1) met tile 1's. On the placement estimate,
+the partitions' sinks then spanned 733.2 to 832.2 ps (614.5 to 801.0 ps
+without the buffers), while the top's registers stayed at 669.6 to
+768.4 ps, where the tree builder had balanced them before the buffers
+went in: the skew went from 186.5 to 162.6 ps and the latest arrival
+from 801.0 to 832.2 ps. It was not carried further.
+
+2.4 Hold left by the ECO's routing
 ----------------------------------
 
 The first build with those settings went through the flow with no error:
@@ -116,7 +131,7 @@ stay. On the same database, before the stage ran again, three swaps to
 ==========
 
 ``signoff run signoff/xeng.toml -j 7 --record`` on the top of section
-2.3: **SIGNOFF PASS xeng, 29 passed** (not applicable: frozen, antenna,
+2.4: **SIGNOFF PASS xeng, 29 passed** (not applicable: frozen, antenna,
 rebuilt, faults, record), in 34 minutes:
 
 * setup +36.3 ps at SS (``vis_ready`` into
@@ -172,7 +187,10 @@ BGNSTR records set to zero; the SPEF after its ``*DATE`` line.
 * Tile: the synthesized netlist, every stage database, the final DEF and
   netlist, the three timing views and the LEF equal those of record byte
   for byte; the GDS and the SPEF differ only in their dates.
-* Accumulator and top: still running when this was written.
+* Accumulator: the same, detailed routing at 14 threads included; the
+  build of record also holds an unrouted database of an earlier ECO trial
+  that the flow no longer makes.
+* Top: still running when this was written.
 
 6 Not run
 =========
@@ -182,4 +200,5 @@ BGNSTR records set to zero; the SPEF after its ``*DATE`` line.
 * Routing of the 80 um and 150 um trunk settings; they were judged at the
   tree stage.
 * Changes to the partitions' trees, and a balance of the partitions'
-  clock pins at the top.
+  clock pins at the top that the top's tree builder sees (section 2.3
+  tried buffers after the tree only).

@@ -155,6 +155,11 @@ Date        Level  Stage reached    RTL           WNS (ps)  TNS      Hold   Over
 2026-12-25  xeng   clock tree       same          +30.3     0        -53.7  --     --     3,255      2026-12-25-trunk
                    (BUFx24 every
                    150 um, trial)
+2026-12-25  xeng   clock tree       same          +24.1     0        -40.0  --     --     3,209      2026-12-25-trunk
+                   (100 um, pin
+                   balance
+                   buffers,
+                   trial)
 2026-12-25  xeng   routed, GDS      same          +2.6      0        +3.0   0      0      3,319      2026-12-25-trunk
                    (BUFx24 every
                    100 um,
