@@ -146,9 +146,19 @@ rebuilt, faults, record), in 34 minutes:
 
 The flow's final stage read setup +2.6 ps at SS on the same path. It
 counted the input delay from a clock arrival of 701.0 ps, sign-off from
-667.3 ps, each at the register that its own session finds nearest the
-mean arrival; the 33.7 ps between them is the whole difference. Where
-the two references part was not traced.
+667.3 ps; the 33.7 ps between them is the whole difference. Both take the
+register nearest the mean clock arrival, as the SDC asks, but the flow's
+final and routed ECO sessions read the SDC before the extracted
+parasitics, so that they choose the register before the wires count.
+In a session that asked again once the final SPEF was read (slow and fast
+corners), the means were those of sign-off (628.4 ps at SS) and the
+register chosen was ``g_receive[2].u_queue.g_entry[2].entry[85]``, whose
+late arrival at SS is 668.7 ps (sign-off's reference 667.3 ps); the
+stage's register, ``g_receive[6].u_queue.g_entry[0].entry[26]``, reads
+701.0 ps there, 31 ps over the mean at SS and 5 ps over it at FF. The
+flow's port-path figures therefore differ from sign-off's, either way
+(+28.1 against +22.9 ps on the top of record). Reading the SDC again
+after the SPEF should bring them together; it has not been tried.
 
 4 The project's own checks
 ==========================

@@ -183,6 +183,11 @@ The project's own checks and other open items:
   stopped on the scan-enable pin of `u_broadcast.bc_data[330]` and the
   second ended with 0). The cause in the router was not found
   (`runs/2026-12-25-eco-session.rst`, section 2.2).
+* The flow's final and routed ECO sessions read the SDC before the
+  extracted parasitics, so they choose the register that sets the port
+  budgets' clock reference before the wires count. Their figures for port
+  paths differ from sign-off's: +2.6 against +36.3 ps of setup at SS on
+  the top of `runs/2026-12-25-trunk.rst`, section 3.
 * Until commit 70b259c the pins of a bus were placed in the order of
   their handles in memory, which changed with the build folder; that is
   the likely cause of the different placement figures of one stopped
