@@ -200,7 +200,17 @@ BGNSTR records set to zero; the SPEF after its ``*DATE`` line.
 * Accumulator: the same, detailed routing at 14 threads included; the
   build of record also holds an unrouted database of an earlier ECO trial
   that the flow no longer makes.
-* Top: still running when this was written.
+* Top: the same: every stage database, the routed ECO's included, the
+  final DEF and netlist byte for byte, and the GDS and SPEF but for their
+  dates.
+
+The rebuild took 252 minutes beside the other runs. The GDS comparison
+was a short script run by hand, not kept in the repository; it reported
+a difference on a copy of the tile's GDS with one bit changed. So
+``make`` rebuilt the build of record of commit cfca1aa from committed
+files alone. Sign-off was not run on the rebuild, whose files are those
+that sign-off passed but for the dates; the partitions of this record
+are those files.
 
 6 Not run
 =========

@@ -121,7 +121,11 @@ models), `make model-faults`, `make check-reset-x`, `make scan-shift`,
 *Open items*), `make flat-timing`, `make clock-insertion`, `make
 design-targets`. `make signoff` builds every level to GDS, runs the
 sign-off command on each and then the project's own checks; with
-every stage up to date it took 91 minutes, and it runs outside CI.
+every stage up to date it took 91 minutes, and it runs outside CI. In a
+clean clone of commit cfca1aa with an empty build folder, `make -j3
+xtile-gds xtile-views xacc-gds xacc-views xeng-gds` rebuilt every level
+in 252 minutes, equal byte for byte to the build of record but for the
+dates in its GDS and SPEF files (`runs/2026-12-25-trunk.rst`, section 5).
 
 ## Open items
 
