@@ -229,7 +229,9 @@ first-in first-out. Each cycle a port offers its oldest entry whose bank can
 grant this cycle, where only the oldest entry for each bank in the port may
 be offered, so the order of updates to one bank from one port is kept. Each
 bank has a round-robin arbiter over the ports that offer it an entry, and a
-port receives at most one grant a cycle. A bank refuses a grant one or
+port receives at most one grant a cycle. Each arbiter starts again from port
+0 whenever the accumulator holds no update, so the order of a table's grants
+does not depend on the traffic before it. A bank refuses a grant one or
 three cycles after its previous grant, so it can grant at gaps of 2 or of 4
 and more, and an idle bank grants at once. A FIRST update with RET can be
 offered only when a slot of its bank's record buffer is free, and the slot

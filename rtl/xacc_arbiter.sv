@@ -8,6 +8,7 @@ module xacc_arbiter
   input  logic             clk,
   input  logic             rst_n,
 
+  input  logic             restart,
   input  logic [TILES-1:0] request,
   input  logic [TILES-1:0] record,
   output logic [TILES-1:0] grant,
@@ -32,7 +33,9 @@ module xacc_arbiter
   logic [3:0]       reserved_without;
   logic [3:0]       reserved_with;
 
-  // Round robin from the port after the last grant
+  // Round robin from the port after the last grant. The pointer starts
+  // again from port 0 whenever the accumulator holds no update, so the order
+  // of a table's grants does not depend on traffic that ran before it.
   always_comb begin
     for (int k = 0; k < TILES; k++) begin
       for (int m = 0; m < TILES; m++) begin
@@ -84,6 +87,8 @@ module xacc_arbiter
       granted_ago <= {granted_ago[2:1], granted};
       if (granted) begin
         after_last <= ~(grant | (grant - TILES'(1)));
+      end else if (restart) begin
+        after_last <= '1;
       end
       slots_reserved <= granted_record ? reserved_with : reserved_without;
     end
