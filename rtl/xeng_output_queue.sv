@@ -45,8 +45,9 @@ module xeng_output_queue
 
   // A grant reserves a queue row for its record, which is read from the
   // receive queue in the next cycle and written to the queue one cycle later.
-  // Room is registered and assumes a grant in the current cycle, so the queue
-  // count stays out of the arbiter path.
+  // Room is registered: it counts the rows held and those reserved by the
+  // grants of this cycle and the last, so the queue count stays out of the
+  // arbiter path.
   assign requests = room ? head_valid : '0;
   assign masked   = requests & priority_mask;
 
@@ -164,7 +165,8 @@ module xeng_output_queue
         read_pointer <= read_pointer + 7'd1;
       end
       queue_count  <= queue_count_next;
-      room         <= ({1'b0, queue_count_next} + 9'(taken_valid) < 9'(QUEUE_DEPTH - 1));
+      room         <= ({1'b0, queue_count_next} + 9'(taken_valid) + 9'(grant != '0)
+                       < 9'(QUEUE_DEPTH));
       stored_valid <= read_enable || (stored_valid && !stored_taken);
     end
   end
