@@ -145,21 +145,35 @@ its two sums move to the result buffer and the accumulator restarts.
 ---------------------------------
 
 The 64x28 table (one single-port macro) is read once for each update. Each
-slot also keeps, in flip-flops, the base-period phase of its integration
-period (0 to D - 1) and its period state: none, first period, or later
-period. The tile counts base periods from ``bc_sop`` (16 bits, from 0 at
-the first frame after reset or flush).
+slot also keeps, in flip-flops, a 4-bit phase field and its period state:
+none, first period, later period, or opened. In states first period and
+later period the field is the base-period phase of the integration period.
+Opened is the first base period of a later period. Its phase is 0, and the
+field holds L, the last phase of the period just closed. The tile counts
+base periods from ``bc_sop`` (16 bits, from 0 at the first frame after
+reset or flush).
 
 When the update of slot s for channel c is made:
 
-* If c = 0 and the frame starts a base period, the phase advances: a slot
-  with state none opens its first period at phase 0; otherwise the phase
-  increments, and on reaching D it returns to 0 and the state becomes later
-  period.
+* A slot with EN = 0 returns to state none at phase 0.
+* If c = 0 and the frame starts a base period, the phase advances. A slot
+  with state none opens its first period at phase 0. Otherwise, if the
+  phase has reached D - 1, the period closes, the state becomes opened and
+  the field keeps the phase as L. Otherwise the phase increments, and an
+  opened slot becomes later period.
 * The update is FIRST when the frame starts a base period, the phase is 0
-  and c mod 2^m = 0. RET = FIRST and state is later period.
-* PERIOD = (base period count) - phase - D for a first update, the start
-  of the period that closes.
+  and c mod 2^m = 0. RET = FIRST and state is opened.
+* PERIOD = (base period count) - L - 1 for a first update, the start of
+  the period that closes.
+
+D is read from the table at each update. A CADENCE change therefore ends
+the period under way at the first base period that begins once it has
+lasted the new D, and PERIOD still gives its start. A table write that
+changes EN, BASE or MERGE returns the slot to state none at phase 0, so
+that it starts afresh. The table port reads the old word before it writes
+the new one, and clears the state in the cycle after the write. This
+orders the change after every update that read the old word and before
+every update that reads the new one.
 
 A flush first discards an incomplete block, waits until the tile has no
 work, then walks slots 0 to 33 in use with a period open and each of their
@@ -167,8 +181,11 @@ bins in order, making the updates of interface section 5.6 with a zero
 sum, FIRST = 1 and RET and FLUSH as that section says. A bin is reached
 unless its slot is at phase 0, the current frame started a base period,
 the frame is incomplete, and the bin's first channel has not been
-processed. The walk then clears every slot's state and the base-period
-count. ``idle`` falls within 2 cycles of ``cfg_flush``.
+processed. A reached bin has PERIOD = (base period count) - phase. An
+unreached bin of an opened slot has PERIOD = (base period count) - L - 1,
+and one of a slot in its first period is skipped. The walk then clears
+every slot's state and the base-period count. ``idle`` falls within 2
+cycles of ``cfg_flush``.
 
 3.5 Result buffer and update port
 ---------------------------------

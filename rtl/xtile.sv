@@ -147,7 +147,7 @@ module xtile
   logic [10:0]            entry_bin;
   logic                   entry_first;
   logic                   entry_ret;
-  logic [3:0]             entry_cadence;
+  logic [3:0]             entry_last_phase;
   logic [PERIOD_BITS-1:0] entry_count;
   logic                   walk_valid;
   update_t                walk_word;
@@ -174,7 +174,7 @@ module xtile
     .entry_bin           (entry_bin),
     .entry_first         (entry_first),
     .entry_ret           (entry_ret),
-    .entry_cadence       (entry_cadence),
+    .entry_last_phase    (entry_last_phase),
     .entry_count         (entry_count),
     .walk_valid          (walk_valid),
     .walk_word           (walk_word),
@@ -195,6 +195,8 @@ module xtile
   logic [2:0]  table_merge;
   logic [3:0]  table_cadence;
   logic        table_enable;
+  logic        restart;
+  logic [5:0]  restart_slot;
 
   assign drained = !holds_block && !groups_busy;
 
@@ -215,11 +217,13 @@ module xtile
     .table_merge         (table_merge),
     .table_cadence       (table_cadence),
     .table_enable        (table_enable),
+    .restart             (restart),
+    .restart_slot        (restart_slot),
     .entry_enable        (entry_enable),
     .entry_bin           (entry_bin),
     .entry_first         (entry_first),
     .entry_ret           (entry_ret),
-    .entry_cadence       (entry_cadence),
+    .entry_last_phase    (entry_last_phase),
     .entry_count         (entry_count),
     .walk_read           (walk_read),
     .walk_slot           (walk_slot),
@@ -247,7 +251,9 @@ module xtile
     .table_base    (table_base),
     .table_merge   (table_merge),
     .table_cadence (table_cadence),
-    .table_enable  (table_enable)
+    .table_enable  (table_enable),
+    .restart       (restart),
+    .restart_slot  (restart_slot)
   );
 
   // --------------------------------------------------------------------------

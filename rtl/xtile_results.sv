@@ -34,7 +34,7 @@ module xtile_results
   input  logic [10:0]                entry_bin,
   input  logic                       entry_first,
   input  logic                       entry_ret,
-  input  logic [3:0]                 entry_cadence,
+  input  logic [3:0]                 entry_last_phase,
   input  logic [PERIOD_BITS-1:0]     entry_count,
 
   input  logic                       walk_valid,
@@ -53,7 +53,7 @@ module xtile_results
   localparam int FIELD_BITS = UPDATE_BITS - PERIOD_BITS;
 
   typedef struct packed {
-    logic [3:0]  cadence;
+    logic [3:0]  last_phase;
     logic        ret;
     logic        first;
     logic [10:0] bin;
@@ -267,7 +267,7 @@ module xtile_results
   logic                       walk_send;
   logic [GROUPS-1:0]          select_group;
   logic [ENTRIES-1:0]         word_column [FIELD_BITS];
-  logic [ENTRIES-1:0]         cadence_column [4];
+  logic [ENTRIES-1:0]         phase_column [4];
   logic [PERIOD_BITS-1:0]     group_count [GROUPS];
   logic [LANES-1:0][2:0]      entry_bank [GROUPS];
   logic [LANES-1:0]           remaining [GROUPS];
@@ -284,10 +284,10 @@ module xtile_results
   logic [LANES-1:0]           choice [GROUPS];
   logic [2:0]                 choice_bank;
 
-  assign entry_fields.cadence = entry_cadence;
-  assign entry_fields.ret     = entry_ret;
-  assign entry_fields.first   = entry_first;
-  assign entry_fields.bin     = entry_bin;
+  assign entry_fields.last_phase = entry_last_phase;
+  assign entry_fields.ret        = entry_ret;
+  assign entry_fields.first      = entry_first;
+  assign entry_fields.bin        = entry_bin;
 
   assign send      = select_valid && up_ready_reg;
   assign walk_send = walk_valid && up_ready_reg;
@@ -391,8 +391,8 @@ module xtile_results
         assign word_column[bit_index][ENTRY] = select[group][lane] && word[bit_index];
       end
 
-      for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : g_cadence_bit
-        assign cadence_column[bit_index][ENTRY] = select[group][lane] && fields.cadence[bit_index];
+      for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : g_phase_bit
+        assign phase_column[bit_index][ENTRY] = select[group][lane] && fields.last_phase[bit_index];
       end
     end
   end
@@ -464,7 +464,7 @@ module xtile_results
 
   update_t                issue_word;
   logic [FIELD_BITS-1:0]  fields_word;
-  logic [3:0]             issue_cadence;
+  logic [3:0]             issue_last_phase;
   logic [PERIOD_BITS-1:0] issue_count;
   logic                   up_clk;
 
@@ -472,8 +472,8 @@ module xtile_results
     assign fields_word[bit_index] = |word_column[bit_index];
   end
 
-  for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : g_cadence_bit
-    assign issue_cadence[bit_index] = |cadence_column[bit_index];
+  for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : g_phase_bit
+    assign issue_last_phase[bit_index] = |phase_column[bit_index];
   end
 
   always_comb begin
@@ -483,9 +483,9 @@ module xtile_results
     end
   end
 
-  // PERIOD is the start of the period that a first update closes, which is
-  // D base periods back because a first update is always at phase 0.
-  assign issue_word = {issue_count - PERIOD_BITS'(issue_cadence) - 1'b1, fields_word};
+  // PERIOD is the start of the period that a first update closes, which
+  // ended at its last phase in the base period before this one.
+  assign issue_word = {issue_count - PERIOD_BITS'(issue_last_phase) - 1'b1, fields_word};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

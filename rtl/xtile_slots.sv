@@ -23,12 +23,14 @@ module xtile_slots
   input  logic [2:0]             table_merge,
   input  logic [3:0]             table_cadence,
   input  logic                   table_enable,
+  input  logic                   restart,
+  input  logic [5:0]             restart_slot,
 
   output logic                   entry_enable,
   output logic [10:0]            entry_bin,
   output logic                   entry_first,
   output logic                   entry_ret,
-  output logic [3:0]             entry_cadence,
+  output logic [3:0]             entry_last_phase,
   output logic [PERIOD_BITS-1:0] entry_count,
 
   output logic                   walk_read,
@@ -38,10 +40,13 @@ module xtile_slots
   input  logic                   walk_taken
 );
 
+  // In PERIOD_OPENED the phase is 0, and the phase field holds the last
+  // phase of the period just closed, for the PERIOD of its first updates.
   typedef enum logic [1:0] {
     PERIOD_NONE,
     PERIOD_FIRST,
-    PERIOD_LATER
+    PERIOD_LATER,
+    PERIOD_OPENED
   } period_state_t;
 
   typedef enum logic [2:0] {
@@ -122,11 +127,15 @@ module xtile_slots
 
   // Phase and period state
   logic          advance;
+  logic          opened;
+  logic [3:0]    phase;
   logic [3:0]    next_phase;
   period_state_t next_state;
   logic [4:0]    merge_mask;
 
   assign advance = (stage2_channel == 5'd0) && stage2_sop;
+  assign opened  = (stage2_state == PERIOD_OPENED);
+  assign phase   = opened ? 4'd0 : stage2_phase;
 
   always_comb begin
     next_phase = stage2_phase;
@@ -138,11 +147,12 @@ module xtile_slots
       if (stage2_state == PERIOD_NONE) begin
         next_phase = '0;
         next_state = PERIOD_FIRST;
-      end else if (stage2_phase >= table_cadence) begin
-        next_phase = '0;
-        next_state = PERIOD_LATER;
+      end else if (phase >= table_cadence) begin
+        next_phase = phase;
+        next_state = PERIOD_OPENED;
       end else begin
-        next_phase = stage2_phase + 4'd1;
+        next_phase = phase + 4'd1;
+        next_state = (stage2_state == PERIOD_FIRST) ? PERIOD_FIRST : PERIOD_LATER;
       end
     end
   end
@@ -150,22 +160,30 @@ module xtile_slots
   // Fields of the update
   assign merge_mask = ~(5'h1f << table_merge);
 
-  assign entry_enable = table_enable;
-  assign entry_bin    = table_base + 11'(stage2_channel >> table_merge);
-  assign entry_first  = stage2_sop && (next_phase == 4'd0) && ((stage2_channel & merge_mask) == 5'd0);
-  assign entry_ret    = entry_first && (next_state == PERIOD_LATER);
-  assign entry_cadence = table_cadence;
-  assign entry_count   = base_count;
+  assign entry_enable     = table_enable;
+  assign entry_bin        = table_base + 11'(stage2_channel >> table_merge);
+  assign entry_first      = stage2_sop && ((next_phase == 4'd0) || (next_state == PERIOD_OPENED)) &&
+                            ((stage2_channel & merge_mask) == 5'd0);
+  assign entry_ret        = entry_first && (next_state == PERIOD_OPENED);
+  assign entry_last_phase = next_phase;
+  assign entry_count      = base_count;
 
+  // A restart comes after any update in flight that read the old word.
   always_ff @(posedge clk) begin
     if (!rst_n || walk_end) begin
       for (int slot = 0; slot < SLOTS; slot++) begin
         slot_phase[slot] <= '0;
         slot_state[slot] <= PERIOD_NONE;
       end
-    end else if (stage2_valid) begin
-      slot_phase[stage2_slot] <= next_phase;
-      slot_state[stage2_slot] <= next_state;
+    end else begin
+      if (stage2_valid) begin
+        slot_phase[stage2_slot] <= next_phase;
+        slot_state[stage2_slot] <= next_state;
+      end
+      if (restart && (restart_slot < 6'(SLOTS))) begin
+        slot_phase[restart_slot] <= '0;
+        slot_state[restart_slot] <= PERIOD_NONE;
+      end
     end
   end
 
@@ -186,7 +204,7 @@ module xtile_slots
   period_state_t          walk_period_state;
   logic [PERIOD_BITS-1:0] period_reached;
   logic [PERIOD_BITS-1:0] period_previous;
-  logic [4:0]             walk_back;
+  logic                   walk_opened;
   logic                   may_be_unreached;
   logic                   has_previous;
   logic [3:0]             walk_ant_p;
@@ -295,13 +313,15 @@ module xtile_slots
     .gated_clk   (walk_clk)
   );
 
-  assign walk_back = 5'(walk_phase) + 5'(table_cadence) + 5'd1;
+  // Only a slot at phase 0 can have unreached bins, and it has a previous
+  // period only when opened, with the last phase of that period held.
+  assign walk_opened = (walk_period_state == PERIOD_OPENED);
 
   always_ff @(posedge walk_clk) begin
-    period_reached   <= base_count - PERIOD_BITS'(walk_phase);
-    period_previous  <= base_count - PERIOD_BITS'(walk_back);
-    may_be_unreached <= (walk_phase == 4'd0) && current_sop && (last_channel != 5'd31);
-    has_previous     <= (walk_period_state == PERIOD_LATER);
+    period_reached   <= base_count - (walk_opened ? '0 : PERIOD_BITS'(walk_phase));
+    period_previous  <= base_count - PERIOD_BITS'(walk_phase) - 1'b1;
+    may_be_unreached <= (walk_opened || (walk_phase == 4'd0)) && current_sop && (last_channel != 5'd31);
+    has_previous     <= walk_opened;
     walk_ant_p       <= pair_p[walk_slot];
     walk_ant_q       <= pair_q[walk_slot];
   end

@@ -21,7 +21,10 @@ module xtile_table
   output logic [10:0]           table_base,
   output logic [2:0]            table_merge,
   output logic [3:0]            table_cadence,
-  output logic                  table_enable
+  output logic                  table_enable,
+
+  output logic                  restart,
+  output logic [5:0]            restart_slot
 );
 
   // Port register
@@ -51,17 +54,29 @@ module xtile_table
   logic [TABLE_BITS-1:0] pending_data;
   logic                  hold_clk;
   logic                  access;
+  logic                  old_read;
+  logic                  old_read_done;
+  logic                  complete;
 
-  // The tile's own reads come first.
-  assign access = pending && !tile_read;
+  // The tile's own reads come first. A write first reads the word it replaces.
+  assign access   = pending && !tile_read;
+  assign old_read = access && pending_write && !old_read_done;
+  assign complete = access && !old_read;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pending <= 1'b0;
+      pending       <= 1'b0;
+      old_read_done <= 1'b0;
     end else if (request_reg) begin
-      pending <= 1'b1;
-    end else if (access) begin
-      pending <= 1'b0;
+      pending       <= 1'b1;
+      old_read_done <= 1'b0;
+    end else begin
+      if (complete) begin
+        pending <= 1'b0;
+      end
+      if (old_read) begin
+        old_read_done <= 1'b1;
+      end
     end
   end
 
@@ -84,7 +99,7 @@ module xtile_table
   xeng_ram_1rw_64x28 u_table (
     .clk        (clk),
     .enable     (tile_read || access),
-    .write      (access && pending_write),
+    .write      (complete && pending_write),
     .address    (tile_read ? tile_address : pending_address),
     .write_data (pending_data),
     .read_data  (read_data)
@@ -94,6 +109,8 @@ module xtile_table
   logic tile_read_reg;
   logic access_reg;
   logic access_read_reg;
+  logic old_read_reg;
+  logic changed;
   logic tile_clk;
   logic reply_clk;
 
@@ -102,10 +119,12 @@ module xtile_table
       tile_read_reg <= 1'b0;
       access_reg    <= 1'b0;
       cfg_ack       <= 1'b0;
+      old_read_reg  <= 1'b0;
     end else begin
       tile_read_reg <= tile_read;
-      access_reg    <= access;
+      access_reg    <= complete;
       cfg_ack       <= access_reg;
+      old_read_reg  <= old_read;
     end
   end
 
@@ -137,6 +156,20 @@ module xtile_table
   always_ff @(posedge reply_clk) begin
     cfg_rdata <= read_data;
   end
+
+  // Moved or switched slot, from EN, MERGE and BASE
+  always_ff @(posedge clk) begin
+    if (old_read_reg) begin
+      changed <= ({read_data.enable, read_data.merge, read_data.base} !=
+                  {pending_data[18], pending_data[13:0]});
+    end
+  end
+
+  // A write that moves or switches a slot restarts its periods in the cycle
+  // after the write, which orders it after every update that read the old
+  // word and before every update that reads the new one.
+  assign restart      = access_reg && pending_write && changed;
+  assign restart_slot = pending_address;
 
   // --------------------------------------------------------------------------
   // Assertions
