@@ -34,7 +34,8 @@ Clock      Period     Reset       Logic
                                   of the register handshake
 =========  =========  ==========  ===========================================
 
-The clocks are asynchronous to each other. Both resets are active low and
+The clocks are asynchronous to each other. ``rclk`` may stop while the
+core runs, because the data path does not use it. Both resets are active low and
 may be asserted and released at any time, independently of each other and
 of the other clock. Each reset is synchronized inside its domain, so a reset
 takes effect within three cycles of its clock after assertion and must be
@@ -110,7 +111,9 @@ Port                Dir    Width  Clock   Function
                                   rclk
 ==================  =====  =====  ======  ====================================
 
-``scan_en`` must be low in functional operation. Chains 0 to 6 shift on
+``scan_en`` must be low in functional operation. In test, ``scan_en``
+changes only while the test clock is held, at least one shift period
+(10 ns) after its last edge and before its next. Chains 0 to 6 shift on
 ``clk`` and chain 7 on ``rclk``. Chains 0 to 3 run through tiles 0 to 3,
 chains 4 and 5 through the accumulator partition, chain 6 through the
 ``clk`` domain of the top level and chain 7 through its ``rclk`` domain.
@@ -246,10 +249,20 @@ treated as the count says.
 
 Every ``BASE_FRAMES`` frames start a new base period, numbered from 0. For
 each slot in use, an integration period is D base periods. The first begins
-at base period 0, and the next at base periods D, 2D and so on. The period
-of a slot is counted from the base period in which the slot's table word was
-last in effect at the start of a frame; changing CADENCE or BASE_FRAMES
-while enabled gives records whose periods are not specified.
+at base period 0, and the next at base periods D, 2D and so on. The
+following rules hold when the table or ``BASE_FRAMES`` changes.
+
+* A slot that is switched on, or whose BASE or MERGE changes, opens its
+  first period at the first base period that begins with the new word in
+  use. This holds also for a word written inside a base period.
+* A new CADENCE applies to the period under way. That period ends at the
+  first base period that begins once it has lasted the new D base periods.
+* A new ``BASE_FRAMES`` applies from the frame under way. A base period
+  ends with the first frame at whose end it holds at least ``BASE_FRAMES``
+  frames, with the value then in force.
+
+Changing CADENCE or ``BASE_FRAMES`` while enabled gives records whose
+periods are not specified.
 
 5.5 Updates and records
 -----------------------
@@ -259,12 +272,15 @@ sum into bin BASE + (c >> m). The update is the first of its bin's period
 when frame f is the first frame of the slot's integration period and
 c mod 2^m = 0.
 
-A first update replaces the bin's contents with its sum. If the slot had an
-integration period before this one, since the last core reset or flush, the
-replaced contents are returned as a record: the finished value of the
-previous period, with PERIOD equal to the base period at which that period
-began and FLUSH = 0. In the slot's first integration period after a core
-reset or flush, a first update returns nothing.
+A first update replaces the bin's contents with its sum. Unless the period
+is the slot's first, the replaced contents are returned as a record: the
+finished value of the previous period, with PERIOD equal to the base period
+at which that period began and FLUSH = 0. A slot starts afresh, so that a
+first update of its next period returns nothing, after a core reset, after
+a flush, when it is switched on and when its BASE or MERGE changes. A
+period left open in bins that the slot no longer uses (because it was
+switched off or moved) is not returned. A flush before the change returns
+it.
 
 Records appear on ``vis_data`` in an order that is not specified, except
 that records of one bin appear in the order of their periods. Records wait
@@ -299,8 +315,14 @@ flush does the following, in order:
 3. Every slot is left with no open period, and frame alignment is lost
    (5.4). The first integration period after the flush therefore returns
    nothing, and a new stream starts with a vector with ``in_sof`` high.
+   ``STATUS.ALIGNED`` falls during the flush, before ``FLUSH_BUSY``
+   falls.
 
-Records of the flush leave through the queue like any others.
+A flush that follows the last complete block of a period, with or without
+an incomplete block after it, returns that period with FLUSH = 1.
+``ENABLE`` may be set while a flush is busy. No vector is then taken until
+``FLUSH_BUSY`` falls, and the new stream starts at a vector with ``in_sof``
+high. Records of the flush leave through the queue like any others.
 ``STATUS.IDLE`` is high once the last of them has been taken from
 ``vis_data``.
 
@@ -348,13 +370,16 @@ Address    Name              Type  Reset   Content
 ``0x008``  UPDATE_STALLS     RO    0       cycles in which an update waits
                                            for a bank (5.3)
 ``0x009``  QUEUE             RO    0       [7:0] records in the output queue,
-                                           [23:16] highest count since reset
+                                           leaving out up to three that wait
+                                           in the output buffer, [23:16]
+                                           highest count since reset
 ``0x100``  TABLE             RW    --      tile t = addr[7:6], slot =
  to                                        addr[5:0]; format in 5.2
 ``0x1FF``
 =========  ================  ====  ======  ==================================
 
-The counters are 32 bits wide, wrap, and are cleared by the core reset.
+The counters are 32 bits wide, wrap, and are cleared by the core reset. A
+read of QUEUE while the queue grows can show [23:16] one below [7:0].
 
 STATUS.IDLE is high when the block holds no vector of a complete block, no
 update and no record, so a read of the RECORDS counter then counts every
@@ -367,13 +392,17 @@ frame alignment has been found (5.4).
 The block refuses the following writes. A refused write changes nothing
 but sets ``CFG_ERR``, and is acknowledged as usual:
 
-* BASE_FRAMES of 0 or above 256;
+* BASE_FRAMES whose whole 32-bit value is 0 or above 256;
 * a table word with MERGE above 4, with BASE + (31 >> MERGE) above 2047,
   or with any of bits [31:19] set;
-* CTRL with FLUSH = 1 while ENABLE is 1, or while a flush is busy.
+* CTRL with FLUSH = 1 while ENABLE is 1, while a flush is busy, or when
+  the same write sets ENABLE.
 
-A table word may be written while ``ENABLE`` is 1. Each update then uses
-either the old or the new word, and which one is not specified.
+A table word may be written while ``ENABLE`` is 1, or after ``ENABLE`` is
+cleared but before ``STATUS.IDLE`` is high. Each update then uses either
+the old or the new word, and which one is not specified. A change of BASE
+or MERGE starts the slot afresh (5.5) from the first update that uses the
+new word.
 
 6.4 Reads and writes that meet
 ------------------------------

@@ -144,7 +144,8 @@ Port budgets count from the mean clock arrival at the port registers, which
 the chip's clock spine delivers alike to the slice and to its neighbours.
 The insertion delay therefore does not consume the 380 ps input delay or the
 470 ps output delay. What binds at the ports is the spread of the port
-registers about their mean, which sign-off holds to 30 ps.
+registers about their mean, which sign-off holds to 5% of the period
+(47 ps).
 
 3.3 Resets
 ----------
@@ -263,11 +264,14 @@ the chains invert. Clock gates are ICG cells whose test enable is
 ``scan_en``. ``scan_en`` is held at 0 in functional mode and at 1 in shift
 mode by case analysis, and it is the only partition port besides ``clk``
 that is not registered. The tester changes ``scan_en`` only while the test
-clock is held, at least one shift period (10 ns) before the next edge, so
-the enable has no full-speed timing. The scan ports of tiles 0, 1 and 3 sit
-beside those tiles (west edge, north edge and south edge), because the scan
-links are timed at full speed in functional mode as well. The other chains
-and ``scan_en`` enter on the west edge above the corner. The chains are listed below.
+clock is held, at least one shift period (10 ns) after the last edge and
+before the next, so the enable has no full-speed timing. The scan ports of
+the tiles' chains sit beside the tiles, because the scan links are timed at
+full speed in functional mode as well. Chain 0 is on the north edge between
+tiles 0 and 1, chain 2 on the south edge between tiles 2 and 3, and chains
+1 and 3 on the east edge in the channels of tiles 1 and 3. Chains 4 to 6
+and ``scan_en`` enter on the west edge above the corner, and chain 7 lies
+with the register port. The chains are listed below.
 
 =======  ===========  ========  ========================================
 Chain    Clock        Level     Flip-flops
