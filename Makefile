@@ -98,7 +98,7 @@ include scripts/targets.mk
 SIGNOFF_LEVELS := xtile xacc xeng
 
 signoff:
-	$(MAKE) --no-print-directory xtile-gds xtile-views xacc-gds xacc-views xeng-gds
+	$(MAKE) --no-print-directory xtile-gds xtile-views xacc-gds xacc-views xeng-gds xeng-views
 	bash scripts/signoff.sh $(SIGNOFF_LEVELS)
 
 # ============================================================================

@@ -32,7 +32,9 @@ Ports                          Budget outside the slice
 =============================  ========================================
 
 ``rclk`` is asynchronous to ``clk``. ``scan_en`` is not registered and must
-be held low in functional operation.
+be held low in functional operation. In test it changes only while the test
+clock is held, at least one shift period (10 ns) after the last edge and
+before the next, because the constraints give it no full-speed timing.
 
 3 Power
 =======
@@ -44,21 +46,31 @@ level, on top of the 1% inside each partition.
 4 Hand-off views
 ================
 
-``make`` builds each view from the committed sources. The following table
-lists them with their state at this release.
+``make`` builds each view from the committed sources, for each of the three
+levels (``xtile``, ``xacc`` and the slice ``xeng``), from the routed and
+signed-off final database. The following table lists them.
 
-============  ==========================================  ===================
-View          Made by                                     State
-============  ==========================================  ===================
-Netlist       synthesis and the flow's stages             accumulator routed;
-                                                          tile and top not
-                                                          final
-SDC           ``constraints/<level>.sdc``                 all levels and modes
-LEF, Liberty  abstracts of the routed partitions, one     accumulator only
-              corner a session (``flow/views.tcl``)
-GDS           ``flow/gds.sh`` from the final DEF          accumulator only
-SPEF          extraction in the final stage               accumulator only
-============  ==========================================  ===================
+============  ==========================================  =====================
+View          Made by                                     File
+============  ==========================================  =====================
+Netlist       the final stage (``make <level>-final``)    ``build/<level>/``
+                                                          ``6_final.v``
+SPEF          extraction in the final stage               ``build/<level>/``
+                                                          ``6_final.spef``
+GDS           ``flow/gds.sh`` from the final DEF          ``build/<level>/``
+              (``make <level>-gds``)                      ``6_final.gds``
+LEF, Liberty  an abstract and one timing model a corner,  ``build/<level>/``
+              each corner in a session of its own         ``views/``
+              (``make <level>-views``)
+Slice LEF,    from the functional mode, with ``clk`` and  ``build/xeng/views/``
+Liberty       ``rclk`` as clocks and the register port's  ``xeng.lef``,
+              pins on ``rclk`` (``make xeng-views``)      ``xeng_<corner>.lib``
+SDC           ``constraints/<level>.sdc``                 in the repository
+============  ==========================================  =====================
+
+The SDC gives the mode named by the environment variable ``SIGNOFF_MODE``
+(``func`` or ``shift``). Without it, the file gives the flow's own mode,
+which is not for timing the slice.
 
 The partitions' timing views are written from an SDC without a driving
 cell on the clock port, because ``write_timing_model`` would count that

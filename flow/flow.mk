@@ -136,9 +136,9 @@ FLOW_CORNERS := slow fast typical
 
 # Timing model of one corner, each in a session of its own. The slow session
 # also writes the abstract.
-# $(1) level, $(2) corner
+# $(1) level, $(2) corner, $(3) views of the hardened blocks
 define flow_view
-$(call flow_stamp,$(1),views/$(2),build/$(1)/6_final.odb build/$(1)/6_final.spef flow/views.tcl flow/common.tcl flow/$(1)/settings.tcl constraints/$(1).sdc)
+$(call flow_stamp,$(1),views/$(2),build/$(1)/6_final.odb build/$(1)/6_final.spef flow/views.tcl flow/common.tcl flow/$(1)/settings.tcl constraints/$(1).sdc $(3))
 
 build/$(1)/views/$(1)_$(2).lib: build/$(1)/views/$(2).inputs
 	rm -f $$@
@@ -147,7 +147,7 @@ build/$(1)/views/$(1)_$(2).lib: build/$(1)/views/$(2).inputs
 endef
 
 define flow_views
-$(foreach corner,$(FLOW_CORNERS),$(eval $(call flow_view,$(1),$(corner))))
+$(foreach corner,$(FLOW_CORNERS),$(eval $(call flow_view,$(1),$(corner),$(2))))
 
 build/$(1)/views/$(1).lef: build/$(1)/views/$(1)_slow.lib ;
 
@@ -183,6 +183,10 @@ $(eval $(call flow_stage,xeng,5_4_eco_route,eco-route,flow/eco_route.tcl,build/x
 $(eval $(call flow_stage,xeng,6_final,final,flow/final.tcl,build/xeng/5_4_eco_route.odb flow/corners.tcl $(FLOW_VIEWS)))
 build/xeng/6_final.spef build/xeng/6_final.def build/xeng/6_final.v: build/xeng/6_final.odb ;
 $(eval $(call flow_gds,xeng,$(foreach level,$(FLOW_PARTITIONS),build/$(level)/6_final.gds build/$(level)/views/$(level).lef)))
+
+# The slice's abstract and timing models for the chip, with both clocks,
+# timed through the partitions' views
+$(eval $(call flow_views,xeng,$(FLOW_VIEWS)))
 
 # The top is checked on its global placement until it has later stages
 .PHONY: xeng-check-floorplan
