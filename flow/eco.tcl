@@ -23,6 +23,13 @@ foreach corner {slow fast} {
   read_spef -corner $corner $build/5_3_eco.before.spef
 }
 
+# The port budgets count from the register nearest the mean clock arrival,
+# which the SDC picks as it is read (at_mean_arrival). Read again on the
+# extracted wires, it picks the register that sign-off picks. Read before
+# them, it let a tile's input path pass here that missed setup by 7.5 ps at
+# sign-off.
+read_constraints
+
 proc faster {inst} {
   set name [[$inst getMaster] getName]
   if {![regsub {_ASAP7_75t_[LR]$} $name _ASAP7_75t_SL faster]} {
@@ -119,6 +126,68 @@ set hold_swaps 0
 set spent {}
 # A swapped cell can sit on other endpoints' setup paths too
 set setup_floor [expr {min([sta::time_sta_ui [sta::worst_slack_cmd max]], $hold_setup_margin)}]
+
+# Setup by swaps, for a level that asks for them. The cells of a path that
+# misses the target take the SLVT flavour, the cell next to the endpoint
+# first, and a swap stays only if the endpoint gains setup and keeps its
+# hold slack above the hold target (the port target on paths from inputs).
+# Inputs are worked on up to $input_target ps, the other endpoints up to
+# $target ps.
+proc setup_swaps {input_target target} {
+  global hold_inputs port_hold_target hold_target stage_figures
+  set swaps 0
+  for {set round 0} {$round < 3} {incr round} {
+    set work {}
+    set counts {}
+    foreach {from end_target hold_floor} [list $hold_inputs $input_target $port_hold_target \
+        {} $target $hold_target] {
+      set from_option [expr {[llength $from] ? [list -from $from] : {}}]
+      set ends [find_timing_paths {*}$from_option -path_delay max -sort_by_slack \
+        -group_path_count 500 -endpoint_path_count 1 -slack_max $end_target]
+      lappend counts [llength $ends]
+      foreach end $ends {
+        # The path's pins run from the endpoint back to its start, so the
+        # cell next to the endpoint comes first
+        set cells {}
+        foreach pin [[$end path] pins] {
+          if {[get_property $pin direction] ne "output"} continue
+          if {[string first / [get_full_name $pin]] < 0} continue
+          set inst [sta::sta_to_db_inst [$pin instance]]
+          if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} break
+          lappend cells [get_full_name [$pin instance]]
+        }
+        lappend work [get_full_name [[$end path] pin]] $cells $end_target $hold_floor
+      }
+    }
+    lassign $counts input_count all_count
+    puts "Setup round $round: $input_count input-port endpoints under $input_target ps,\
+      $all_count endpoints under $target ps"
+    if {![llength $work]} break
+    set swapped_now 0
+    foreach {endpoint_name cells end_target hold_floor} $work {
+      set endpoint [get_pins -quiet $endpoint_name]
+      if {$endpoint eq ""} {
+        set endpoint [get_ports $endpoint_name]
+      }
+      foreach name $cells {
+        set inst [sta::sta_to_db_inst [get_cells $name]]
+        set old [$inst getMaster]
+        set before [get_property $endpoint slack_max]
+        if {$before >= $end_target} break
+        if {![faster $inst]} continue
+        if {[get_property $endpoint slack_max] <= $before ||
+            [get_property $endpoint slack_min] < $hold_floor} {
+          $inst swapMaster $old
+          continue
+        }
+        incr swaps
+        incr swapped_now
+      }
+    }
+    if {!$swapped_now} break
+  }
+  lappend stage_figures setup_swaps $swaps
+}
 
 # A level's own swaps, ahead of the hold swaps
 if {[file exists flow/$level/eco.tcl]} {

@@ -50,6 +50,10 @@ exec env FLOW_EXTRACT_FROM=5_4_eco_route FLOW_EXTRACT_TO=5_4_eco_route \
 foreach corner {slow fast typical} {
   read_spef -corner $corner $build/5_4_eco_route.spef
 }
+
+# The port budgets' reference register, picked again on the extracted wires
+# (see the ECO stage)
+read_constraints
 foreach corner {slow fast typical} {
   figure hold_worst_slack_routed_${corner}_ps [worst $corner min]
 }

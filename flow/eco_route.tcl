@@ -35,6 +35,10 @@ foreach corner {slow fast typical} {
   read_spef -corner $corner $build/5_4_eco_route.before.spef
 }
 
+# The port budgets' reference register, picked again on the extracted wires
+# (see the ECO stage)
+read_constraints
+
 set block [ord::get_db_block]
 
 # Every placed instance with its master and origin, to find what the

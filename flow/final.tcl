@@ -43,6 +43,10 @@ write_spef $build/6_final.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $build/6_final.spef
 }
+
+# The port budgets' reference register, picked again on the extracted wires
+# (see the ECO stage)
+read_constraints
 add_clock_figures
 report_stage 6_final {}
 report_checks -path_delay min -group_path_count 10 -fields {fanout cap slew} \

@@ -319,68 +319,13 @@ lappend stage_figures port_path_swaps $port_path_swaps
 # 22.9 ps, where the hold cell that repair put at the input buffer drives
 # the wire out to the queue register (137 ps at 10 fF, 235 ps of slew), and
 # the crossbar's sum registers by up to 17.8 ps, from a queue's bank flags
-# on a late branch. The cells of a path that misses setup take the SLVT
-# flavour, the cell next to the endpoint first, and a swap stays only if
-# the endpoint gains setup and keeps its hold slack above the common ECO's
-# hold target (its port target on paths from inputs).
-#
-# The flow read 15 input endpoints under 0 ps where sign-off read 72, so
-# input paths are worked on up to $input_setup_target ps; the others up to
-# $setup_target ps.
+# on a late branch. The flow read 15 input endpoints under 0 ps where
+# sign-off read 72, so input paths are worked on up to 25 ps and the others
+# up to 8 ps (the common ECO's setup swaps). The later steps keep setup at
+# the same targets.
 set input_setup_target 25.0
 set setup_target 8.0
-set setup_swaps 0
-for {set round 0} {$round < 3} {incr round} {
-  set work {}
-  set counts {}
-  foreach {from target hold_floor} [list $hold_inputs $input_setup_target $port_hold_target \
-      {} $setup_target $hold_target] {
-    set from_option [expr {[llength $from] ? [list -from $from] : {}}]
-    set ends [find_timing_paths {*}$from_option -path_delay max -sort_by_slack \
-      -group_path_count 500 -endpoint_path_count 1 -slack_max $target]
-    lappend counts [llength $ends]
-    foreach end $ends {
-      # The path's pins run from the endpoint back to its start, so the
-      # cell next to the endpoint comes first
-      set cells {}
-      foreach pin [[$end path] pins] {
-        if {[get_property $pin direction] ne "output"} continue
-        if {[string first / [get_full_name $pin]] < 0} continue
-        set inst [sta::sta_to_db_inst [$pin instance]]
-        if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} break
-        lappend cells [get_full_name [$pin instance]]
-      }
-      lappend work [get_full_name [[$end path] pin]] $cells $target $hold_floor
-    }
-  }
-  lassign $counts input_count all_count
-  puts "Setup round $round: $input_count input-port endpoints under $input_setup_target ps,\
-    $all_count endpoints under $setup_target ps"
-  if {![llength $work]} break
-  set swapped_now 0
-  foreach {endpoint_name cells target hold_floor} $work {
-    set endpoint [get_pins -quiet $endpoint_name]
-    if {$endpoint eq ""} {
-      set endpoint [get_ports $endpoint_name]
-    }
-    foreach name $cells {
-      set inst [sta::sta_to_db_inst [get_cells $name]]
-      set old [$inst getMaster]
-      set before [get_property $endpoint slack_max]
-      if {$before >= $target} break
-      if {![faster $inst]} continue
-      if {[get_property $endpoint slack_max] <= $before ||
-          [get_property $endpoint slack_min] < $hold_floor} {
-        $inst swapMaster $old
-        continue
-      }
-      incr setup_swaps
-      incr swapped_now
-    }
-  }
-  if {!$swapped_now} break
-}
-lappend stage_figures setup_swaps $setup_swaps
+setup_swaps $input_setup_target $setup_target
 
 # ============================================================================
 # Hold swaps on the level's own targets
