@@ -76,7 +76,11 @@
       "+test=registers",
       "+test=cadence",
       "+test=pause +seed=4",
-      "+test=sof_error"
+      "+test=sof_error",
+      "+test=rate_history",
+      "+test=pool_change",
+      "+test=cadence_change",
+      "+test=queue_full"
     ],
     "timescale": "1ns/1ps"
   },

@@ -62,6 +62,9 @@ module xeng_tb;
   localparam int  ERROR_LIMIT    = 25;
   localparam real HOST_DELAY_NS  = 1.0;
 
+  // Worst cycles per 1000 vectors of record on a table that keeps the bank rule
+  localparam int  RATE_OF_RECORD = 2078;
+
   string       test_name = "workload";
   int unsigned seed      = 1;
   real         period_ns = 0.941;
@@ -184,6 +187,12 @@ module xeng_tb;
   int           bin_im     [BINS];
   int           bin_period [BINS];
   bit           bin_valid  [BINS];
+  int           bin_owner  [BINS];
+  bit           slot_open  [BASELINES];
+  int           slot_start [BASELINES];
+  logic [13:0]  slot_pool  [BASELINES];
+  int           slot_owner [BASELINES];
+  int           owner_count = 0;
   logic [127:0] expected   [BINS][$];
   int           expected_tile  [BINS][$];
   longint       expected_issue [BINS][$];
@@ -193,7 +202,6 @@ module xeng_tb;
   int           expected_total = 0;
   bit           model_aligned = 0;
   int           model_n = 0;
-  int           model_last_frame = 0;
   int           model_base_frames = 1;
   bit           model_sof_error = 0;
   bit           cfg_error_expected = 0;
@@ -217,36 +225,58 @@ module xeng_tb;
     expected_total++;
   endfunction
 
-  // One block of channel c in frame f has been taken
+  // One block of channel c in frame f has been taken. A slot keeps its
+  // period across a change of CADENCE, and its period under way ends at the
+  // first base period that begins once it has lasted D base periods. A slot
+  // switched on or moved to another pool sends nothing until the next base
+  // period, where it starts afresh under a new owner tag, so that bins
+  // written under its old word return nothing.
   function automatic void model_block(int channel, int frame);
     logic [31:0] word;
     int          merge;
     int          cadence;
-    int          start;
+    int          base_period;
+    bit          period_edge;
     int          bin;
+    base_period = frame / model_base_frames;
+    period_edge = channel == 0 && frame % model_base_frames == 0;
     for (int k = 0; k < BASELINES; k++) begin
       word = table_shadow[k / SLOTS][k % SLOTS];
       if (!word[18])
         continue;
       merge   = int'(word[13:11]);
       cadence = int'(word[17:14]) + 1;
-      start   = ((frame / model_base_frames) / cadence) * cadence;
       bin     = int'(word[10:0]) + (channel >> merge);
-      if (frame == start * model_base_frames && channel % (1 << merge) == 0) begin
-        if (bin_valid[bin])
+
+      // period bookkeeping
+      if (slot_pool[k] != word[13:0])
+        slot_open[k] = 1'b0;
+      if (!slot_open[k]) begin
+        if (!period_edge)
+          continue;
+        slot_open[k]  = 1'b1;
+        slot_start[k] = base_period;
+        slot_pool[k]  = word[13:0];
+        slot_owner[k] = ++owner_count;
+      end else if (period_edge && base_period - slot_start[k] >= cadence) begin
+        slot_start[k] += cadence * ((base_period - slot_start[k]) / cadence);
+      end
+
+      if (frame == slot_start[k] * model_base_frames && channel % (1 << merge) == 0) begin
+        if (bin_valid[bin] && bin_owner[bin] == slot_owner[k])
           expect_record(bin, k, 1'b0);
         bin_re[bin]     = block_re[k];
         bin_im[bin]     = block_im[k];
-        bin_period[bin] = start;
+        bin_period[bin] = slot_start[k];
         bin_valid[bin]  = 1'b1;
+        bin_owner[bin]  = slot_owner[k];
       end else begin
-        if (!bin_valid[bin])
+        if (!bin_valid[bin] || bin_owner[bin] != slot_owner[k])
           fail($sformatf("model: bin %0d updated before its first update", bin));
         bin_re[bin] += block_re[k];
         bin_im[bin] += block_im[k];
       end
     end
-    model_last_frame = frame;
   endfunction
 
   function automatic void model_take(logic [127:0] data, logic sof);
@@ -279,29 +309,26 @@ module xeng_tb;
     model_n++;
   endfunction
 
-  // Records of a flush, taken with ENABLE clear so that the model is final
+  // Records of a flush, taken with ENABLE clear so that the model is final.
+  // A slot returns only bins that it wrote under its present pool.
   function automatic void model_flush();
     logic [31:0] word;
-    int          cadence;
-    int          start;
     int          first;
     int          count;
     count = expected_total;
     for (int k = 0; k < BASELINES; k++) begin
       word = table_shadow[k / SLOTS][k % SLOTS];
-      if (!word[18])
+      if (!word[18] || !slot_open[k] || slot_pool[k] != word[13:0])
         continue;
-      cadence = int'(word[17:14]) + 1;
-      start   = ((model_last_frame / model_base_frames) / cadence) * cadence;
-      first   = int'(word[10:0]);
-      for (int bin = first; bin < first + (CHANNELS >> word[13:11]); bin++) begin
-        if (bin_valid[bin])
-          expect_record(bin, k, bin_period[bin] == start);
-        bin_valid[bin] = 1'b0;
-      end
+      first = int'(word[10:0]);
+      for (int bin = first; bin < first + (CHANNELS >> word[13:11]); bin++)
+        if (bin_valid[bin] && bin_owner[bin] == slot_owner[k])
+          expect_record(bin, k, bin_period[bin] == slot_start[k]);
     end
     for (int bin = 0; bin < BINS; bin++)
       bin_valid[bin] = 1'b0;
+    for (int k = 0; k < BASELINES; k++)
+      slot_open[k] = 1'b0;
     model_aligned = 1'b0;
     $display("[%0.3f ns] flush expects %0d records", $realtime, expected_total - count);
   endfunction
@@ -313,6 +340,8 @@ module xeng_tb;
       expected_tile[bin].delete();
       expected_issue[bin].delete();
     end
+    for (int k = 0; k < BASELINES; k++)
+      slot_open[k] = 1'b0;
     expected_count      = 0;
     for (int tile = 0; tile < TILES; tile++)
       for (int bank = 0; bank < BANKS; bank++)
@@ -596,8 +625,12 @@ module xeng_tb;
     model_sof_error    = 1'b0;
   endtask
 
+  // A slot switched on or off, or moved to another pool, starts afresh
   task automatic table_write(input int tile, input int slot, input logic [31:0] word);
     reg_write(table_address(tile, slot), word);
+    if (slot < SLOTS && {word[18], word[13:0]}
+                        != {table_shadow[tile][slot][18], table_shadow[tile][slot][13:0]})
+      slot_open[tile * SLOTS + slot] = 1'b0;
     table_shadow[tile][slot] = word;
   endtask
 
@@ -769,6 +802,14 @@ module xeng_tb;
     if (!legal && load <= BANK_LIMIT)
       fail("bank rule check accepted a table that breaks it");
   endfunction
+
+  // Every word of every tile, the slots without effect included
+  task automatic write_tables(input logic [31:0] words [TILES][TABLE_WORDS]);
+    for (int tile = 0; tile < TILES; tile++)
+      for (int slot = 0; slot < TABLE_WORDS; slot++)
+        table_write(tile, slot, words[tile][slot]);
+    error_expect("after table load");
+  endtask
 
   task automatic load_plan(table_plan plan);
     for (int k = 0; k < BASELINES; k++)
@@ -1076,13 +1117,13 @@ module xeng_tb;
   endtask
 
   // Hold until the input has been stalled for a number of cycles in a row
-  task automatic wait_input_stall(input int cycles, input string what);
+  task automatic wait_input_stall(input int cycles, input string what, input int limit = 2 * FRAME);
     int          waited;
     int          held;
     int unsigned taken;
     waited = 0;
     held   = 0;
-    while (held < cycles && waited < 2 * FRAME) begin
+    while (held < cycles && waited < limit) begin
       taken = vectors_taken;
       @(posedge clk);
       held = (vectors_taken == taken && in_valid) ? held + 1 : 0;
@@ -1255,65 +1296,57 @@ module xeng_tb;
     end
   endtask
 
-  // The tiles are identical and each bank's arbiter is a round robin over
-  // the update ports, so tile tables rotated by some tiles give the same
-  // input timing and UPDATE_STALLS once every bank's last grant has rotated
-  // with them. One block from one tile alone, with a pool in every bank,
-  // sets the last grants, and a flush then ends its periods. The pools of
-  // slots 0 to 16 crowd into two banks, about 34 updates a block each, so
-  // that port queues stay full and an update for a bank that can grant
-  // arrives behind waiting ones. CADENCE 16 keeps the stream in first
-  // periods.
+  // Each tile's pools lie in two banks that no other tile uses, so no bank
+  // arbitrates between ports and tile tables rotated by 1 to 3 tiles must
+  // give the same input timing and UPDATE_STALLS. In every pass one bank
+  // takes the first lanes and the other bank the rest, with a cut of 5 to
+  // 12 lanes that differs between the eight passes, so the four tables
+  // differ. The longer run fills the port queue, and from the cut on the
+  // updates of one bank arrive behind waiting ones of the other. CADENCE 16
+  // keeps the stream in first periods.
   task automatic check_tile_rotation();
-    table_plan   plan = new();
-    table_plan   lead = new();
-    int          crowded [2];
-    int          last;
+    table_plan   plan  = new();
+    int          lanes = SLOTS / 2;
+    int          cuts [2 * TILES];
+    int          pick;
+    int          swap;
+    int          first_bank;
+    int          k;
     int          start;
     logic [31:0] word;
     logic [31:0] stalls_before;
     logic [31:0] stalls_after;
     logic [31:0] stalls [TILES];
     longint      cycles [TILES];
-    crowded[0] = plan_rng.below(BANKS);
-    crowded[1] = (crowded[0] + 1 + plan_rng.below(BANKS - 1)) % BANKS;
-    for (int k = 0; k < BASELINES; k++) begin
-      if (k % SLOTS >= 17)
-        continue;
-      plan.en[k]        = 1'b1;
-      plan.merge[k]     = 4;
-      plan.cadence[k]   = 16;
-      plan.bank_hint[k] = crowded[plan_rng.below(2)];
+
+    // one cut for each pass of each tile
+    for (int index = 0; index < 2 * TILES; index++)
+      cuts[index] = 5 + index;
+    for (int index = 2 * TILES - 1; index > 0; index--) begin
+      pick = plan_rng.below(index + 1);
+      swap = cuts[index];
+      cuts[index] = cuts[pick];
+      cuts[pick] = swap;
     end
-    for (int bank = 0; bank < BANKS; bank++) begin
-      lead.en[bank]        = 1'b1;
-      lead.merge[bank]     = 4;
-      lead.cadence[bank]   = 16;
-      lead.bank_hint[bank] = bank;
-    end
-    if (!plan.place() || !lead.place())
+
+    // pools of tile t in banks 2t and 2t + 1
+    for (int tile = 0; tile < TILES; tile++)
+      for (int pass = 0; pass < 2; pass++) begin
+        first_bank = 2 * tile + plan_rng.below(2);
+        for (int lane = 0; lane < lanes; lane++) begin
+          k = tile * SLOTS + pass * lanes + lane;
+          plan.en[k]        = 1'b1;
+          plan.merge[k]     = 4;
+          plan.cadence[k]   = 16;
+          plan.bank_hint[k] = lane < cuts[2 * tile + pass] ? first_bank : first_bank ^ 1;
+        end
+      end
+    if (!plan.place())
       fail("table builder found no placement");
 
+    // rotated tables, 16 blocks each
     for (int turn = 0; turn < TILES; turn++) begin
       core_reset_pulse(5);
-
-      // last grants from the tile before the first
-      last = (turn + TILES - 1) % TILES;
-      for (int tile = 0; tile < TILES; tile++)
-        for (int slot = 0; slot < SLOTS; slot++) begin
-          word = tile == last && slot < BANKS ? lead.word(slot) : 32'h0;
-          if (table_shadow[tile][slot] !== word)
-            table_write(tile, slot, word);
-        end
-      start = next_frame_start();
-      stream_from(start - 3);
-      set_enable(1'b1);
-      run_to(start + SAMPLES);
-      set_enable(1'b0);
-      start_flush();
-      wait_idle($sformatf("last grants from tile %0d", last));
-
-      // rotated tables, 16 blocks
       for (int tile = 0; tile < TILES; tile++)
         for (int slot = 0; slot < SLOTS; slot++) begin
           word = plan.word(((tile + TILES - turn) % TILES) * SLOTS + slot);
@@ -1332,6 +1365,8 @@ module xeng_tb;
       stalls[turn] = stalls_after - stalls_before;
       $display("tables rotated by %0d tiles: 16 blocks taken in %0d cycles, UPDATE_STALLS up by %0d",
                turn, cycles[turn], stalls[turn]);
+      if (stalls[turn] == 0)
+        fail($sformatf("tables rotated by %0d tiles leave UPDATE_STALLS unchanged", turn));
       if (turn > 0 && (cycles[turn] != cycles[0] || stalls[turn] != stalls[0]))
         fail($sformatf("tables rotated by %0d tiles give %0d cycles and UPDATE_STALLS up by %0d against %0d and %0d",
                        turn, cycles[turn], stalls[turn], cycles[0], stalls[0]));
@@ -1870,6 +1905,220 @@ module xeng_tb;
     finish_run();
   endtask
 
+  // A table that keeps the bank rule runs at the rated input whatever ran
+  // before it. One block from eight pools, one in each bank, and a flush come
+  // first. The table then runs twice, once after the flush and once after a
+  // core reset. Frames 1 to 3 must take at most 2.078 cycles per vector each
+  // time, and no more after the flush than after the reset.
+  task automatic test_rate_history();
+    logic [31:0] words [TILES][TABLE_WORDS];
+    logic [31:0] stalls_before;
+    logic [31:0] stalls_after;
+    longint      cycles [2] = '{0, 0};
+    string       names  [2] = '{"rate_after_flush", "rate_after_reset"};
+    int          start;
+    int          last;
+
+    // one pool per bank, one block, flush
+    for (int tile = 0; tile < TILES; tile++)
+      for (int slot = 0; slot < TABLE_WORDS; slot++)
+        words[tile][slot] = '0;
+    for (int bank = 0; bank < BANKS; bank++)
+      words[TILES - 1 - bank % TILES][bank] = table_word(bank * BANK_BINS + 200, 4, 1, 1'b1);
+    write_tables(words);
+    drive_valid_pct = 100;
+    ready_pct       = 100;
+    start = next_frame_start();
+    stream_from(start);
+    set_enable(1'b1);
+    run_to(start + SAMPLES);
+    set_enable(1'b0);
+    start_flush();
+    wait_idle("one block from a pool in every bank");
+
+    // 20 pools in each of banks 0 to 5 and 16 in bank 6
+    for (int tile = 0; tile < TILES; tile++)
+      for (int slot = 0; slot < TABLE_WORDS; slot++)
+        words[tile][slot] = slot < SLOTS
+          ? table_word(BANK_BINS * (slot / 5) + 2 * (4 * (slot % 5) + tile), 4, 1, 1'b1) : '0;
+    write_tables(words);
+
+    for (int pass = 0; pass < 2; pass++) begin
+      if (pass == 1)
+        core_reset_pulse(5);
+      reg_read(ADDR_UPDATE_STALLS, stalls_before);
+      start = next_frame_start();
+      stream_from(start);
+      set_enable(1'b1);
+      run_to(start + 4 * FRAME + 320);
+      set_enable(1'b0);
+      reg_read(ADDR_UPDATE_STALLS, stalls_after);
+      last = sof_cycles.size() - 1;
+      if (last < 4 || sof_vectors[last] - sof_vectors[last - 3] != 3 * FRAME) begin
+        fail($sformatf("%s: frame starts 1 to 4 not seen", names[pass]));
+        continue;
+      end
+      cycles[pass] = sof_cycles[last] - sof_cycles[last - 3];
+      $display("%s: frames 1 to 3 take %0d, %0d and %0d cycles, UPDATE_STALLS up by %0d",
+               names[pass], sof_cycles[last - 2] - sof_cycles[last - 3],
+               sof_cycles[last - 1] - sof_cycles[last - 2], sof_cycles[last] - sof_cycles[last - 1],
+               stalls_after - stalls_before);
+      $display("%s %0.3f", names[pass], real'(cycles[pass]) / real'(3 * FRAME));
+      if (cycles[pass] * 1000 > longint'(RATE_OF_RECORD) * 3 * FRAME)
+        fail($sformatf("%s of %0.3f cycles per vector is above %0.3f for a table that keeps the bank rule",
+                       names[pass], real'(cycles[pass]) / real'(3 * FRAME), RATE_OF_RECORD / 1000.0));
+    end
+    if (cycles[1] > 0 && cycles[0] > cycles[1])
+      fail($sformatf("frames 1 to 3 take %0d cycles after another table and a flush, %0d after a core reset",
+                     cycles[0], cycles[1]));
+    finish_run();
+  endtask
+
+  // A slot that takes another pool starts afresh. Its first period under
+  // the new word returns nothing, and the period left in its old bins is
+  // lost. Slot A is tile 0 slot 6 at bin 100 and slot B tile 1 slot 10 at
+  // bin 300, both merge 0 with D of 1. After three frames case 0 moves B to
+  // bins never written, case 1 takes A out of use and moves B onto its bins,
+  // and case 2 gives B MERGE 2 in its own bins. +case=N runs case N alone.
+  task automatic test_pool_change();
+    logic [31:0] words [TILES][TABLE_WORDS];
+    logic [31:0] word_a = table_word(100, 0, 1, 1'b1);
+    logic [31:0] word_b = table_word(300, 0, 1, 1'b1);
+    int          only = -1;
+    bit          reset_first = 0;
+    int          start;
+    void'($value$plusargs("case=%d", only));
+    for (int tile = 0; tile < TILES; tile++)
+      for (int slot = 0; slot < TABLE_WORDS; slot++)
+        words[tile][slot] = '0;
+    words[0][6]  = word_a;
+    words[1][10] = word_b;
+    write_tables(words);
+    drive_valid_pct = 100;
+    ready_pct       = 100;
+
+    for (int index = 0; index < 3; index++) begin
+      if (only >= 0 && index != only)
+        continue;
+      if (reset_first) begin
+        core_reset_pulse(5);
+        if (table_shadow[0][6] !== word_a)
+          table_write(0, 6, word_a);
+        if (table_shadow[1][10] !== word_b)
+          table_write(1, 10, word_b);
+      end
+      reset_first = 1'b1;
+
+      start = next_frame_start();
+      stream_from(start);
+      set_enable(1'b1);
+      run_to(start + 3 * FRAME);
+      set_enable(1'b0);
+      wait_idle($sformatf("case %0d: three frames", index));
+
+      case (index)
+        0: table_write(1, 10, table_word(1500, 0, 1, 1'b1));
+        1: begin
+          table_write(0, 6, table_word(100, 0, 1, 1'b0));
+          table_write(1, 10, table_word(100, 0, 1, 1'b1));
+        end
+        default: table_write(1, 10, table_word(300, 2, 1, 1'b1));
+      endcase
+      set_enable(1'b1);
+      run_to(start + 6 * FRAME);
+      set_enable(1'b0);
+      start_flush();
+      wait_idle($sformatf("case %0d: three frames under the new word", index));
+    end
+    finish_run();
+  endtask
+
+  // A change of CADENCE alone keeps the period under way, which then ends at
+  // the first base period that begins once it has lasted the new D. Tile 0
+  // slot 12 runs with D of 3 at BASE_FRAMES 2, so after 10 frames the period
+  // under way began at base period 3, and D becomes 1 after frame 9 or 10.
+  // Cases 2 and 3 flush half a frame after the change. In frame 10 the bins
+  // not yet reached return that period with FLUSH 0, and in frame 11 all
+  // bins return it with FLUSH 1. +case=N runs case N alone.
+  task automatic test_cadence_change();
+    int          change_after [4] = '{10, 11, 10, 11};
+    int          run_on       [4] = '{6 * FRAME, 6 * FRAME, FRAME / 2, FRAME / 2};
+    logic [31:0] word_slow = table_word(1280, 0, 3, 1'b1);
+    logic [31:0] word_fast = table_word(1280, 0, 1, 1'b1);
+    logic [31:0] words [TILES][TABLE_WORDS];
+    int          only = -1;
+    bit          reset_first = 0;
+    int          start;
+    void'($value$plusargs("case=%d", only));
+    for (int tile = 0; tile < TILES; tile++)
+      for (int slot = 0; slot < TABLE_WORDS; slot++)
+        words[tile][slot] = '0;
+    words[0][12] = word_slow;
+    write_tables(words);
+    drive_valid_pct = 100;
+    ready_pct       = 100;
+
+    for (int index = 0; index < 4; index++) begin
+      if (only >= 0 && index != only)
+        continue;
+      if (reset_first) begin
+        core_reset_pulse(5);
+        table_write(0, 12, word_slow);
+      end
+      reset_first = 1'b1;
+      reg_write(ADDR_BASE_FRAMES, 32'd2);
+      model_base_frames = 2;
+
+      start = next_frame_start();
+      stream_from(start);
+      set_enable(1'b1);
+      run_to(start + change_after[index] * FRAME);
+      set_enable(1'b0);
+      wait_idle($sformatf("case %0d: %0d frames with D of 3", index, change_after[index]));
+
+      table_write(0, 12, word_fast);
+      set_enable(1'b1);
+      run_to(start + change_after[index] * FRAME + run_on[index]);
+      set_enable(1'b0);
+      start_flush();
+      wait_idle($sformatf("case %0d: D of 1", index));
+    end
+    finish_run();
+  endtask
+
+  // With vis_ready low, one merge-0 pool with D of 1 makes one record a
+  // block from frame 1 on, so the output queue fills one record at a time.
+  // It must hold 128 records by the time the input stalls.
+  task automatic test_queue_full();
+    logic [31:0] words [TILES][TABLE_WORDS];
+    logic [31:0] value;
+    int          start;
+    for (int tile = 0; tile < TILES; tile++)
+      for (int slot = 0; slot < TABLE_WORDS; slot++)
+        words[tile][slot] = '0;
+    words[0][4] = table_word(512, 0, 1, 1'b1);
+    write_tables(words);
+    drive_valid_pct = 100;
+    ready_hold      = 1'b1;
+    start = next_frame_start();
+    stream_from(start);
+    set_enable(1'b1);
+    drive_stop_at = start + 12 * FRAME;
+    drive_on      = 1'b1;
+
+    wait_model(FRAME);
+    wait_input_stall(400, "input not stalled with vis_ready low", 20 * FRAME);
+    reg_read(ADDR_QUEUE, value);
+    $display("input stalled at vector %0d with %0d records held, QUEUE %h", model_n, expected_count,
+             value);
+    if (value !== {8'b0, 8'(QUEUE_DEPTH), 8'b0, 8'(QUEUE_DEPTH)})
+      fail($sformatf("QUEUE reads %h with the input stalled and %0d records held, expected %h",
+                     value, expected_count, {8'b0, 8'(QUEUE_DEPTH), 8'b0, 8'(QUEUE_DEPTH)}));
+    ready_hold = 1'b0;
+    run_to(drive_pos + 2 * SAMPLES);
+    finish_run();
+  endtask
+
   // Rate on a full table that keeps the bank rule, filled slot-major from
   // an offset into bank 0. Not a sign-off run: at offset 16 the RTL misses
   // the rated input, a miss listed in the specification.
@@ -1949,18 +2198,22 @@ module xeng_tb;
     model_reset();
 
     case (test_name)
-      "workload":      limit_ns = 100000;
-      "rollover":      limit_ns = 100000;
-      "backpressure":  limit_ns = 150000;
-      "bank_conflict": limit_ns = 250000;
-      "flush":         limit_ns = 100000;
-      "core_reset":    limit_ns = 150000;
-      "port_reset":    limit_ns = 100000;
-      "registers":     limit_ns = 200000;
-      "cadence":       limit_ns = 150000;
-      "pause":         limit_ns = 100000;
-      "sof_error":     limit_ns = 100000;
-      "rate_probe":    limit_ns = 400000;
+      "workload":       limit_ns = 100000;
+      "rollover":       limit_ns = 100000;
+      "backpressure":   limit_ns = 150000;
+      "bank_conflict":  limit_ns = 250000;
+      "flush":          limit_ns = 100000;
+      "core_reset":     limit_ns = 150000;
+      "port_reset":     limit_ns = 100000;
+      "registers":      limit_ns = 200000;
+      "cadence":        limit_ns = 150000;
+      "pause":          limit_ns = 100000;
+      "sof_error":      limit_ns = 100000;
+      "rate_history":   limit_ns = 150000;
+      "pool_change":    limit_ns = 150000;
+      "cadence_change": limit_ns = 250000;
+      "queue_full":     limit_ns = 100000;
+      "rate_probe":     limit_ns = 400000;
       default: begin
         $display("unknown test %s", test_name);
         $display("BENCH FAIL");
@@ -1992,19 +2245,23 @@ module xeng_tb;
     reg_expect(ADDR_ID, ID_VALUE, "ID in the first access after reset");
 
     case (test_name)
-      "workload":      test_workload();
-      "rollover":      test_rollover();
-      "backpressure":  test_backpressure();
-      "bank_conflict": test_bank_conflict();
-      "flush":         test_flush();
-      "core_reset":    test_core_reset();
-      "port_reset":    test_port_reset();
-      "registers":     test_registers();
-      "cadence":       test_cadence();
-      "pause":         test_pause();
-      "sof_error":     test_sof_error();
-      "rate_probe":    test_rate_probe();
-      default:         ;
+      "workload":       test_workload();
+      "rollover":       test_rollover();
+      "backpressure":   test_backpressure();
+      "bank_conflict":  test_bank_conflict();
+      "flush":          test_flush();
+      "core_reset":     test_core_reset();
+      "port_reset":     test_port_reset();
+      "registers":      test_registers();
+      "cadence":        test_cadence();
+      "pause":          test_pause();
+      "sof_error":      test_sof_error();
+      "rate_history":   test_rate_history();
+      "pool_change":    test_pool_change();
+      "cadence_change": test_cadence_change();
+      "queue_full":     test_queue_full();
+      "rate_probe":     test_rate_probe();
+      default:          ;
     endcase
   end
 

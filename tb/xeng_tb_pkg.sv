@@ -47,6 +47,17 @@ package xeng_tb_pkg;
     return ADDR_TABLE | 12'(tile << 6) | 12'(slot);
   endfunction
 
+  // CADENCE holds D - 1
+  function automatic logic [31:0] table_word(int base, int merge, int periods, bit en);
+    logic [31:0] value;
+    value        = '0;
+    value[10:0]  = 11'(base);
+    value[13:11] = 3'(merge);
+    value[17:14] = 4'(periods - 1);
+    value[18]    = en;
+    return value;
+  endfunction
+
   // --------------------------------------------------------------------------
   // Slot pairs and array antennas
   // --------------------------------------------------------------------------
