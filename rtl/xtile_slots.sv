@@ -152,7 +152,7 @@ module xtile_slots
         next_state = PERIOD_OPENED;
       end else begin
         next_phase = phase + 4'd1;
-        next_state = (stage2_state == PERIOD_FIRST) ? PERIOD_FIRST : PERIOD_LATER;
+        next_state = period_state_t'((stage2_state == PERIOD_FIRST) ? PERIOD_FIRST : PERIOD_LATER);
       end
     end
   end
