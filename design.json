@@ -77,10 +77,7 @@
       "+test=cadence",
       "+test=pause +seed=4",
       "+test=sof_error",
-      "+test=rate_history",
-      "+test=pool_change",
-      "+test=cadence_change",
-      "+test=queue_full"
+      "+test=changes"
     ],
     "timescale": "1ns/1ps"
   },

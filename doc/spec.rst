@@ -317,14 +317,10 @@ Run                 Purpose
 ``cadence``         merges 0 to 4 with cadences 1 to 4, BASE_FRAMES 1 and 2
 ``pause``           ENABLE cleared and set in mid-frame
 ``sof_error``       misplaced ``in_sof``
-``rate_history``    rated input on a table run after another table and a
-                    flush, and after a core reset
-``pool_change``     BASE or MERGE changed between frames, after which the
-                    slot starts afresh and returns nothing
-``cadence_change``  CADENCE changed between frames, with PERIOD checked in
-                    the records of updates and of flushes
-``queue_full``      output queue filled one record at a time with
-                    ``vis_ready`` low, 128 records before the input stalls
+``changes``         a table run after another table and a flush, BASE or
+                    MERGE changed between frames, CADENCE changed between
+                    frames, and the output queue filled one record at a time
+                    with ``vis_ready`` low
 ==================  ========================================================
 
 The project's own checks cover what sign-off does not measure. They are

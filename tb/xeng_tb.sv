@@ -1971,7 +1971,6 @@ module xeng_tb;
     if (cycles[1] > 0 && cycles[0] > cycles[1])
       fail($sformatf("frames 1 to 3 take %0d cycles after another table and a flush, %0d after a core reset",
                      cycles[0], cycles[1]));
-    finish_run();
   endtask
 
   // A slot that takes another pool starts afresh. Its first period under
@@ -2030,7 +2029,6 @@ module xeng_tb;
       start_flush();
       wait_idle($sformatf("case %0d: three frames under the new word", index));
     end
-    finish_run();
   endtask
 
   // A change of CADENCE alone keeps the period under way, which then ends at
@@ -2083,7 +2081,6 @@ module xeng_tb;
       start_flush();
       wait_idle($sformatf("case %0d: D of 1", index));
     end
-    finish_run();
   endtask
 
   // With vis_ready low, one merge-0 pool with D of 1 makes one record a
@@ -2116,7 +2113,28 @@ module xeng_tb;
                      value, expected_count, {8'b0, 8'(QUEUE_DEPTH), 8'b0, 8'(QUEUE_DEPTH)}));
     ready_hold = 1'b0;
     run_to(drive_pos + 2 * SAMPLES);
+  endtask
+
+  // The four runs above in one, each after a flush and a core reset, so
+  // that the bench keeps to its number of runs
+  task automatic test_changes();
+    test_rate_history();
+    end_part("rate after another table");
+    test_pool_change();
+    end_part("pools changed");
+    test_cadence_change();
+    end_part("CADENCE changed");
+    test_queue_full();
     finish_run();
+  endtask
+
+  task automatic end_part(input string label);
+    if (!enable_off)
+      set_enable(1'b0);
+    ready_hold = 1'b0;
+    start_flush();
+    wait_idle(label);
+    core_reset_pulse(5);
   endtask
 
   // Rate on a full table that keeps the bank rule, filled slot-major from
@@ -2213,6 +2231,7 @@ module xeng_tb;
       "pool_change":    limit_ns = 150000;
       "cadence_change": limit_ns = 250000;
       "queue_full":     limit_ns = 100000;
+      "changes":        limit_ns = 650000;
       "rate_probe":     limit_ns = 400000;
       default: begin
         $display("unknown test %s", test_name);
@@ -2256,10 +2275,11 @@ module xeng_tb;
       "cadence":        test_cadence();
       "pause":          test_pause();
       "sof_error":      test_sof_error();
-      "rate_history":   test_rate_history();
-      "pool_change":    test_pool_change();
-      "cadence_change": test_cadence_change();
-      "queue_full":     test_queue_full();
+      "rate_history":   begin test_rate_history(); finish_run(); end
+      "pool_change":    begin test_pool_change(); finish_run(); end
+      "cadence_change": begin test_cadence_change(); finish_run(); end
+      "queue_full":     begin test_queue_full(); finish_run(); end
+      "changes":        test_changes();
       "rate_probe":     test_rate_probe();
       default:          ;
     endcase
