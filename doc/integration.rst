@@ -47,8 +47,8 @@ level, on top of the 1% inside each partition.
 ================
 
 ``make`` builds each view from the committed sources, for each of the three
-levels (``xtile``, ``xacc`` and the slice ``xeng``), from the routed and
-signed-off final database. The following table lists them.
+levels (``xtile``, ``xacc`` and the slice ``xeng``), from the level's
+routed final database. The following table lists them.
 
 ============  ==========================================  =====================
 View          Made by                                     File

@@ -171,4 +171,22 @@ Date        Level  Stage reached    RTL           WNS (ps)  TNS      Hold   Over
                    (routed hold
                    swaps,
                    SIGNOFF PASS)
+2026-12-26  xtile  routed, GDS      four mends    +18.4     0        +5.2   0      0      3,790      2026-12-26-slice-rtl
+                   (sign-off
+                   fail: setup
+                   -7.5 ps)
+2026-12-26  xacc   clock tree       same          +0.1      0        -66.2  --     --     9,768      2026-12-26-slice-rtl
+2026-12-26  xacc   global route     same          -27.4     -92.7    +6.8   0      --     9,987      2026-12-26-slice-rtl
+2026-12-26  xtile  routed, GDS      same          +15.6     0        +5.2   0      0      3,790      2026-12-26-slice-rtl
+                   (SDC read
+                   again, setup
+                   swaps;
+                   sign-off
+                   fail: slew
+                   at FF)
+2026-12-26  xtile  routed, GDS      same          +15.6     0        +5.2   0      0      3,790      2026-12-26-slice-rtl
+                   (routed ECO,
+                   slew buffer,
+                   SIGNOFF
+                   PASS)
 ==========  =====  ===============  ============  ========  =======  =====  =====  =====  =========  ======================

@@ -8,30 +8,30 @@ partition integrates them in eight SRAM banks behind a crossbar, and the top
 level broadcasts the input, queues the finished visibilities and holds the
 register port. It has 22 SRAMs.
 
-**Every level signs off (SIGNOFF PASS at xtile, xacc and xeng).** Every
-level was built again from an empty build folder
-(`runs/2026-12-24-bit-order.rst`), after a fix that puts the pins of each
-bus in bit order. The partitions' timing views carry the derates of their
-SDC in their input checks (`runs/2026-12-25-views-derate.rst`). The
-accumulator's threshold-swap ECO now gives its free clock branch and the
-tree paths of its latest port registers the SLVT flavour, and the
-launching registers of its last hold misses the RVT flavour
-(`runs/2026-12-25-free-branch.rst`). The top's clock trunk now takes
-BUFx24 repeaters every 100 um, which took the clock's latest arrival at
-SS from 875.5 to 757.2 ps, and the top was rebuilt with them
-(`runs/2026-12-25-trunk.rst`):
+**The RTL of this commit is signed off at the tile only (SIGNOFF PASS
+xtile).** It carries four mends: the accumulator's bank arbiters start
+again from port 0 whenever the accumulator holds no update, a slot whose
+EN, BASE or MERGE changes starts afresh, PERIOD is the start of the
+period that closed after a CADENCE change, and the output queue fills to
+128 records (`runs/2026-12-26-slice-rtl.rst`). Every level was built
+again from an empty build folder on it:
 
-* tile: +12.5 ps setup at SS, +3.9 ps hold at FF;
-* accumulator: +18.8 ps setup at SS, +2.0 ps hold at FF, port skew
-  45.0 ps at FF against 47.05 ps;
-* top, 29 items with `levels`: +36.3 ps setup at SS, +3.0 ps hold at FF
-  (+2.1 ps at TT), DRC and LVS clean.
+* tile: SIGNOFF PASS, 28 items: +16.4 ps setup at SS, +5.2 ps hold at
+  FF, port skew 24.6 ps at SS, static drop 0.40%;
+* accumulator: laid out up to detailed routing, not yet signed off;
+* top: synthesized only, not yet laid out or signed off; `make
+  xeng-views` (the slice's own LEF and Liberty, with both clocks) has
+  not yet run on it.
 
-Flat timing across the levels passes (+28.1 ps setup at SS, +2.0 ps hold
-at FF). The sign-offs ran with `signoff run signoff/LEVEL.toml --record`.
-The project's own checks still miss some targets of the requirements:
-clock insertion delay and skew, the partitions' utilization and the input
-rate on some full tables. See *Open items*.
+The last sign-off of the accumulator and the top is that of the RTL
+before the mends (commit 240efca, `runs/2026-12-25-free-branch.rst` and
+`runs/2026-12-25-trunk.rst`): accumulator +18.8 ps setup at SS, +2.0 ps
+hold at FF, port skew 45.0 ps at FF against 47.05 ps; top, 29 items with
+`levels`, +36.3 ps setup at SS, +3.0 ps hold at FF. The figures of the
+targets table below are of that build unless they name the run of this
+commit. The project's own checks missed some targets of the requirements
+there: clock insertion delay and skew, the partitions' utilization and
+the input rate on some full tables. See *Open items*.
 
 ![The slice after routing](doc/images/xeng_route.png)
 
@@ -43,9 +43,9 @@ the final database (`make doc/images/xeng_route.png`).*
 
 ![Cross-multiply tile after routing](doc/images/xtile_route.png)
 
-*The cross-multiply tile (143.0 x 50.2 um) after detailed routing in the
-rebuild of `runs/2026-12-24-bit-order.rst`, with the two block-buffer
-register files and the table at the top edge. Made the same way (`make
+*The cross-multiply tile after its routed ECO stage in the build of
+`runs/2026-12-26-slice-rtl.rst`, with the two block-buffer register files
+and the table at the top edge. Made the same way (`make
 doc/images/xtile_route.png`).*
 
 ![Accumulator partition after routing](doc/images/xacc_route.png)
@@ -64,16 +64,16 @@ views and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS with OCV | 941 ps | sign-off: xtile +12.5 ps setup, +3.9 ps hold; xacc +18.8 ps setup, +2.0 ps hold at FF; top +36.3 ps setup, +3.0 ps hold at FF (+2.1 ps at TT). `make flat-timing` passes: setup +28.1 ps at SS, hold +2.0 ps at FF (across the partitions +62.3 ps setup at SS, +2.8 ps hold at FF) | `runs/2026-12-24-bit-order.rst`, `runs/2026-12-25-free-branch.rst`, `runs/2026-12-25-trunk.rst` |
-| Throughput | 2.000 cycles per vector | 2.000 (workload), 2.000 (rollover) | testbench, `make ci` |
+| Core clock at SS with OCV | 941 ps | sign-off of this commit's RTL: xtile +16.4 ps setup, +5.2 ps hold at FF (`runs/2026-12-26-slice-rtl.rst`). Before the mends: xtile +12.5 ps setup, +3.9 ps hold; xacc +18.8 ps setup, +2.0 ps hold at FF; top +36.3 ps setup, +3.0 ps hold at FF (+2.1 ps at TT). `make flat-timing` passes: setup +28.1 ps at SS, hold +2.0 ps at FF (across the partitions +62.3 ps setup at SS, +2.8 ps hold at FF) | `runs/2026-12-24-bit-order.rst`, `runs/2026-12-25-free-branch.rst`, `runs/2026-12-25-trunk.rst` |
+| Throughput | 2.000 cycles per vector | 2.000 (workload), 2.000 (rollover); 2.000 on a bank-rule table after another table and a flush, as after a core reset (the `changes` run); `make rate-probe` 2.016, 2.001 and 2.078 | testbench, `make ci`, `runs/2026-12-26-slice-rtl.rst` |
 | Update latency | 6 cycles | 6 cycles on every bank, on the RTL and on the accumulator's final netlist | `make update-latency`, `runs/2026-12-25-free-branch.rst` |
 | Insertion delay, skew | 595 ps, 100 ps | `make clock-insertion`, clk at SS: 594.7 to 757.2 ps, skew 162.5 ps (FF: 376.0 to 484.0 ps, 108.1 ps); rclk passes (172.4 ps, 19.3 ps); neither clk target is met | `runs/2026-12-25-trunk.rst`, section 4 |
-| Port-register spread | 5% of the period (47 ps) | sign-off, worst corner: xtile 30.9 ps at SS; xacc 45.0 ps at FF (29.4 ps at SS); top 34.3 ps at SS | `runs/2026-12-24-bit-order.rst`, `runs/2026-12-25-free-branch.rst`, `runs/2026-12-25-trunk.rst` |
+| Port-register spread | 5% of the period (47 ps) | sign-off, worst corner: xtile 24.6 ps at SS (this commit); before the mends xtile 30.9 ps at SS; xacc 45.0 ps at FF (29.4 ps at SS); top 34.3 ps at SS | `runs/2026-12-24-bit-order.rst`, `runs/2026-12-25-free-branch.rst`, `runs/2026-12-25-trunk.rst` |
 | Utilization | tiles 54%, accumulator 46% | `make design-targets`: xtile 63.7%, xacc 57.3% (both over; the proposed outline for RTL freeze, specification section 4.1, meets both); top 80.2% with no target | `runs/2026-12-25-trunk.rst`, section 4 |
 | SLVT share | at most 28% | `make design-targets`: xtile 6.2%, xacc 7.7%, top 4.0%, slice 6.4% | `runs/2026-12-25-trunk.rst`, section 4 |
-| Static IR drop | 3% (2% top, 1% partitions) | sign-off over each level's supply pins: xtile 0.40% with 26.2 mW, xacc 0.16% with 55.4 mW, top 1.13% with 182.7 mW | `runs/2026-12-24-bit-order.rst`, `runs/2026-12-25-free-branch.rst`, `runs/2026-12-25-trunk.rst` |
-| Cells | about 110,000 | synthesis: xtile 22,300 (x4), xacc 37,915, about 140,000 with the top; routed without fill xtile 26,058, xacc 60,162, top 22,236 (186,630 in all) | `runs/2026-12-24-bit-order.rst`, `runs/2026-12-25-free-branch.rst`, `runs/2026-12-25-trunk.rst` |
-| Scan shift | every chain shifts | xtile (4,087 flops), xacc (2 chains, 30,934 bits) and the top (8 chains, 73,564 bits, partitions included) pass on their final netlists | `scripts/scan_shift.sh`, `runs/2026-12-25-free-branch.rst`, `runs/2026-12-25-trunk.rst` (top) |
+| Static IR drop | 3% (2% top, 1% partitions) | sign-off over each level's supply pins: xtile 0.40% with 26.2 mW (this commit and before the mends), xacc 0.16% with 55.4 mW, top 1.13% with 182.7 mW | `runs/2026-12-24-bit-order.rst`, `runs/2026-12-25-free-branch.rst`, `runs/2026-12-25-trunk.rst` |
+| Cells | about 110,000 | this commit: synthesis xtile 22,604, routed xtile 26,741 (`runs/2026-12-26-slice-rtl.rst`). Before the mends: synthesis xtile 22,300 (x4), xacc 37,915, about 140,000 with the top; routed without fill xtile 26,058, xacc 60,162, top 22,236 (186,630 in all) | `runs/2026-12-24-bit-order.rst`, `runs/2026-12-25-free-branch.rst`, `runs/2026-12-25-trunk.rst` |
+| Scan shift | every chain shifts | xtile (4,090 flops, this commit), xacc (2 chains, 30,934 bits) and the top (8 chains, 73,564 bits, partitions included) pass on their final netlists | `scripts/scan_shift.sh`, `runs/2026-12-25-free-branch.rst`, `runs/2026-12-25-trunk.rst` (top) |
 
 ## Layout of the repository
 
@@ -148,6 +148,23 @@ records `runs/2026-12-25-eco-session.rst` and
 
 The project's own checks and other open items:
 
+* The accumulator and the top have not been laid out from the RTL of this
+  commit, and have not been signed off on it; the accumulator reached
+  detailed routing (`runs/2026-12-26-slice-rtl.rst`, section 2.5). The
+  project's own checks other than the tile's scan shift (flat timing,
+  clock insertion, design targets, update latency) have not run on it.
+  The slice's views (`make xeng-views`) have run on a two-clock test block
+  and on the tile, not on the slice.
+* On the tile of this commit, sign-off's mutation item passes (28 of 30
+  caught, control logic 16 of 20, one proved equivalent) and names four
+  surviving control mutants: the receive buffer's `half_full` reset
+  (`rtl/xtile_receive.sv` line 180), the reset loop of the slots' phases
+  (`rtl/xtile_slots.sv` line 174), and the flush walk's `load_walk` and
+  `walk_period_state` (`rtl/xtile_slots.sv` lines 307 and 300). No test
+  was added for them.
+* A table write now reads the word that it replaces before writing it,
+  so it takes two accesses of the table SRAM. The bound of 70 cycles to
+  `cfg_ack` (microarchitecture, section 3.7) was not measured again.
 * Insertion delay (595 ps) and skew (100 ps) are not met: clk reaches
   its sinks at 594.7 to 757.2 ps at SS (skew 162.5 ps) on the top of
   `runs/2026-12-25-trunk.rst` (`make clock-insertion`). The tile's tree
@@ -158,10 +175,14 @@ The project's own checks and other open items:
 * The rated input of one vector every two cycles is missed on some full
   tables that keep the bank rule: 2.078 cycles per vector at worst where the
   reference model gives 2.000 (`make rate-probe`, specification section 7).
-* Two mutants of the control logic survive the bench (sign-off's
-  mutation item passes, 18 of 20 control mutants caught, and names them):
+  The figure no longer depends on the table that ran before: a bank-rule
+  table after another table and a flush runs as after a core reset (the
+  `changes` run).
+* At the top, in its sign-off before the mends, two mutants of the control
+  logic survived the bench (sign-off's mutation item passed, 18 of 20
+  control mutants caught, and named them):
   `rtl/xeng_registers.sv` line 244 and `rtl/xtile_results.sv` line 143.
-  The testbench notes, section 4, give both as changes that no port test
+  The testbench notes, section 5, give both as changes that no port test
   can see. Each was also made by hand in a copy of the RTL and all 11
   bench runs passed on it. On the first, with a port monitor, records and
   register accesses matched the real RTL's and one table access of 3,184
@@ -187,11 +208,6 @@ The project's own checks and other open items:
   stopped on the scan-enable pin of `u_broadcast.bc_data[330]` and the
   second ended with 0). The cause in the router was not found
   (`runs/2026-12-25-eco-session.rst`, section 2.2).
-* The flow's final and routed ECO sessions read the SDC before the
-  extracted parasitics, so they choose the register that sets the port
-  budgets' clock reference before the wires count. Their figures for port
-  paths differ from sign-off's: +2.6 against +36.3 ps of setup at SS on
-  the top of `runs/2026-12-25-trunk.rst`, section 3.
 * Until commit 70b259c the pins of a bus were placed in the order of
   their handles in memory, which changed with the build folder; that is
   the likely cause of the different placement figures of one stopped
