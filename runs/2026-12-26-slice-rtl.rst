@@ -175,6 +175,15 @@ stopped once their failing item was known.
 
 * ``make scan-shift SCAN_LEVELS=xtile``: PASS, 1 chain, 8,180 bits, on
   the tile's final netlist.
+* ``make ci`` in a clean clone of commit dbec27c with an empty HOME: 12
+  passed, 0 failed, in 45 minutes beside the accumulator's routing. Its
+  bench item read the twelve runs at 64 s in all (``changes`` 23 s), over
+  the 40 s that sign-off advises. At the top the mutation item caught 30 of
+  30 and 18 of 20 control mutants, with the two survivors of record.
+* The twelve bench runs, built with Verilator from the RTL of this record,
+  each print BENCH PASS; ``changes`` built from the RTL of commit 240efca
+  prints BENCH FAIL, its first error "rate_after_flush of 2.297 cycles per
+  vector is above 2.078".
 
 5 Not run
 =========

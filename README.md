@@ -106,7 +106,9 @@ The test command is:
 
     make ci
 
-It runs, in about 12 minutes on 15 cores: `signoff run --only
+It runs, in about 12 minutes on 15 cores before the `changes` bench run
+was added (45 minutes at commit dbec27c, beside the accumulator's routing
+at 14 threads): `signoff run --only
 lock,design,bench` at every level (with mutants at the top), the reference model's self-checks, the
 four-state reset check, synthesis of every level and the accumulator's flow
 through placement, `signoff run --early` at every level and the floorplan
@@ -162,6 +164,10 @@ The project's own checks and other open items:
   (`rtl/xtile_slots.sv` line 174), and the flush walk's `load_walk` and
   `walk_period_state` (`rtl/xtile_slots.sv` lines 307 and 300). No test
   was added for them.
+* The bench's twelve runs take 64 s in all (sign-off's bench item, in
+  `make ci` at commit dbec27c on a loaded machine), over the 40 s that
+  sign-off advises, which slows its gate-level and mutation items. The
+  `changes` run takes 23 s of it.
 * A table write now reads the word that it replaces before writing it,
   so it takes two accesses of the table SRAM. The bound of 70 cycles to
   `cfg_ack` (microarchitecture, section 3.7) was not measured again.
