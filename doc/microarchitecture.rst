@@ -184,8 +184,10 @@ the frame is incomplete, and the bin's first channel has not been
 processed. A reached bin has PERIOD = (base period count) - phase. An
 unreached bin of an opened slot has PERIOD = (base period count) - L - 1,
 and one of a slot in its first period is skipped. The walk then clears
-every slot's state and the base-period count. ``idle`` falls within 2
-cycles of ``cfg_flush``.
+every slot's state and the base-period count. The walk reads a slot's
+state again in the cycle after its table read, so that a table write that
+restarts the slot while the walk reads its word leaves the slot out.
+``idle`` falls within 2 cycles of ``cfg_flush``.
 
 3.5 Result buffer and update port
 ---------------------------------

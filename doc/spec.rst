@@ -319,8 +319,9 @@ Run                 Purpose
 ``sof_error``       misplaced ``in_sof``
 ``changes``         a table run after another table and a flush, BASE or
                     MERGE changed between frames, CADENCE changed between
-                    frames, and the output queue filled one record at a time
-                    with ``vis_ready`` low
+                    frames, a slot moved while the flush walk reaches it,
+                    and the output queue filled one record at a time with
+                    ``vis_ready`` low
 ==================  ========================================================
 
 The project's own checks cover what sign-off does not measure. They are

@@ -270,9 +270,12 @@ module xtile_slots
         WALK_READ: begin
           walk_state <= WALK_LOAD;
         end
+        // A table write can restart the slot in the cycle of its check. The
+        // period state taken after it is then none, and the word read is
+        // already the new one, so the slot is skipped.
         WALK_LOAD: begin
           bin_offset <= '0;
-          if (table_enable) begin
+          if (table_enable && (walk_period_state != PERIOD_NONE)) begin
             walk_state <= WALK_BINS;
           end else begin
             walk_state <= WALK_SLOT;

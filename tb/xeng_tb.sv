@@ -138,6 +138,7 @@ module xeng_tb;
   real         measured_rate = 0.0;
   int unsigned vectors_taken = 0;
   int unsigned records_seen  = 0;
+  int unsigned bin_records [BINS];
   int unsigned stalls_low    = 0;
   int unsigned stalls_high   = 0;
   int          enable_windows = 0;
@@ -179,6 +180,7 @@ module xeng_tb;
   // Reference model
   // ==========================================================================
   logic [31:0]  table_shadow [TILES][TABLE_WORDS];
+  bit           tables_written = 0;
   int           pair_i   [BASELINES];
   int           pair_j   [BASELINES];
   int           block_re [BASELINES];
@@ -335,7 +337,8 @@ module xeng_tb;
 
   function automatic void model_reset();
     for (int bin = 0; bin < BINS; bin++) begin
-      bin_valid[bin] = 1'b0;
+      bin_valid[bin]   = 1'b0;
+      bin_records[bin] = 0;
       expected[bin].delete();
       expected_tile[bin].delete();
       expected_issue[bin].delete();
@@ -370,6 +373,7 @@ module xeng_tb;
     int bank;
     bin = int'(record[74:64]);
     records_seen++;
+    bin_records[bin]++;
     if (!record[83])
       open_record_cycle = cycle;
     if (expected[bin].size() == 0) begin
@@ -670,10 +674,9 @@ module xeng_tb;
     flush_request_cycle = request_cycle;
   endtask
 
-  task automatic wait_idle(input string what);
+  task automatic wait_status_idle(input string what);
     logic [31:0] status;
     int          polls;
-    int          listed;
     polls = 0;
     do begin
       reg_read(ADDR_STATUS, status);
@@ -685,6 +688,10 @@ module xeng_tb;
     end while (!status[STATUS_IDLE] || status[STATUS_FLUSH_BUSY]);
     repeat (64)
       @(posedge clk);
+  endtask
+
+  function automatic void check_expected(string what);
+    int listed;
     if (expected_count != 0) begin
       fail($sformatf("%s: %0d expected records not seen", what, expected_count));
       listed = 0;
@@ -694,6 +701,11 @@ module xeng_tb;
           listed++;
         end
     end
+  endfunction
+
+  task automatic wait_idle(input string what);
+    wait_status_idle(what);
+    check_expected(what);
     $display("[%0.3f ns] %s: idle, %0d records so far", $realtime, what, records_seen);
   endtask
 
@@ -808,7 +820,20 @@ module xeng_tb;
     for (int tile = 0; tile < TILES; tile++)
       for (int slot = 0; slot < TABLE_WORDS; slot++)
         table_write(tile, slot, words[tile][slot]);
+    tables_written = 1'b1;
     error_expect("after table load");
+  endtask
+
+  // Only the words that differ, once every word has been written
+  task automatic change_tables(input logic [31:0] words [TILES][TABLE_WORDS]);
+    if (!tables_written) begin
+      write_tables(words);
+      return;
+    end
+    for (int tile = 0; tile < TILES; tile++)
+      for (int slot = 0; slot < TABLE_WORDS; slot++)
+        if (table_shadow[tile][slot] !== words[tile][slot])
+          table_write(tile, slot, words[tile][slot]);
   endtask
 
   task automatic load_plan(table_plan plan);
@@ -2115,7 +2140,152 @@ module xeng_tb;
     run_to(drive_pos + 2 * SAMPLES);
   endtask
 
-  // The four runs above in one, each after a flush and a core reset, so
+  // A table write that moves a slot while a flush is busy must give the walk
+  // the old word or the new one, so the slot returns its old period or
+  // nothing, and never bins of its new pool. Tile 0 slots 4 to 9 hold back
+  // the walk. One of slots 10 to 33 takes two blocks into its pool at bin
+  // 512 and moves to bin 1536 a fixed number of rclk cycles after
+  // CTRL.FLUSH. A slot out of use takes one cycle of the walk, so the next
+  // slot is checked one cycle later against the same restart, and a sweep
+  // over the slots crosses the cycle in which the two meet. The delay is
+  // searched first, so that the sweep crosses near slot 17. The restart can
+  // move by a cycle between trials, so the slots around the crossing are
+  // tried twice more.
+  localparam int RESTART_FIRST  = 10;
+  localparam int RESTART_SEARCH = 17;
+  localparam int RESTART_OLD    = 512;
+  localparam int RESTART_NEW    = 1536;
+  localparam int RESTART_DELAYS = 64;
+
+  // Outcome 1 for the old period returned, 0 for nothing, -1 for a fault
+  task automatic restart_trial(input int target, input int delay, output int outcome);
+    logic [31:0] words [TILES][TABLE_WORDS];
+    int          start;
+    int          expected_old;
+    int          seen_old;
+    int          seen_new;
+    int          left;
+    string       what;
+    what = $sformatf("slot %0d moved %0d rclk cycles after CTRL.FLUSH", target, delay);
+
+    // hold-back pools and the target slot
+    for (int tile = 0; tile < TILES; tile++)
+      for (int slot = 0; slot < TABLE_WORDS; slot++)
+        words[tile][slot] = '0;
+    for (int slot = 4; slot < RESTART_FIRST; slot++)
+      words[0][slot] = table_word(32 * (slot - 4), 0, 1, 1'b1);
+    for (int slot = RESTART_FIRST; slot < SLOTS; slot++)
+      words[0][slot] = table_word(RESTART_OLD, 0, 1, slot == target);
+    change_tables(words);
+
+    // two blocks from a frame start
+    start = next_frame_start();
+    stream_from(start);
+    set_enable(1'b1);
+    run_to(start + 2 * SAMPLES);
+    set_enable(1'b0);
+
+    // flush, then move the target slot
+    start_flush();
+    expected_old = 0;
+    for (int bin = RESTART_OLD; bin < RESTART_OLD + CHANNELS; bin++)
+      expected_old += expected[bin].size();
+    repeat (delay)
+      @(posedge rclk);
+    table_write(0, target, table_word(RESTART_NEW, 0, 1, 1'b1));
+    wait_status_idle(what);
+
+    // old period or nothing
+    seen_old = 0;
+    seen_new = 0;
+    left     = 0;
+    for (int offset = 0; offset < CHANNELS; offset++) begin
+      seen_old += bin_records[RESTART_OLD + offset];
+      seen_new += bin_records[RESTART_NEW + offset];
+      left     += expected[RESTART_OLD + offset].size();
+    end
+    outcome = -1;
+    if (expected_old == 0)
+      fail($sformatf("%s: bench: no record of the old period expected", what));
+    else if (seen_new != 0)
+      fail($sformatf("%s: %0d records from bins of the new pool", what, seen_new));
+    else if (seen_old == expected_old && left == 0)
+      outcome = 1;
+    else if (seen_old == 0)
+      outcome = 0;
+    else
+      fail($sformatf("%s: %0d of the %0d records of the old period", what, seen_old, expected_old));
+    $display("%s: %s", what,
+             outcome == 1 ? $sformatf("old period returned, %0d records", seen_old)
+                          : outcome == 0 ? "nothing returned" : "fault");
+
+    // records of the old period not returned
+    for (int bin = RESTART_OLD; bin < RESTART_OLD + CHANNELS; bin++) begin
+      expected_count -= expected[bin].size();
+      expected[bin].delete();
+      expected_tile[bin].delete();
+      expected_issue[bin].delete();
+    end
+    check_expected(what);
+    core_reset_pulse(5);
+  endtask
+
+  task automatic test_walk_restart();
+    int outcome;
+    int outcomes [SLOTS];
+    int low;
+    int high;
+    int delay;
+    int crossing;
+    int old_trials;
+    int none_trials;
+    drive_valid_pct = 100;
+    ready_pct       = 100;
+    ready_hold      = 1'b0;
+
+    // first delay at which slot 17 is checked before the restart
+    low  = 0;
+    high = RESTART_DELAYS;
+    while (low < high) begin
+      delay = (low + high) / 2;
+      restart_trial(RESTART_SEARCH, delay, outcome);
+      if (outcome != 0)
+        high = delay;
+      else
+        low = delay + 1;
+    end
+    delay = low < RESTART_DELAYS ? low : RESTART_DELAYS - 1;
+
+    // sweep over the slots
+    old_trials  = 0;
+    none_trials = 0;
+    crossing    = -1;
+    for (int target = RESTART_FIRST; target < SLOTS; target++) begin
+      restart_trial(target, delay, outcomes[target]);
+      old_trials  += int'(outcomes[target] == 1);
+      none_trials += int'(outcomes[target] == 0);
+      if (crossing < 0 && outcomes[target] != 1 && old_trials > 0)
+        crossing = target;
+    end
+
+    // slots around the crossing again
+    if (crossing >= 0)
+      repeat (2)
+        for (int target = crossing - 1; target <= crossing + 1 && target < SLOTS; target++) begin
+          restart_trial(target, delay, outcome);
+          old_trials  += int'(outcome == 1);
+          none_trials += int'(outcome == 0);
+        end
+
+    $display("walk restart at %0d rclk cycles: %0d trials returned the old period and %0d nothing, crossing at slot %0d",
+             delay, old_trials, none_trials, crossing);
+    if (crossing < 0 || old_trials == 0 || none_trials == 0)
+      fail($sformatf("walk restart: the sweep at %0d rclk cycles did not cross from the old period to nothing",
+                     delay));
+    error_expect("ERROR after walk restarts");
+  endtask
+
+  // The five runs above in one, each after a flush and a core reset, so
   // that the bench keeps to its number of runs
   task automatic test_changes();
     test_rate_history();
@@ -2124,6 +2294,8 @@ module xeng_tb;
     end_part("pools changed");
     test_cadence_change();
     end_part("CADENCE changed");
+    test_walk_restart();
+    end_part("walk restarts");
     test_queue_full();
     finish_run();
   endtask
@@ -2231,6 +2403,7 @@ module xeng_tb;
       "pool_change":    limit_ns = 150000;
       "cadence_change": limit_ns = 250000;
       "queue_full":     limit_ns = 100000;
+      "walk_restart":   limit_ns = 150000;
       "changes":        limit_ns = 650000;
       "rate_probe":     limit_ns = 400000;
       default: begin
@@ -2279,6 +2452,7 @@ module xeng_tb;
       "pool_change":    begin test_pool_change(); finish_run(); end
       "cadence_change": begin test_cadence_change(); finish_run(); end
       "queue_full":     begin test_queue_full(); finish_run(); end
+      "walk_restart":   begin test_walk_restart(); finish_run(); end
       "changes":        test_changes();
       "rate_probe":     test_rate_probe();
       default:          ;
