@@ -5,11 +5,11 @@
 # Read by that stage alone. The final stage reads the routed ECO's database
 # where a level has this file.
 
-# The tile's repair before routing left one net of 122 loads (net1708, a
-# BUFx10 in the lane logic) whose far pins read 322 ps of slew at FF at
-# sign-off, over the Liberty's 320 ps. The slew is the wire's: the flow's
-# extraction read 322, 324 and 328 ps with the driver in SLVT, LVT and RVT.
-# Loads over the slew target get a buffer of the slew cell, as at the top.
+# The tile's lane logic has nets of over 100 loads whose far pins can come
+# close to the Liberty's 320 ps of slew at FF after routing. The slew is the
+# wire's, so a threshold swap of the driver does not mend it. Loads over the
+# slew target get a buffer of the slew cell, as at the top; where no pin is
+# over the target the stage adds none.
 set eco_slew_target       300.0
 set eco_slew_cell         BUFx4f_ASAP7_75t_L
 
