@@ -65,7 +65,8 @@
       "+test=registers",
       "+test=cadence",
       "+test=pause +seed=4",
-      "+test=sof_error"
+      "+test=sof_error",
+      "+test=changes"
     ],
     "timescale": "1ns/1ps"
   },

@@ -2149,8 +2149,8 @@ module xeng_tb;
   // slot is checked one cycle later against the same restart, and a sweep
   // over the slots crosses the cycle in which the two meet. The delay is
   // searched first, so that the sweep crosses near slot 17. The restart can
-  // move by a cycle between trials, so the slots around the crossing are
-  // tried twice more.
+  // move by up to two cycles between trials, so the slots around the
+  // crossing are tried four more times.
   localparam int RESTART_FIRST  = 10;
   localparam int RESTART_SEARCH = 17;
   localparam int RESTART_OLD    = 512;
@@ -2270,7 +2270,7 @@ module xeng_tb;
 
     // slots around the crossing again
     if (crossing >= 0)
-      repeat (2)
+      repeat (4)
         for (int target = crossing - 1; target <= crossing + 1 && target < SLOTS; target++) begin
           restart_trial(target, delay, outcome);
           old_trials  += int'(outcome == 1);
