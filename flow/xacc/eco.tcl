@@ -487,10 +487,17 @@ proc leaf_hold_swaps {} {
   global hold_inputs hold_target setup_target leaf_hold_target stage_figures
   set leaf_swaps 0
   set leaves_tried {}
+  # Endpoints are listed by name before the first swap, because a swap
+  # leaves the path ends of the search before it pointing at freed edges:
+  # a run that read each path end after the previous swap stopped on an
+  # assertion in the timing graph right after its first swap.
+  set endpoint_names {}
   foreach end [find_timing_paths -from $hold_inputs -path_delay min -sort_by_slack \
       -group_path_count 100 -endpoint_path_count 1 -slack_max $leaf_hold_target] {
-    set end_pin [[$end path] pin]
-    set endpoint_name [get_full_name $end_pin]
+    lappend endpoint_names [get_full_name [[$end path] pin]]
+  }
+  foreach endpoint_name $endpoint_names {
+    set end_pin [get_pins $endpoint_name]
     set register [sta::sta_to_db_inst [$end_pin instance]]
     if {![[$register getMaster] isSequential]} continue
     set clock_term [$register findITerm CLK]
