@@ -189,4 +189,11 @@ Date        Level  Stage reached    RTL           WNS (ps)  TNS      Hold   Over
                    slew buffer,
                    SIGNOFF
                    PASS)
+2026-12-26  xtile  routed, GDS      flush walk    +17.0     0        +2.2   0      0      3,766      2026-12-26-slice-signoff
+                   (SIGNOFF
+                   PASS)
+2026-12-26  xacc   global route     same          -27.4     -92.7    +6.8   0      --     9,987      2026-12-26-slice-signoff
+2026-12-26  xacc   ECO stage        same          +8.8      0        -4.3   0      0      9,987      2026-12-26-slice-signoff
+                   (assertion
+                   mended)
 ==========  =====  ===============  ============  ========  =======  =====  =====  =====  =========  ======================

@@ -36,15 +36,15 @@ xtile,bench_cycles_per_vector,2
 xtile,bench_rollover_cycles_per_vector,2
 xtile,bench_steady_end_ns,19941.2
 xtile,bench_steady_start_ns,14159.7
-xtile,cell_area_um2,3790.3
+xtile,cell_area_um2,3765.88
 xtile,core_area_um2,6844.44
 xtile,die_area_um2,7258.68
 xtile,excepted_endpoints,0
 xtile,exceptions,2
-xtile,hold_slack_ns,0.005188
+xtile,hold_slack_ns,0.002197
 xtile,period_ns,0.941
-xtile,power_mw,26.2321
-xtile,setup_slack_ns,0.016436
-xtile,synth_cells,22604
+xtile,power_mw,26.2439
+xtile,setup_slack_ns,0.018496
+xtile,synth_cells,22665
 xtile,timed_endpoints,17028
-xtile,wire_length_um,149715
+xtile,wire_length_um,148343

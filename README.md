@@ -9,16 +9,23 @@ level broadcasts the input, queues the finished visibilities and holds the
 register port. It has 22 SRAMs.
 
 **The RTL of this commit is signed off at the tile only (SIGNOFF PASS
-xtile).** It carries four mends: the accumulator's bank arbiters start
-again from port 0 whenever the accumulator holds no update, a slot whose
-EN, BASE or MERGE changes starts afresh, PERIOD is the start of the
-period that closed after a CADENCE change, and the output queue fills to
-128 records (`runs/2026-12-26-slice-rtl.rst`). Every level was built
-again from an empty build folder on it:
+xtile).** It carries four mends: the accumulator's bank arbiters start again
+from port 0 whenever the accumulator holds no update, a slot whose EN, BASE
+or MERGE changes starts afresh, PERIOD is the start of the period that
+closed after a CADENCE change, and the output queue fills to 128 records
+(`runs/2026-12-26-slice-rtl.rst`). The flush walk also skips a slot that a
+table write restarts in the cycle of its check
+(`runs/2026-12-26-slice-signoff.rst`). Every level was built again from an
+empty build folder on this RTL:
 
-* tile: SIGNOFF PASS, 28 items: +16.4 ps setup at SS, +5.2 ps hold at
-  FF, port skew 24.6 ps at SS, static drop 0.40%;
-* accumulator: laid out up to detailed routing, not yet signed off;
+* tile: SIGNOFF PASS, 28 items: +18.5 ps setup at SS, +2.2 ps hold at
+  FF, port skew 15.5 ps at TT, static drop 0.42%;
+* accumulator: laid out through its ECO stage, whose final session read
+  +8.8 ps setup at SS and -4.3 ps hold at FF on input paths into the port
+  queues. Its new routed ECO stage, which adds delay cells for them
+  (`flow/xacc/eco_route.tcl`), had not finished routing at the time of
+  this commit: two of its routing sessions stopped with DRT-1231. Not
+  signed off;
 * top: synthesized only, not yet laid out or signed off; `make
   xeng-views` (the slice's own LEF and Liberty, with both clocks) has
   not yet run on it.
@@ -27,11 +34,11 @@ The last sign-off of the accumulator and the top is that of the RTL
 before the mends (commit 240efca, `runs/2026-12-25-free-branch.rst` and
 `runs/2026-12-25-trunk.rst`): accumulator +18.8 ps setup at SS, +2.0 ps
 hold at FF, port skew 45.0 ps at FF against 47.05 ps; top, 29 items with
-`levels`, +36.3 ps setup at SS, +3.0 ps hold at FF. The figures of the
-targets table below are of that build unless they name the run of this
-commit. The project's own checks missed some targets of the requirements
-there: clock insertion delay and skew, the partitions' utilization and
-the input rate on some full tables. See *Open items*.
+`levels`, +36.3 ps setup at SS, +3.0 ps hold at FF. The figures of the targets table below
+are of that build unless they name the run of this commit. The project's
+own checks missed some targets of the requirements there: clock insertion
+delay and skew, the partitions' utilization and the input rate on some
+full tables. See *Open items*.
 
 ![The slice after routing](doc/images/xeng_route.png)
 
@@ -44,7 +51,7 @@ the final database (`make doc/images/xeng_route.png`).*
 ![Cross-multiply tile after routing](doc/images/xtile_route.png)
 
 *The cross-multiply tile after its routed ECO stage in the build of
-`runs/2026-12-26-slice-rtl.rst`, with the two block-buffer register files
+`runs/2026-12-26-slice-signoff.rst`, with the two block-buffer register files
 and the table at the top edge. Made the same way (`make
 doc/images/xtile_route.png`).*
 
@@ -64,16 +71,16 @@ views and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS with OCV | 941 ps | sign-off of this commit's RTL: xtile +16.4 ps setup, +5.2 ps hold at FF (`runs/2026-12-26-slice-rtl.rst`). Before the mends: xtile +12.5 ps setup, +3.9 ps hold; xacc +18.8 ps setup, +2.0 ps hold at FF; top +36.3 ps setup, +3.0 ps hold at FF (+2.1 ps at TT). `make flat-timing` passes: setup +28.1 ps at SS, hold +2.0 ps at FF (across the partitions +62.3 ps setup at SS, +2.8 ps hold at FF) | `runs/2026-12-24-bit-order.rst`, `runs/2026-12-25-free-branch.rst`, `runs/2026-12-25-trunk.rst` |
+| Core clock at SS with OCV | 941 ps | sign-off of this commit's RTL: xtile +18.5 ps setup, +2.2 ps hold at FF (`runs/2026-12-26-slice-signoff.rst`). Before the mends: xacc +18.8 ps setup, +2.0 ps hold at FF; top +36.3 ps setup, +3.0 ps hold at FF (+2.1 ps at TT). Before the mends `make flat-timing` passed: setup +28.1 ps at SS, hold +2.0 ps at FF (across the partitions +62.3 ps setup at SS, +2.8 ps hold at FF) | `runs/2026-12-26-slice-signoff.rst`, `runs/2026-12-25-free-branch.rst`, `runs/2026-12-25-trunk.rst` |
 | Throughput | 2.000 cycles per vector | 2.000 (workload), 2.000 (rollover); 2.000 on a bank-rule table after another table and a flush, as after a core reset (the `changes` run); `make rate-probe` 2.016, 2.001 and 2.078 | testbench, `make ci`, `runs/2026-12-26-slice-rtl.rst` |
 | Update latency | 6 cycles | 6 cycles on every bank, on the RTL and on the accumulator's final netlist | `make update-latency`, `runs/2026-12-25-free-branch.rst` |
 | Insertion delay, skew | 595 ps, 100 ps | `make clock-insertion`, clk at SS: 594.7 to 757.2 ps, skew 162.5 ps (FF: 376.0 to 484.0 ps, 108.1 ps); rclk passes (172.4 ps, 19.3 ps); neither clk target is met | `runs/2026-12-25-trunk.rst`, section 4 |
-| Port-register spread | 5% of the period (47 ps) | sign-off, worst corner: xtile 24.6 ps at SS (this commit); before the mends xtile 30.9 ps at SS; xacc 45.0 ps at FF (29.4 ps at SS); top 34.3 ps at SS | `runs/2026-12-24-bit-order.rst`, `runs/2026-12-25-free-branch.rst`, `runs/2026-12-25-trunk.rst` |
+| Port-register spread | 5% of the period (47 ps) | sign-off, worst corner: xtile 15.5 ps at TT (this commit); before the mends xacc 45.0 ps at FF (29.4 ps at SS), top 34.3 ps at SS | `runs/2026-12-26-slice-signoff.rst`, `runs/2026-12-25-free-branch.rst`, `runs/2026-12-25-trunk.rst` |
 | Utilization | tiles 54%, accumulator 46% | `make design-targets`: xtile 63.7%, xacc 57.3% (both over; the proposed outline for RTL freeze, specification section 4.1, meets both); top 80.2% with no target | `runs/2026-12-25-trunk.rst`, section 4 |
 | SLVT share | at most 28% | `make design-targets`: xtile 6.2%, xacc 7.7%, top 4.0%, slice 6.4% | `runs/2026-12-25-trunk.rst`, section 4 |
-| Static IR drop | 3% (2% top, 1% partitions) | sign-off over each level's supply pins: xtile 0.40% with 26.2 mW (this commit and before the mends), xacc 0.16% with 55.4 mW, top 1.13% with 182.7 mW | `runs/2026-12-24-bit-order.rst`, `runs/2026-12-25-free-branch.rst`, `runs/2026-12-25-trunk.rst` |
-| Cells | about 110,000 | this commit: synthesis xtile 22,604, routed xtile 26,741 (`runs/2026-12-26-slice-rtl.rst`). Before the mends: synthesis xtile 22,300 (x4), xacc 37,915, about 140,000 with the top; routed without fill xtile 26,058, xacc 60,162, top 22,236 (186,630 in all) | `runs/2026-12-24-bit-order.rst`, `runs/2026-12-25-free-branch.rst`, `runs/2026-12-25-trunk.rst` |
-| Scan shift | every chain shifts | xtile (4,090 flops, this commit), xacc (2 chains, 30,934 bits) and the top (8 chains, 73,564 bits, partitions included) pass on their final netlists | `scripts/scan_shift.sh`, `runs/2026-12-25-free-branch.rst`, `runs/2026-12-25-trunk.rst` (top) |
+| Static IR drop | 3% (2% top, 1% partitions) | sign-off over each level's supply pins: xtile 0.42% with 26.2 mW (this commit); before the mends xacc 0.16% with 55.4 mW, top 1.13% with 182.7 mW | `runs/2026-12-26-slice-signoff.rst`, `runs/2026-12-25-free-branch.rst`, `runs/2026-12-25-trunk.rst` |
+| Cells | about 110,000 | this commit: synthesis xtile 22,665, routed xtile 26,303 (without fill), xacc 59,653 after its ECO stage (`runs/2026-12-26-slice-signoff.rst`). Before the mends: synthesis xtile 22,300 (x4), xacc 37,915, about 140,000 with the top; routed without fill xtile 26,058, xacc 60,162, top 22,236 (186,630 in all) | `runs/2026-12-26-slice-signoff.rst`, `runs/2026-12-25-free-branch.rst`, `runs/2026-12-25-trunk.rst` |
+| Scan shift | every chain shifts | xtile (4,090 flops, this commit); before the mends xacc (2 chains, 30,934 bits) and the top (8 chains, 73,564 bits, partitions included) pass on their final netlists | `scripts/scan_shift.sh`, `runs/2026-12-26-slice-signoff.rst`, `runs/2026-12-25-free-branch.rst`, `runs/2026-12-25-trunk.rst` (top) |
 
 ## Layout of the repository
 
@@ -106,9 +113,8 @@ The test command is:
 
     make ci
 
-It runs, in about 12 minutes on 15 cores before the `changes` bench run
-was added (45 minutes at commit dbec27c, beside the accumulator's routing
-at 14 threads): `signoff run --only
+It runs, in 18 minutes at commit 22fa710 beside the accumulator's routed
+ECO stage at 8 threads: `signoff run --only
 lock,design,bench` at every level (with mutants at the top), the reference model's self-checks, the
 four-state reset check, synthesis of every level and the accumulator's flow
 through placement, `signoff run --early` at every level and the floorplan
@@ -142,35 +148,42 @@ SLVT flavour, and the launching registers of the hold misses left the RVT
 flavour; each is a swap of threshold flavour on the routed database, with
 no new placement or routing (`runs/2026-12-25-free-branch.rst`, section
 2). The accumulator's port skew at FF (45.0 ps against 47.05 ps) and its
-hold at FF (+2.0 ps) pass with little margin. The routed ECO stage that
-moves late port registers to other leaves, or takes tree buffers out,
-does not finish routing on the accumulator and is not used there (run
-records `runs/2026-12-25-eco-session.rst` and
+hold at FF (+2.0 ps) passed with little margin. The routed ECO stage's
+step that moves late port registers to other leaves, or takes tree
+buffers out, does not finish routing on the accumulator and is not used
+there (run records `runs/2026-12-25-eco-session.rst` and
 `runs/2026-12-25-views-derate.rst`, section 3.3).
 
 The project's own checks and other open items:
 
-* The accumulator and the top have not been laid out from the RTL of this
-  commit, and have not been signed off on it; the accumulator reached
-  detailed routing (`runs/2026-12-26-slice-rtl.rst`, section 2.5). The
+* The accumulator and the top have not been signed off on the RTL of
+  this commit. The accumulator was laid out through its ECO stage, with
+  hold at FF at -4.3 ps in the final stage's session; its routed ECO stage
+  with delay cells had not ended (`runs/2026-12-26-slice-signoff.rst`,
+  section 2.4). The top is synthesized only. The
   project's own checks other than the tile's scan shift (flat timing,
   clock insertion, design targets, update latency) have not run on it.
   The slice's views (`make xeng-views`) have run on a two-clock test block
   and on the tile, not on the slice.
 * On the tile of this commit, sign-off's mutation item passes (28 of 30
-  caught, control logic 16 of 20, one proved equivalent) and names four
-  surviving control mutants: the receive buffer's `half_full` reset
-  (`rtl/xtile_receive.sv` line 180), the reset loop of the slots' phases
-  (`rtl/xtile_slots.sv` line 174), and the flush walk's `load_walk` and
-  `walk_period_state` (`rtl/xtile_slots.sv` lines 307 and 300). No test
-  was added for them.
-* The bench's twelve runs take 64 s in all (sign-off's bench item, in
-  `make ci` at commit dbec27c on a loaded machine), over the 40 s that
-  sign-off advises, which slows its gate-level and mutation items. The
-  `changes` run takes 23 s of it.
-* A table write now reads the word that it replaces before writing it,
-  so it takes two accesses of the table SRAM. The bound of 70 cycles to
-  `cfg_ack` (microarchitecture, section 3.7) was not measured again.
+  caught, control logic 17 of 20, one proved equivalent). Its survivors
+  are the upper block buffer's read enable stuck at 1
+  (`rtl/xeng_ram_1r1w_64x64.sv` line 15), one bit of the result buffer's
+  prepare pick (`rtl/xtile_results.sv` line 132), the receive buffer's
+  `half_full` reset (`rtl/xtile_receive.sv` line 180), the reset loop of
+  the slots' phases (`rtl/xtile_slots.sv` line 174) and the flush walk's
+  `load_walk` stuck at 1 (line 310). The testbench notes, section 5, give
+  each as a change that no port test can see, with the reason. No test was
+  added for them.
+* The bench's twelve runs took 50 s in all at the tile's sign-off of this
+  commit, over the 40 s that sign-off advises, which slows its gate-level
+  and mutation items. In a Verilator run of the twelve on this RTL, two
+  at a time, `changes` took 12 s of 31 s.
+* A table write reads the word that it replaces before writing it, so it
+  takes two accesses of the table SRAM. The bound of 70 cycles to
+  `cfg_ack` (microarchitecture, section 3.7) is not checked by the bench.
+  A monitor in a copy of the bench, not kept, read at most 16 cycles over
+  the twelve runs.
 * Insertion delay (595 ps) and skew (100 ps) are not met: clk reaches
   its sinks at 594.7 to 757.2 ps at SS (skew 162.5 ps) on the top of
   `runs/2026-12-25-trunk.rst` (`make clock-insertion`). The tile's tree
@@ -212,7 +225,10 @@ The project's own checks and other open items:
   `runs/2026-12-25-free-branch.rst`, the first session did, with no
   DRT-1231; in the top of `runs/2026-12-25-trunk.rst`, the first session
   stopped on the scan-enable pin of `u_broadcast.bc_data[330]` and the
-  second ended with 0). The cause in the router was not found
+  second ended with 0). On the accumulator of this commit the first two
+  routing sessions stopped so, at 70% and 90% of their first pass, on the
+  scan-enable pins of `g_port[3].u_queue.candidate[471]` and of a bank 4
+  record register. The cause in the router was not found
   (`runs/2026-12-25-eco-session.rst`, section 2.2).
 * Until commit 70b259c the pins of a bus were placed in the order of
   their handles in memory, which changed with the build folder; that is
