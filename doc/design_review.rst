@@ -170,9 +170,9 @@ tool is named.
    * - 18
      - Found by the rate model: with each bank taking only the head of each
        port queue, a busy bank at one head blocks the updates behind it for
-       other banks, and four tiles in step lose up to a fifth of the rate
-       (2.148 cycles per vector on a realistic legal table, 3.84 on a
-       slot-major one).
+       other banks, and four tiles in step lose about a ninth of the rate
+       (2.250 cycles per vector on a realistic legal table, 2.251 on a
+       slot-major one, in the model's check).
      - high
      - Update queues of 8 entries that offer the oldest entry for each bank,
        not only the head.

@@ -247,21 +247,24 @@ follows the credit rule (2.1) with four entries of margin. The queue is not
 first-in first-out. Each cycle a port offers its oldest entry whose bank can
 grant this cycle, where only the oldest entry for each bank in the port may
 be offered, so the order of updates to one bank from one port is kept. Each
-bank has a round-robin arbiter over the ports that offer it an entry, and a
-port receives at most one grant a cycle. Each arbiter starts again from port
-0 whenever the accumulator holds no update, so the order of a table's grants
-does not depend on the traffic before it. A bank refuses a grant one or
-three cycles after its previous grant, so it can grant at gaps of 2 or of 4
-and more, and an idle bank grants at once. A FIRST update with RET can be
-offered only when a slot of its bank's record buffer is free, and the slot
-is reserved at the grant. While no slot is free the bank still grants
+bank grants the lowest-numbered of the ports that offer it an entry, and a
+port receives at most one grant a cycle. The choice between ports keeps no
+state from one grant to the next, so the order of a table's grants depends
+only on the entries offered in each cycle and not on the traffic before it.
+A port that loses waits only while a lower-numbered port offers the same
+bank. The tiles take the input in step, so a tile whose updates wait stops
+the input, and the other ports then run out of entries. A bank refuses a
+grant one or three cycles after its previous grant, so it can grant at gaps
+of 2 or of 4 and more, and an idle bank grants at once. A FIRST update
+with RET can be offered only when a slot of its bank's record buffer is
+free, and the slot is reserved at the grant. While no slot is free the bank still grants
 updates without RET from other ports. ``stall`` is high in a cycle in which
 some port queue holds an entry and receives no grant.
 
 Taking the head of each queue only, as a first-in first-out queue would,
 lets a busy bank at one head block the other banks' updates behind it. The
-four tiles run in step, so this loses up to a fifth of the rate with legal
-tables.
+four tiles run in step, so in the reference model's rate model this loses
+about a ninth of the rate on legal tables (2.250 cycles per vector).
 
 4.3 Bank pipeline
 -----------------

@@ -320,8 +320,9 @@ Run                 Purpose
 ``changes``         a table run after another table and a flush, BASE or
                     MERGE changed between frames, CADENCE changed between
                     frames, a slot moved while the flush walk reaches it,
-                    and the output queue filled one record at a time with
-                    ``vis_ready`` low
+                    the output queue filled one record at a time with
+                    ``vis_ready`` low, and a table run through stretches
+                    of ``vis_ready`` low
 ==================  ========================================================
 
 The project's own checks cover what sign-off does not measure. They are
@@ -369,17 +370,17 @@ low until the reset ends. Two more flip PERIOD bits 9 and 14, which a
 record reaches only after 1.05 M and 33.5 M cycles, beyond the bench's
 runs. The testbench notes give the reasoning for each.
 
-The rated input is not held on every table that keeps the bank rule. A
-probe outside the bench filled every slot (merge 4, cadence 1) and gave the
+The rated input is not held exactly on every table that keeps the bank
+rule. A probe outside the bench fills every slot (cadence 1) and gives the
 banks 20 baselines each in slot-major order, starting a given number of
-places into bank 0. Over frames 1 to 4 the RTL took 2.016, 2.001 and 2.078
-cycles per vector at offsets 4, 6 and 16, where the reference model's rate
-model gives 2.000. On the netlist of the tile's mutant check, with no
-mutant active, 19 of 180 such tables missed 2.000.
-These tables are the testbench's ``rate_probe`` run, which is not one of
-sign-off's runs, because those must pass with no mutant on. ``make
-rate-probe`` runs it at offsets 4, 6 and 16 outside CI, and it fails on all
-three (2.016, 2.001 and 2.078). The shortfall is open.
+places into bank 0. On the RTL, over frames 1 to 4, merges 2, 3 and 4 at
+offsets 0 to 19 (60 tables; merge 1 finds no placement) took 2.000 cycles
+per vector on 27 tables, 2.001 on 24 and 2.002 on 9, where the reference
+model's rate model gives 2.000. These tables are the testbench's
+``rate_probe`` run, which is not one of sign-off's runs, because those must
+pass with no mutant on. ``make rate-probe`` runs it at merge 4 and offsets
+4, 6 and 16 outside CI: it fails at offset 4 (2.001) and passes at 6 and 16
+(2.000). The shortfall is open.
 
 8 Rates and buffer sizes
 ========================

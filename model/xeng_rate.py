@@ -146,7 +146,6 @@ def simulate(tables, config=None, base_frames=1, seed=1, frames=None, flush=True
     last_row = [-1] * BANKS
     last_write = [(0, 0)] * BANKS
     in_flight = [deque() for _ in range(BANKS)]
-    pointer = [0] * BANKS
     record_buffer = [deque() for _ in range(BANKS)]
     record_peak = 0
     record_lost = 0
@@ -205,7 +204,7 @@ def simulate(tables, config=None, base_frames=1, seed=1, frames=None, flush=True
             if gap != 1 and gap != 3:
                 held = len(record_buffer[bank])
                 for step in range(TILES):
-                    port = (pointer[bank] + step) % TILES
+                    port = step
                     word = next((w for p, w in requests if p == port), None)
                     if word is None or port_granted[port]:
                         continue
@@ -232,7 +231,6 @@ def simulate(tables, config=None, base_frames=1, seed=1, frames=None, flush=True
                 record_buffer[bank].append([None, None])
             last_grant[bank] = cycle
             last_row[bank] = row
-            pointer[bank] = (port + 1) % TILES
         if any(update_link[port].queue and not port_granted[port] for port in range(TILES)):
             result.bank_stall_cycles += 1
 

@@ -75,7 +75,6 @@ var
 
   -- banks
   gap         : array [bank_t] of 0 .. 4;
-  pointer     : array [bank_t] of tile_t;
   expect_seq  : boolean;
   stage       : boolean;
   stage_note  : note_t;
@@ -171,7 +170,6 @@ startstate "reset"
   next_period := false;
   for b : bank_t do
     gap[b] := 4;
-    pointer[b] := 0;
   end;
   expect_seq := false;
   stage := false;
@@ -270,14 +268,15 @@ begin
   stage := false;
   undefine stage_note;
 
-  -- Arbitration: each bank takes the oldest entry for it from a port queue,
-  -- one grant per port, bank 0 first
+  -- Arbitration: each bank takes the oldest entry for it from the
+  -- lowest-numbered port queue that holds one, one grant per port, bank 0
+  -- first
   for step : 0 .. BANKS - 1 do
     b := step;
     choice := TILES;
     if gap[b] != 1 & gap[b] != 3 then
       for r : 0 .. TILES - 1 do
-        t := (pointer[b] + r) % TILES;
+        t := r;
         if choice = TILES & !granted[t] then
           position := oldest_for(t, b);
           if position < QUEUE then
@@ -309,7 +308,6 @@ begin
       end;
       remove_entry(t, position);
       granted[t] := true;
-      pointer[b] := (t + 1) % TILES;
       gap[b] := 0;
     elsif gap[b] < 4 then
       gap[b] := gap[b] + 1;

@@ -133,7 +133,6 @@ module xacc
     .clk              (clk),
     .rst_n            (reset_n),
     .scan_en          (scan_en),
-    .restart          (idle),
     .offer_bank       (offer_bank),
     .offer_record     (offer_record),
     .offer_first      (offer_first),

@@ -8,7 +8,6 @@ module xacc_arbiter
   input  logic             clk,
   input  logic             rst_n,
 
-  input  logic             restart,
   input  logic [TILES-1:0] request,
   input  logic [TILES-1:0] record,
   output logic [TILES-1:0] grant,
@@ -24,35 +23,21 @@ module xacc_arbiter
   localparam logic [3:0] SECOND_LAST  = 4'(RECORD_SLOTS - 1);
 
   logic [3:1]       granted_ago;
-  logic [TILES-1:0] after_last;
   logic [3:0]       slots_reserved;
-  logic [TILES-1:0] ahead [TILES];
   logic             granted;
   logic             granted_record;
   logic             slot_free_next;
   logic [3:0]       reserved_without;
   logic [3:0]       reserved_with;
 
-  // Round robin from the port after the last grant. The pointer starts
-  // again from port 0 whenever the accumulator holds no update, so the order
-  // of a table's grants does not depend on traffic that ran before it.
+  // Fixed priority: the lowest-numbered port that offers an entry takes the
+  // grant. No state of earlier grants enters the choice, so the order of a
+  // table's grants depends only on the offers of this cycle. Requests come
+  // only from ports that saw this bank open, so the grant needs no gap or
+  // slot check of its own.
   always_comb begin
     for (int k = 0; k < TILES; k++) begin
-      for (int m = 0; m < TILES; m++) begin
-        if (after_last[m] == after_last[k]) begin
-          ahead[k][m] = (m < k);
-        end else begin
-          ahead[k][m] = after_last[m];
-        end
-      end
-    end
-  end
-
-  // Requests come only from ports that saw this bank open, so the grant
-  // needs no gap or slot check of its own.
-  always_comb begin
-    for (int k = 0; k < TILES; k++) begin
-      grant[k] = request[k] & !(|(request & ahead[k]));
+      grant[k] = request[k] & !(|(request & ((TILES'(1) << k) - TILES'(1))));
     end
   end
 
@@ -81,15 +66,9 @@ module xacc_arbiter
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       granted_ago    <= '0;
-      after_last     <= '1;
       slots_reserved <= '0;
     end else begin
       granted_ago <= {granted_ago[2:1], granted};
-      if (granted) begin
-        after_last <= ~(grant | (grant - TILES'(1)));
-      end else if (restart) begin
-        after_last <= '1;
-      end
       slots_reserved <= granted_record ? reserved_with : reserved_without;
     end
   end

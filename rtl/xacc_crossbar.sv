@@ -8,7 +8,6 @@ module xacc_crossbar
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
-  input  logic             restart,
 
   input  logic [BANKS-1:0] offer_bank   [TILES],
   input  logic             offer_record [TILES],
@@ -68,7 +67,6 @@ module xacc_crossbar
     xacc_arbiter u_arbiter (
       .clk              (clk),
       .rst_n            (rst_n),
-      .restart          (restart),
       .request          (request),
       .record           (record),
       .grant            (grant[b]),

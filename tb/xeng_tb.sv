@@ -63,7 +63,7 @@ module xeng_tb;
   localparam real HOST_DELAY_NS  = 1.0;
 
   // Worst cycles per 1000 vectors of record on a table that keeps the bank rule
-  localparam int  RATE_OF_RECORD = 2078;
+  localparam int  RATE_OF_RECORD = 2002;
 
   string       test_name = "workload";
   int unsigned seed      = 1;
@@ -133,6 +133,26 @@ module xeng_tb;
   // Output driver
   int          ready_pct  = 100;
   bit          ready_hold = 0;
+
+  // Stretches of vis_ready low, placed by vectors taken from a frame start
+  int          stretch_after   [$];
+  int          stretch_cycles  [$];
+  longint      stretch_begin   [$];
+  longint      stretch_return  [$];
+  bit          stretch_armed    = 0;
+  bit          stretch_counting = 0;
+  bit          stretch_on       = 0;
+  int          stretch_left     = 0;
+  int unsigned stretch_vectors  = 0;
+
+  // Gaps of in_valid low, one after each stretch: a gap of gap_cycles
+  // cycles starts gap_wait cycles after vis_ready rises (none where 0)
+  int          gap_wait       [$];
+  int          gap_cycles     [$];
+  longint      gap_end        [$];
+  int          gap_start_in   = 0;
+  int          gap_left       = 0;
+  bit          drive_gap      = 0;
 
   // Port tallies since the last core reset
   real         measured_rate = 0.0;
@@ -464,6 +484,10 @@ module xeng_tb;
       end
       vectors_taken++;
       last_take_cycle = cycle;
+      if (stretch_armed && (stretch_counting || in_sof)) begin
+        stretch_counting = 1'b1;
+        stretch_vectors++;
+      end
       model_take(in_data, in_sof);
     end
     if (core_reset_seen && in_valid && !in_ready) begin
@@ -477,7 +501,8 @@ module xeng_tb;
         drive_pos  = drive_jump_to;
         drive_jump = 1'b0;
       end
-      if (drive_on && drive_pos < drive_stop_at && valid_rng.below(100) < drive_valid_pct) begin
+      if (drive_on && drive_pos < drive_stop_at && valid_rng.below(100) < drive_valid_pct
+          && !drive_gap) begin
         in_valid <= #(drive_delay_ns) 1'b1;
         in_data  <= #(drive_delay_ns) data_rng.vector();
         in_sof   <= #(drive_delay_ns) (drive_pos % FRAME == 0) ^ sof_flip.exists(drive_pos);
@@ -499,6 +524,38 @@ module xeng_tb;
     end
     output_hold = core_reset_seen && rst_n && vis_valid && !vis_ready;
     output_held = vis_data;
+
+    // scheduled stretches of vis_ready low
+    if (stretch_on && stretch_left == 0) begin
+      ready_hold = 1'b0;
+      stretch_on = 1'b0;
+      stretch_return.push_back(cycle);
+      gap_start_in = gap_wait[stretch_return.size() - 1];
+      gap_left     = gap_cycles[stretch_return.size() - 1];
+      if (gap_left == 0)
+        gap_end.push_back(cycle);
+    end
+    drive_gap = 1'b0;
+    if (gap_left > 0) begin
+      if (gap_start_in > 0) begin
+        gap_start_in--;
+      end else begin
+        drive_gap = 1'b1;
+        gap_left--;
+        if (gap_left == 0)
+          gap_end.push_back(cycle + 1);
+      end
+    end
+    if (!stretch_on && stretch_begin.size() < stretch_after.size()
+        && stretch_vectors >= stretch_after[stretch_begin.size()]) begin
+      stretch_on   = 1'b1;
+      stretch_left = stretch_cycles[stretch_begin.size()];
+      stretch_begin.push_back(cycle);
+    end
+    if (stretch_on) begin
+      ready_hold = 1'b1;
+      stretch_left--;
+    end
     vis_ready <= #(drive_delay_ns) !ready_hold && ready_rng.below(100) < ready_pct;
   end
 
@@ -1933,7 +1990,7 @@ module xeng_tb;
   // A table that keeps the bank rule runs at the rated input whatever ran
   // before it. One block from eight pools, one in each bank, and a flush come
   // first. The table then runs twice, once after the flush and once after a
-  // core reset. Frames 1 to 3 must take at most 2.078 cycles per vector each
+  // core reset. Frames 1 to 3 must take at most the rate of record each
   // time, and no more after the flush than after the reset.
   task automatic test_rate_history();
     logic [31:0] words [TILES][TABLE_WORDS];
@@ -1996,6 +2053,168 @@ module xeng_tb;
     if (cycles[1] > 0 && cycles[0] > cycles[1])
       fail($sformatf("frames 1 to 3 take %0d cycles after another table and a flush, %0d after a core reset",
                      cycles[0], cycles[1]));
+  endtask
+
+  // First frame start at or after a cycle, or the count of frame starts
+  function automatic int frame_from(longint at);
+    for (int index = 0; index < sof_cycles.size(); index++)
+      if (sof_cycles[index] >= at)
+        return index;
+    return sof_cycles.size();
+  endfunction
+
+  // Last frame start at or before a cycle, or -1
+  function automatic int frame_to(longint at);
+    int found = -1;
+    for (int index = 0; index < sof_cycles.size(); index++)
+      if (sof_cycles[index] <= at)
+        found = index;
+    return found;
+  endfunction
+
+  // The rated input returns once vis_ready is high again. The table of the
+  // rate_history part runs from a core reset with in_valid held high, and
+  // vis_ready drops for a fixed number of cycles once a given number of
+  // vectors have been taken from the frame start. After the second stretch
+  // in_valid also drops for 84 cycles. Frame 0 begins at the first frame
+  // start after vis_ready and in_valid are high again; whole frames from
+  // frame 1 until the next stretch, and frames 1 to 3 after the last
+  // stretch, must take at most the rate of record. +stall_seed=N replaces the five fixed
+  // stretches by twelve random ones, each followed by a random gap.
+  task automatic test_rate_stalls();
+    int           fixed_after  [5] = '{3072, 7777, 12417, 17505, 22145};
+    int           fixed_cycles [5] = '{5756, 1298, 2173, 5847, 4990};
+    int           fixed_wait   [5] = '{0, 243, 0, 0, 0};
+    int           fixed_gap    [5] = '{0, 84, 0, 0, 0};
+    random_source gap_rng;
+    logic [31:0]  words [TILES][TABLE_WORDS];
+    logic [31:0]  value;
+    logic [31:0]  stalls_begin  [$];
+    logic [31:0]  stalls_return [$];
+    logic [31:0]  stalls_end;
+    int unsigned  stall_seed;
+    random_source stretch_rng;
+    int           position;
+    int           count;
+    int           start;
+    int           first;
+    int           last;
+    longint       cycles;
+    longint       vectors;
+    string        frames;
+
+    // schedule
+    stretch_after.delete();
+    stretch_cycles.delete();
+    gap_wait.delete();
+    gap_cycles.delete();
+    if ($value$plusargs("stall_seed=%d", stall_seed)) begin
+      stretch_rng = new(stall_seed, 6);
+      gap_rng     = new(stall_seed, 7);
+      position = FRAME + stretch_rng.below(3 * FRAME);
+      repeat (12) begin
+        stretch_after.push_back(position);
+        stretch_cycles.push_back(200 + stretch_rng.below(5801));
+        gap_wait.push_back(gap_rng.below(400));
+        gap_cycles.push_back(1 + gap_rng.below(120));
+        position += FRAME + stretch_rng.below(4 * FRAME);
+      end
+      $display("stall seed %0d: twelve random stretches", stall_seed);
+    end else begin
+      for (int index = 0; index < 5; index++) begin
+        stretch_after.push_back(fixed_after[index]);
+        stretch_cycles.push_back(fixed_cycles[index]);
+        gap_wait.push_back(fixed_wait[index]);
+        gap_cycles.push_back(fixed_gap[index]);
+      end
+    end
+    count = stretch_after.size();
+
+    // table of the rate_history part
+    core_reset_pulse(5);
+    for (int tile = 0; tile < TILES; tile++)
+      for (int slot = 0; slot < TABLE_WORDS; slot++)
+        words[tile][slot] = slot < SLOTS
+          ? table_word(BANK_BINS * (slot / 5) + 2 * (4 * (slot % 5) + tile), 4, 1, 1'b1) : '0;
+    write_tables(words);
+    reg_write(ADDR_BASE_FRAMES, 32'd1);
+    model_base_frames = 1;
+
+    // input held high from a frame start
+    drive_valid_pct = 100;
+    ready_pct       = 100;
+    ready_hold      = 1'b0;
+    stretch_begin.delete();
+    stretch_return.delete();
+    gap_end.delete();
+    stretch_counting = 1'b0;
+    stretch_vectors  = 0;
+    stretch_armed    = 1'b1;
+    start = next_frame_start();
+    stream_from(start);
+    set_enable(1'b1);
+    drive_stop_at = start + 1000 * FRAME;
+    drive_on      = 1'b1;
+
+    // UPDATE_STALLS at each edge of a stretch
+    for (int index = 0; index < count; index++) begin
+      while (stretch_begin.size() <= index)
+        @(posedge clk);
+      reg_read(ADDR_UPDATE_STALLS, value);
+      stalls_begin.push_back(value);
+      while (stretch_return.size() <= index)
+        @(posedge clk);
+      reg_read(ADDR_UPDATE_STALLS, value);
+      stalls_return.push_back(value);
+    end
+
+    // frames 1 to 3 after the last stretch and its gap
+    while (gap_end.size() < count)
+      @(posedge clk);
+    do
+      @(posedge clk);
+    while (sof_cycles.size() < frame_from(gap_end[count - 1]) + 5);
+    reg_read(ADDR_UPDATE_STALLS, stalls_end);
+    run_to(drive_pos + 64);
+    set_enable(1'b0);
+    stretch_armed = 1'b0;
+
+    // judge the frames after each stretch
+    for (int index = 0; index < count; index++) begin
+      first = frame_from(gap_end[index]) + 1;
+      if (index < count - 1) begin
+        last = frame_to(stretch_begin[index + 1]);
+        value = stalls_begin[index + 1] - stalls_return[index];
+      end else begin
+        last  = first + 3;
+        value = stalls_end - stalls_return[index];
+      end
+      $display("stretch %0d: vis_ready low for %0d cycles after vector %0d, high again at cycle %0d, in_valid gap of %0d cycles ends at cycle %0d",
+               index + 1, stretch_cycles[index], stretch_after[index], stretch_return[index],
+               gap_cycles[index], gap_end[index]);
+      if (last <= first) begin
+        $display("stretch %0d: no whole frame before the next stretch", index + 1);
+        continue;
+      end
+      cycles  = sof_cycles[last] - sof_cycles[first];
+      vectors = sof_vectors[last] - sof_vectors[first];
+      frames  = "";
+      for (int frame = first; frame < last; frame++)
+        frames = {frames, $sformatf(" %0d", sof_cycles[frame + 1] - sof_cycles[frame])};
+      $display("stretch %0d: frames %0d to %0d take%s cycles, UPDATE_STALLS up by %0d",
+               index + 1, first, last - 1, frames, value);
+      $display("rate_after_stretch_%0d %0.3f", index + 1, real'(cycles) / real'(vectors));
+      if (vectors != longint'(FRAME) * (last - first))
+        fail($sformatf("stretch %0d: %0d vectors between frame starts %0d and %0d", index + 1,
+                       vectors, first, last));
+      else if (cycles * 1000 > longint'(RATE_OF_RECORD) * vectors)
+        fail($sformatf("rate after stretch %0d of %0.3f cycles per vector is above %0.3f for a table that keeps the bank rule",
+                       index + 1, real'(cycles) / real'(vectors), RATE_OF_RECORD / 1000.0));
+    end
+    stretch_after.delete();
+    stretch_cycles.delete();
+    gap_wait.delete();
+    gap_cycles.delete();
   endtask
 
   // A slot that takes another pool starts afresh. Its first period under
@@ -2285,7 +2504,7 @@ module xeng_tb;
     error_expect("ERROR after walk restarts");
   endtask
 
-  // The five runs above in one, each after a flush and a core reset, so
+  // The six runs above in one, each after a flush and a core reset, so
   // that the bench keeps to its number of runs
   task automatic test_changes();
     test_rate_history();
@@ -2297,6 +2516,8 @@ module xeng_tb;
     test_walk_restart();
     end_part("walk restarts");
     test_queue_full();
+    end_part("output queue filled");
+    test_rate_stalls();
     finish_run();
   endtask
 
@@ -2404,7 +2625,8 @@ module xeng_tb;
       "cadence_change": limit_ns = 250000;
       "queue_full":     limit_ns = 100000;
       "walk_restart":   limit_ns = 150000;
-      "changes":        limit_ns = 650000;
+      "rate_stalls":    limit_ns = 250000;
+      "changes":        limit_ns = 900000;
       "rate_probe":     limit_ns = 400000;
       default: begin
         $display("unknown test %s", test_name);
@@ -2412,6 +2634,9 @@ module xeng_tb;
         $finish;
       end
     endcase
+    // twelve random stretches of vis_ready low take up to three times longer
+    if ($test$plusargs("stall_seed="))
+      limit_ns += 400000;
     $display("run %s, seed %0d, clk %0.3f ns, rclk %0.3f ns", test_name, seed, period_ns,
              RCLK_PERIOD_NS);
 
@@ -2453,6 +2678,7 @@ module xeng_tb;
       "cadence_change": begin test_cadence_change(); finish_run(); end
       "queue_full":     begin test_queue_full(); finish_run(); end
       "walk_restart":   begin test_walk_restart(); finish_run(); end
+      "rate_stalls":    begin test_rate_stalls(); finish_run(); end
       "changes":        test_changes();
       "rate_probe":     test_rate_probe();
       default:          ;

@@ -9,22 +9,20 @@ level broadcasts the input, queues the finished visibilities and holds the
 register port. It has 22 SRAMs.
 
 **The RTL of this commit is signed off at the tile only (SIGNOFF PASS
-xtile).** It carries four mends: the accumulator's bank arbiters start again
-from port 0 whenever the accumulator holds no update, a slot whose EN, BASE
-or MERGE changes starts afresh, PERIOD is the start of the period that
-closed after a CADENCE change, and the output queue fills to 128 records
-(`runs/2026-12-26-slice-rtl.rst`). The flush walk also skips a slot that a
-table write restarts in the cycle of its check
-(`runs/2026-12-26-slice-signoff.rst`). Every level was built again from an
-empty build folder on this RTL:
+xtile).** It carries four mends: a slot whose EN, BASE or MERGE changes
+starts afresh, PERIOD is the start of the period that closed after a
+CADENCE change, the output queue fills to 128 records
+(`runs/2026-12-26-slice-rtl.rst`), and the accumulator's bank arbiters
+grant by fixed port priority, so that the input rate of a bank-rule table
+does not depend on the traffic before it
+(`runs/2026-12-26-fixed-priority.rst`). The flush walk also skips a slot
+that a table write restarts in the cycle of its check
+(`runs/2026-12-26-slice-signoff.rst`). The tile's RTL is that of its
+sign-off; the accumulator is laid out again on the arbiter mend:
 
 * tile: SIGNOFF PASS, 28 items: +18.5 ps setup at SS, +2.2 ps hold at
   FF, port skew 15.5 ps at TT, static drop 0.42%;
-* accumulator: laid out through its ECO stage, whose final session read
-  +8.8 ps setup at SS and -4.3 ps hold at FF on input paths into the port
-  queues. Its new routed ECO stage, which adds delay cells for them
-  (`flow/xacc/eco_route.tcl`), had not finished routing at the time of
-  this commit: two of its routing sessions stopped with DRT-1231. Not
+* accumulator: being laid out again from synthesis on this RTL; not
   signed off;
 * top: synthesized only, not yet laid out or signed off; `make
   xeng-views` (the slice's own LEF and Liberty, with both clocks) has
@@ -72,7 +70,7 @@ views and are estimates.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock at SS with OCV | 941 ps | sign-off of this commit's RTL: xtile +18.5 ps setup, +2.2 ps hold at FF (`runs/2026-12-26-slice-signoff.rst`). Before the mends: xacc +18.8 ps setup, +2.0 ps hold at FF; top +36.3 ps setup, +3.0 ps hold at FF (+2.1 ps at TT). Before the mends `make flat-timing` passed: setup +28.1 ps at SS, hold +2.0 ps at FF (across the partitions +62.3 ps setup at SS, +2.8 ps hold at FF) | `runs/2026-12-26-slice-signoff.rst`, `runs/2026-12-25-free-branch.rst`, `runs/2026-12-25-trunk.rst` |
-| Throughput | 2.000 cycles per vector | 2.000 (workload), 2.000 (rollover); 2.000 on a bank-rule table after another table and a flush, as after a core reset (the `changes` run); `make rate-probe` 2.016, 2.001 and 2.078 | testbench, `make ci`, `runs/2026-12-26-slice-rtl.rst` |
+| Throughput | 2.000 cycles per vector | 2.000 (workload), 2.000 (rollover); 2.000 on a bank-rule table after another table and a flush, as after a core reset, and after stretches of `vis_ready` low (the `changes` run); `make rate-probe` 2.001, 2.000 and 2.000; 2.002 at worst over 60 full slot-major tables | testbench, `make ci`, `runs/2026-12-26-fixed-priority.rst` |
 | Update latency | 6 cycles | 6 cycles on every bank, on the RTL and on the accumulator's final netlist | `make update-latency`, `runs/2026-12-25-free-branch.rst` |
 | Insertion delay, skew | 595 ps, 100 ps | `make clock-insertion`, clk at SS: 594.7 to 757.2 ps, skew 162.5 ps (FF: 376.0 to 484.0 ps, 108.1 ps); rclk passes (172.4 ps, 19.3 ps); neither clk target is met | `runs/2026-12-25-trunk.rst`, section 4 |
 | Port-register spread | 5% of the period (47 ps) | sign-off, worst corner: xtile 15.5 ps at TT (this commit); before the mends xacc 45.0 ps at FF (29.4 ps at SS), top 34.3 ps at SS | `runs/2026-12-26-slice-signoff.rst`, `runs/2026-12-25-free-branch.rst`, `runs/2026-12-25-trunk.rst` |
@@ -157,10 +155,11 @@ there (run records `runs/2026-12-25-eco-session.rst` and
 The project's own checks and other open items:
 
 * The accumulator and the top have not been signed off on the RTL of
-  this commit. The accumulator was laid out through its ECO stage, with
-  hold at FF at -4.3 ps in the final stage's session; its routed ECO stage
-  with delay cells had not ended (`runs/2026-12-26-slice-signoff.rst`,
-  section 2.4). The top is synthesized only. The
+  this commit. The accumulator is laid out again on the arbiter mend;
+  its layout on the RTL before that mend reached its routed ECO stage,
+  with hold at FF at -4.3 ps in the final stage's session
+  (`runs/2026-12-26-slice-signoff.rst`, section 2.4). The top is
+  synthesized only. The
   project's own checks other than the tile's scan shift (flat timing,
   clock insertion, design targets, update latency) have not run on it.
   The slice's views (`make xeng-views`) have run on a two-clock test block
@@ -191,12 +190,15 @@ The project's own checks and other open items:
   clock pins, against 310 ps; the trunk reaches the accumulator's pin
   105 ps before the northern tiles'. Specification, section 3.2, gives
   what a fix needs; it has not been tried.
-* The rated input of one vector every two cycles is missed on some full
-  tables that keep the bank rule: 2.078 cycles per vector at worst where the
-  reference model gives 2.000 (`make rate-probe`, specification section 7).
-  The figure no longer depends on the table that ran before: a bank-rule
-  table after another table and a flush runs as after a core reset (the
-  `changes` run).
+* The rated input of one vector every two cycles is missed by a little on
+  some full tables that keep the bank rule: 2.002 cycles per vector at
+  worst over 60 such tables on the RTL, where the reference model gives
+  2.000; `make rate-probe` fails at one of its three tables (2.001)
+  (specification, section 7). The bank arbiters grant by fixed port
+  priority and keep no pointer, so the rate does not depend on the
+  traffic before a table: a bank-rule table after another table and a
+  flush runs as after a core reset, and returns to 2.000 after stretches
+  of `vis_ready` low (the `changes` run).
 * At the top, in its sign-off before the mends, two mutants of the control
   logic survived the bench (sign-off's mutation item passed, 18 of 20
   control mutants caught, and named them):
