@@ -25,8 +25,13 @@ set scan_last_avoid {}
 # Repair stops short of this share of the core, cells and macros counted
 set max_utilization 75
 
-# Hold repair may add buffers up to this share of the instances
-set hold_buffer_percent 20
+# Hold repair may add buffers up to this share of the instances. After the
+# clock tree about 11,800 endpoints miss hold at FF on the placement's
+# wires, down to -91 ps at the bank SRAMs' write data. With a cap of 20%
+# the tree stage's repair reached it after 9,388 buffers, at -61.7 ps,
+# and the repair stops the stage with RSZ-0060 when the cap is reached.
+# The global route stage's repair takes what is left.
+set hold_buffer_percent 40
 
 # Setup margin of the repairs after the clock tree and after global route,
 # in ps. The accumulator's first route read 41 ps less setup slack at
