@@ -196,4 +196,15 @@ Date        Level  Stage reached    RTL           WNS (ps)  TNS      Hold   Over
 2026-12-26  xacc   ECO stage        same          +8.8      0        -4.3   0      0      9,987      2026-12-26-slice-signoff
                    (assertion
                    mended)
+2026-12-26  xacc   clock tree       fixed-        --        --       --     --     --     --         2026-12-26-fixed-priority
+                   (stopped:        priority
+                   RSZ-0060)        arbiters
+2026-12-26  xacc   clock tree       same          +5.5      0        -61.7  --     --     9,593      2026-12-26-fixed-priority
+                   (hold cap
+                   40%)
+2026-12-26  xacc   global route     same          +3.2      0        +6.1   0      --     9,880      2026-12-26-fixed-priority
+2026-12-26  xeng   routed ECO       same          -28.0     -103.5   +4.9   0      0      3,319      2026-12-26-fixed-priority
+                   (trial on
+                   provisional
+                   views)
 ==========  =====  ===============  ============  ========  =======  =====  =====  =====  =========  ======================

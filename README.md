@@ -22,11 +22,16 @@ sign-off; the accumulator is laid out again on the arbiter mend:
 
 * tile: SIGNOFF PASS, 28 items: +18.5 ps setup at SS, +2.2 ps hold at
   FF, port skew 15.5 ps at TT, static drop 0.42%;
-* accumulator: being laid out again from synthesis on this RTL; not
-  signed off;
-* top: synthesized only, not yet laid out or signed off; `make
-  xeng-views` (the slice's own LEF and Liberty, with both clocks) has
-  not yet run on it.
+* accumulator: laid out again from synthesis on this RTL through global
+  routing (+3.2 ps setup at SS and +6.1 ps hold at FF on global-route
+  parasitics, no overflow, 60,178 cells, 57.5%); detailed routing, its
+  ECO stages, views and sign-off have not run on it. Not signed off;
+* top: synthesized only. A trial layout of the top outside the build
+  folder, on the tile's views and on provisional accumulator views of the
+  RTL before the arbiter mend, ran through `make xeng-views`, which wrote
+  the slice's LEF and a Liberty model a corner with both clocks; that top
+  read -28.0 ps of setup at SS on an input path of the broadcast
+  (`runs/2026-12-26-fixed-priority.rst`, section 4). Not signed off.
 
 The last sign-off of the accumulator and the top is that of the RTL
 before the mends (commit 240efca, `runs/2026-12-25-free-branch.rst` and
@@ -56,9 +61,10 @@ doc/images/xtile_route.png`).*
 ![Accumulator partition after routing](doc/images/xacc_route.png)
 
 *The accumulator partition (260.0 x 108.0 um) after detailed routing in the
-same rebuild: the eight bank SRAMs in one row, four each side of the crossbar, the update
-ports on the north and south edges and the record ports on the east edge.
-Made the same way (`make doc/images/xacc_route.png`).*
+build of `runs/2026-12-24-bit-order.rst`, on an earlier RTL: the eight bank
+SRAMs in one row, four each side of the crossbar, the update ports on the
+north and south edges and the record ports on the east edge. Made the same
+way (`make doc/images/xacc_route.png`).*
 
 ## Targets and results
 
@@ -77,7 +83,7 @@ views and are estimates.
 | Utilization | tiles 54%, accumulator 46% | `make design-targets`: xtile 63.7%, xacc 57.3% (both over; the proposed outline for RTL freeze, specification section 4.1, meets both); top 80.2% with no target | `runs/2026-12-25-trunk.rst`, section 4 |
 | SLVT share | at most 28% | `make design-targets`: xtile 6.2%, xacc 7.7%, top 4.0%, slice 6.4% | `runs/2026-12-25-trunk.rst`, section 4 |
 | Static IR drop | 3% (2% top, 1% partitions) | sign-off over each level's supply pins: xtile 0.42% with 26.2 mW (this commit); before the mends xacc 0.16% with 55.4 mW, top 1.13% with 182.7 mW | `runs/2026-12-26-slice-signoff.rst`, `runs/2026-12-25-free-branch.rst`, `runs/2026-12-25-trunk.rst` |
-| Cells | about 110,000 | this commit: synthesis xtile 22,665, routed xtile 26,303 (without fill), xacc 59,653 after its ECO stage (`runs/2026-12-26-slice-signoff.rst`). Before the mends: synthesis xtile 22,300 (x4), xacc 37,915, about 140,000 with the top; routed without fill xtile 26,058, xacc 60,162, top 22,236 (186,630 in all) | `runs/2026-12-26-slice-signoff.rst`, `runs/2026-12-25-free-branch.rst`, `runs/2026-12-25-trunk.rst` |
+| Cells | about 110,000 | this commit: synthesis xtile 22,665, routed xtile 26,303 (without fill) (`runs/2026-12-26-slice-signoff.rst`); xacc 60,178 at global route (`runs/2026-12-26-fixed-priority.rst`). Before the mends: synthesis xtile 22,300 (x4), xacc 37,915, about 140,000 with the top; routed without fill xtile 26,058, xacc 60,162, top 22,236 (186,630 in all) | `runs/2026-12-26-slice-signoff.rst`, `runs/2026-12-25-free-branch.rst`, `runs/2026-12-25-trunk.rst` |
 | Scan shift | every chain shifts | xtile (4,090 flops, this commit); before the mends xacc (2 chains, 30,934 bits) and the top (8 chains, 73,564 bits, partitions included) pass on their final netlists | `scripts/scan_shift.sh`, `runs/2026-12-26-slice-signoff.rst`, `runs/2026-12-25-free-branch.rst`, `runs/2026-12-25-trunk.rst` (top) |
 
 ## Layout of the repository
@@ -111,8 +117,8 @@ The test command is:
 
     make ci
 
-It runs, in 18 minutes at commit 22fa710 beside the accumulator's routed
-ECO stage at 8 threads: `signoff run --only
+It runs, in 20 minutes at commit 4489583 beside the accumulator's clock
+tree stage at 4 threads: `signoff run --only
 lock,design,bench` at every level (with mutants at the top), the reference model's self-checks, the
 four-state reset check, synthesis of every level and the accumulator's flow
 through placement, `signoff run --early` at every level and the floorplan
@@ -155,15 +161,21 @@ there (run records `runs/2026-12-25-eco-session.rst` and
 The project's own checks and other open items:
 
 * The accumulator and the top have not been signed off on the RTL of
-  this commit. The accumulator is laid out again on the arbiter mend;
-  its layout on the RTL before that mend reached its routed ECO stage,
-  with hold at FF at -4.3 ps in the final stage's session
-  (`runs/2026-12-26-slice-signoff.rst`, section 2.4). The top is
-  synthesized only. The
+  this commit. The accumulator is laid out again on the arbiter mend
+  through global routing; its clock tree stage needed a hold-buffer cap
+  of 40% (`flow/xacc/settings.tcl`). Its layout on the RTL before that
+  mend reached its routed ECO stage, with hold at FF at -4.3 ps in the
+  final stage's session, and two of its routing sessions stopped with
+  DRT-1231 (`runs/2026-12-26-slice-signoff.rst`, section 2.4). The top
+  is synthesized only; its trial on provisional views read -28.0 ps of
+  setup at SS on `in_data[109]` into the broadcast's skid register,
+  through nine hold cells (`runs/2026-12-26-fixed-priority.rst`, section
+  4). The
   project's own checks other than the tile's scan shift (flat timing,
   clock insertion, design targets, update latency) have not run on it.
-  The slice's views (`make xeng-views`) have run on a two-clock test block
-  and on the tile, not on the slice.
+  The slice's views (`make xeng-views`) have run on a two-clock test block,
+  on the tile, and on the trial top named above, not on a top of this
+  commit's layout.
 * On the tile of this commit, sign-off's mutation item passes (28 of 30
   caught, control logic 17 of 20, one proved equivalent). Its survivors
   are the upper block buffer's read enable stuck at 1
@@ -174,10 +186,10 @@ The project's own checks and other open items:
   `load_walk` stuck at 1 (line 310). The testbench notes, section 5, give
   each as a change that no port test can see, with the reason. No test was
   added for them.
-* The bench's twelve runs took 50 s in all at the tile's sign-off of this
-  commit, over the 40 s that sign-off advises, which slows its gate-level
-  and mutation items. In a Verilator run of the twelve on this RTL, two
-  at a time, `changes` took 12 s of 31 s.
+* The bench's twelve runs took 51 to 56 s in all in `make ci` at commits
+  4489583 and d673b4f (`changes` 21 s of them at 4489583, with its sixth
+  part), over the 40 s
+  that sign-off advises, which slows its gate-level and mutation items.
 * A table write reads the word that it replaces before writing it, so it
   takes two accesses of the table SRAM. The bound of 70 cycles to
   `cfg_ack` (microarchitecture, section 3.7) is not checked by the bench.
@@ -227,11 +239,16 @@ The project's own checks and other open items:
   `runs/2026-12-25-free-branch.rst`, the first session did, with no
   DRT-1231; in the top of `runs/2026-12-25-trunk.rst`, the first session
   stopped on the scan-enable pin of `u_broadcast.bc_data[330]` and the
-  second ended with 0). On the accumulator of this commit the first two
-  routing sessions stopped so, at 70% and 90% of their first pass, on the
-  scan-enable pins of `g_port[3].u_queue.candidate[471]` and of a bank 4
-  record register. The cause in the router was not found
-  (`runs/2026-12-25-eco-session.rst`, section 2.2).
+  second ended with 0). On the accumulator of the RTL before the arbiter
+  mend the first two routing sessions stopped so, at 70% and 90% of their
+  first pass, on the scan-enable pins of
+  `g_port[3].u_queue.candidate[471]` and of a bank 4 record register. A
+  third session on that stage's database, run again outside the build
+  folder at 8 threads, passed its first pass without DRT-1231 but with
+  2,317 violations (2,179 of them metal spacing on M1 and M2) after
+  49 minutes, and was stopped in its second pass
+  (`runs/2026-12-26-fixed-priority.rst`, section 3.2). The cause in the
+  router was not found (`runs/2026-12-25-eco-session.rst`, section 2.2).
 * Until commit 70b259c the pins of a bus were placed in the order of
   their handles in memory, which changed with the build folder; that is
   the likely cause of the different placement figures of one stopped
