@@ -206,9 +206,12 @@ The worst setup path at SS runs from ``in_data[109]`` into
 ``u_broadcast.g_skid[1].entry[109]``, through ten cells (about 415 ps)
 of which nine are hold cells that the hold repair put on the input path;
 its capture register is clocked 105 ps earlier than the reference
-register of the input budgets (667.6 against 772.6 ps at SS). In the sign-off of commit 240efca the top read +36.3 ps of setup
-at SS. This path is the first thing to read when the top is laid out on
-the accumulator's new views.
+register of the input budgets (667.6 against 772.6 ps at SS). On the
+final database with its extracted parasitics, the hold check of
+``in_data[109]`` at FF (into ``g_skid[0]``) had +90.5 ps of slack, so
+most of that delay was not needed for hold on the final parasitics.
+Which stage added each cell was not traced. This path is the first thing
+to read when the top is laid out on the accumulator's new views.
 
 ``make xeng-views`` then wrote ``xeng.lef`` and ``xeng_slow.lib``,
 ``xeng_fast.lib`` and ``xeng_typical.lib``, each session ending without
