@@ -180,7 +180,7 @@ $(eval $(call flow_stage,xeng,3_3_detail_place,place,flow/detail_place.tcl,build
 $(eval $(call flow_stage,xeng,4_1_cts,cts,flow/cts.tcl,build/xeng/3_3_detail_place.odb flow/corners.tcl $(FLOW_VIEWS)))
 $(eval $(call flow_stage,xeng,5_1_global_route,global-route,flow/global_route.tcl,build/xeng/4_1_cts.odb flow/corners.tcl $(FLOW_VIEWS)))
 $(eval $(call flow_stage,xeng,5_2_route,route,flow/detail_route.tcl,build/xeng/5_1_global_route.odb flow/corners.tcl $(FLOW_VIEWS)))
-$(eval $(call flow_stage,xeng,5_3_eco,eco,flow/eco.tcl,build/xeng/5_2_route.odb flow/corners.tcl flow/extract.tcl $(FLOW_VIEWS)))
+$(eval $(call flow_stage,xeng,5_3_eco,eco,flow/eco.tcl,build/xeng/5_2_route.odb flow/corners.tcl flow/extract.tcl flow/xeng/eco.tcl $(FLOW_VIEWS)))
 $(eval $(call flow_stage,xeng,5_4_eco_route,eco-route,flow/eco_route.tcl,build/xeng/5_3_eco.odb flow/corners.tcl flow/extract.tcl flow/eco_session.tcl flow/eco_detail_route.tcl flow/xeng/eco_route.tcl $(FLOW_VIEWS)))
 $(eval $(call flow_stage,xeng,6_final,final,flow/final.tcl,build/xeng/5_4_eco_route.odb flow/corners.tcl $(FLOW_VIEWS)))
 build/xeng/6_final.spef build/xeng/6_final.def build/xeng/6_final.v: build/xeng/6_final.odb ;
