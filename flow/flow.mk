@@ -11,8 +11,8 @@ FLOW_THREADS           := 4
 FLOW_THREADS_5_2_route := 8
 FLOW_THREADS_5_3_eco   := 8
 FLOW_THREADS_5_4_eco_route := 8
-# The accumulator's route and its routed ECO run alone, while the top
-# waits for its views
+# The accumulator's route, and its routed ECO where flow/xacc/eco_route.tcl
+# is in place, run alone while the top waits for its views
 FLOW_THREADS_xacc_5_2_route := 14
 FLOW_THREADS_xacc_5_4_eco_route := 14
 FLOW_OPENROAD          := openroad -no_init -exit -threads $(FLOW_THREADS)

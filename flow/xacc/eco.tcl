@@ -435,8 +435,118 @@ lappend stage_figures port_hold_swaps \
 # that figure, then made none.
 set sram_hold_target 8.0
 
+# An SRAM input whose data path is RVT throughout, its launching register
+# included, gets no more hold from the swaps above. On the arbiter mend's
+# layout, bank 2's address pin addr_in[0] stayed at +1.25 ps of hold at FF
+# on the flow's extraction, behind two delay cells, an INVx2 and an OA21x2,
+# all RVT. Such a pin is helped from the clock side: the buffer that
+# drives the SRAM's clock pin alone (clkbuf_sram_N, cts.tcl) takes the
+# faster flavour, which clocks that SRAM alone a little earlier. The swap
+# stays only if the SRAM's worst input hold gains, every input pin keeps
+# its setup at its value before or at the setup target, whichever is less,
+# and every output pin keeps its hold at its value before or at the
+# register hold target, whichever is less.
+set sram_clock_target 4.0
+
+# Worst slack of a kind over pins, in ps
+proc worst_of {pins side} {
+  set worst 1e9
+  foreach pin $pins {
+    set slack [get_property $pin $side]
+    if {[string is double -strict $slack] && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc sram_clock_swaps {target} {
+  global block macros setup_target register_hold_target
+  set swaps 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $macros} continue
+    set name [$inst getName]
+    set inputs {}
+    set outputs {}
+    set clock_terms {}
+    foreach term [$inst getITerms] {
+      set pin_name [[$term getMTerm] getName]
+      if {[regexp {^[rw]?clk$} $pin_name]} {
+        lappend clock_terms $term
+        continue
+      }
+      set pin [get_pins -quiet $name/$pin_name]
+      if {$pin eq ""} continue
+      if {[$term isInputSignal]} {
+        lappend inputs $pin
+      } elseif {[$term isOutputSignal]} {
+        lappend outputs $pin
+      }
+    }
+    set before [worst_of $inputs slack_min]
+    if {$before >= $target} continue
+    if {[llength $clock_terms] != 1 || [[lindex $clock_terms 0] getNet] eq "NULL"} {
+      error "SRAM clock: $name has no single connected clock pin"
+    }
+    # The clock net's driver, which must drive this SRAM alone
+    set driver {}
+    set loads 0
+    foreach term [[[lindex $clock_terms 0] getNet] getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$driver eq "" || $loads != 1 || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+      puts [format "SRAM clock: %s at %.2f ps, its clock buffer drives other loads" $name $before]
+      continue
+    }
+    set guards {}
+    foreach pin $inputs {
+      set slack [get_property $pin slack_max]
+      if {[string is double -strict $slack] && $slack < 1e6} {
+        lappend guards $pin slack_max [expr {min($slack, $setup_target)}]
+      }
+    }
+    foreach pin $outputs {
+      set slack [get_property $pin slack_min]
+      if {[string is double -strict $slack] && $slack < 1e6} {
+        lappend guards $pin slack_min [expr {min($slack, $register_hold_target)}]
+      }
+    }
+    set old [$driver getMaster]
+    if {![faster $driver]} continue
+    set after [worst_of $inputs slack_min]
+    set keep [expr {$after > $before}]
+    foreach {pin side floor} $guards {
+      if {[get_property $pin $side] < $floor} {
+        set keep 0
+      }
+    }
+    if {!$keep} {
+      $driver swapMaster $old
+      puts [format "SRAM clock: %s kept at %.2f ps" $name $before]
+      continue
+    }
+    puts [format "SRAM clock: %s from %.2f to %.2f ps, %s to %s" $name $before $after \
+      [$driver getName] [[$driver getMaster] getName]]
+    incr swaps
+  }
+  return $swaps
+}
+
+# The launching registers of the hold paths left under this target take
+# their slower flavour (below). On the arbiter mend's layout, 25 endpoints
+# other than that SRAM pin stood at +2.1 to +4.0 ps of hold at FF on the
+# flow's extraction, most of them scan inputs fed from the previous
+# register through one delay cell; sign-off has read such paths about 2 ps
+# worse than the flow.
+set register_hold_target 4.0
+
 proc level_eco_after_hold {} {
-  global block macros stage_figures sram_hold_target setup_target hold_target
+  global block macros stage_figures sram_hold_target sram_clock_target setup_target \
+    register_hold_target
   set sram_pins {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $macros} continue
@@ -449,6 +559,7 @@ proc level_eco_after_hold {} {
   lappend stage_figures sram_hold_swaps \
     [hold_by_swaps "SRAM hold" [list find_timing_paths -to $sram_pins] \
       $sram_hold_target $setup_target 1]
+  lappend stage_figures sram_clock_swaps [sram_clock_swaps $sram_clock_target]
   # Hold misses left after the common hold swaps have no slower flavour on
   # their data path: scan-in pins fed straight from the previous register
   # or through delay cells that are RVT already. They take the launching
@@ -459,7 +570,7 @@ proc level_eco_after_hold {} {
   # 200 ps of setup at SS.
   lappend stage_figures register_hold_swaps \
     [hold_by_swaps "Register hold" [list find_timing_paths -to [all_registers -data_pins]] \
-      $hold_target $setup_target 1]
+      $register_hold_target $setup_target 1]
   leaf_hold_swaps
 }
 

@@ -2,8 +2,16 @@
 # eco_route.tcl (accumulator) : settings of the routed ECO stage
 # ============================================================================
 
-# Read by that stage alone. The final stage reads the routed ECO's database
-# where a level has this file.
+# Not in the flow. As flow/xacc/eco_route.tcl (commit af0d70f and before)
+# it gave the accumulator the routed ECO stage, whose database the final
+# stage then read. On the layout of the fixed-priority bank arbiters that
+# stage added 7 delay cells and took the wires off 48 nets, and its routing
+# session, after one stop with DRT-1231 on a scan-enable pin that no edit
+# had touched, read 2,052 violations after its first pass (1,991 of them
+# M1 and M2 metal spacing) and 2,024 at 90% of its second, 50 minutes in
+# at 14 threads, and was stopped. The accumulator's final stage reads the threshold-swap ECO's
+# database. To run this stage again, move the file back to
+# flow/xacc/eco_route.tcl.
 
 # After the threshold swaps of the ECO stage, paths from up3_data into the
 # port queue's candidate registers and one bank's write data into its SRAM
