@@ -312,6 +312,84 @@ foreach entry [lsort -real -decreasing -index 0 $order] {
 lappend stage_figures port_path_swaps $port_path_swaps
 
 # ============================================================================
+# Early port registers' leaves
+# ============================================================================
+
+# Sign-off's port skew counts early port registers as well as late ones. On
+# the arbiter mend's layout it read 48.38 ps at SS against 47.05 ps: the
+# last register of scan chain 0 (g_bank[0].u_bank.data_old[48], which
+# drives scan_out[0]) at 387.5 ps against a mean of 435.9 ps, and one other
+# port register over the limit, both early, where the late step above had
+# nothing to do. A port register more than $port_early_target ps before
+# the mean at SS or FF gives the leaf buffer that clocks it the next slower
+# flavour, and then the buffer above, while it stays over the target. The
+# leaf's other registers move later with it. A swap stays only if the
+# worst setup slack does not fall below its value before or below
+# $port_setup_floor ps, as in the late step; the hold that the later leaf
+# takes from paths into its registers is left to the hold swaps that
+# follow.
+set port_early_target 45.0
+
+# Each port register's earliest arrival before the mean at SS or FF, in ps
+proc port_earliness {} {
+  global port_clock_pins
+  set found [corner_latencies]
+  set early {}
+  foreach corner {slow fast} {
+    if {![dict exists $found $corner]} {
+      error "no clock latency at the $corner corner"
+    }
+    set values [dict values [dict get $found $corner]]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    dict for {pin value} [dict get $found $corner] {
+      if {![dict exists $port_clock_pins $pin]} continue
+      set before [expr {$mean - $value}]
+      if {![dict exists $early $pin] || $before > [dict get $early $pin]} {
+        dict set early $pin $before
+      }
+    }
+  }
+  return $early
+}
+
+set port_leaf_swaps 0
+set early_ports [port_earliness]
+set order {}
+dict for {pin_name before} $early_ports {
+  if {$before > $port_early_target} {
+    lappend order [list $before $pin_name]
+  }
+}
+foreach entry [lsort -real -decreasing -index 0 $order] {
+  set pin_name [lindex $entry 1]
+  set cell [driver_inst [get_pins $pin_name]]
+  while {$cell ne "" && [regexp {^BUF} [[$cell getMaster] getName]] &&
+         [dict get $early_ports $pin_name] > $port_early_target} {
+    set master [slower $cell]
+    if {$master ne "" && $master ne "NULL"} {
+      set old [$cell getMaster]
+      set worst_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+      $cell swapMaster $master
+      set worst_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
+      if {$worst_after < min($worst_before, $port_setup_floor)} {
+        puts "  [$cell getName] kept [$old getName]: worst setup [format %.1f $worst_after] ps\
+          against [format %.1f $worst_before]"
+        $cell swapMaster $old
+      } else {
+        incr port_leaf_swaps
+        set early_ports [port_earliness]
+        puts "  [$cell getName] to [$master getName]: worst setup [format %.1f $worst_after] ps"
+        continue
+      }
+    }
+    set cell [tree_driver $cell]
+  }
+  puts "Port register $pin_name: [format %.1f [lindex $entry 0]] ->\
+    [format %.1f [dict get $early_ports $pin_name]] ps before the mean at SS or FF"
+}
+lappend stage_figures port_leaf_swaps $port_leaf_swaps
+
+# ============================================================================
 # Setup by swaps
 # ============================================================================
 
