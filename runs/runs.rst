@@ -207,4 +207,15 @@ Date        Level  Stage reached    RTL           WNS (ps)  TNS      Hold   Over
                    (trial on
                    provisional
                    views)
+2026-12-27  xacc   detailed route   same          +3.1      0        +0.6   0      0      9,880      2026-12-27-arbiter-layout
+2026-12-27  xacc   routed ECO       same          --        --       --     0      2,024  --         2026-12-27-arbiter-layout
+                   (stopped, not
+                   converging)
+2026-12-27  xacc   routed, GDS      same          +10.4     0        +4.0   0      0      9,880      2026-12-27-arbiter-layout
+                   (SRAM clock,
+                   register and
+                   early port
+                   swaps,
+                   SIGNOFF
+                   PASS)
 ==========  =====  ===============  ============  ========  =======  =====  =====  =====  =========  ======================

@@ -3,18 +3,18 @@ xacc,bench_cycles_per_vector,2
 xacc,bench_rollover_cycles_per_vector,2
 xacc,bench_steady_end_ns,19941.2
 xacc,bench_steady_start_ns,14159.7
-xacc,cell_area_um2,10021.5
-xacc,core_area_um2,27285.1
-xacc,die_area_um2,28080
+xacc,cell_area_um2,9879.8
+xacc,core_area_um2,27145.9
+xacc,die_area_um2,27939.6
 xacc,excepted_endpoints,0
 xacc,exceptions,2
-xacc,hold_slack_ns,0.002048
+xacc,hold_slack_ns,0.004017
 xacc,period_ns,0.941
-xacc,power_mw,55.3598
-xacc,setup_slack_ns,0.018836
-xacc,synth_cells,37915
-xacc,timed_endpoints,65180
-xacc,wire_length_um,456712
+xacc,power_mw,55.4211
+xacc,setup_slack_ns,0.012039
+xacc,synth_cells,37326
+xacc,timed_endpoints,65052
+xacc,wire_length_um,447499
 xeng,bench_cycles_per_vector,2
 xeng,bench_rollover_cycles_per_vector,2
 xeng,bench_steady_end_ns,19941.2

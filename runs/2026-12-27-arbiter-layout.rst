@@ -1,0 +1,172 @@
+..
+   ============================================================================
+   2026-12-27-arbiter-layout.rst : the slice laid out on the arbiter mend
+   ============================================================================
+
+==========================================================
+Run record: the slice laid out on the fixed-priority arbiters
+==========================================================
+
+1 What was run
+==============
+
+The accumulator's layout on the fixed-priority bank arbiters
+(``runs/2026-12-26-fixed-priority.rst``, section 3) was taken from its
+saved global route through detailed routing, the ECO stages, the final
+stage, views and GDS by ``make -j3 xacc-views xacc-gds``, at the thread
+counts that ``flow/flow.mk`` pins (section 2). The top was then laid out
+from synthesis on the tile's signed-off views and the accumulator's new
+views by ``make -j3 xeng-gds xeng-views`` (section 3). Each level was
+signed off with ``signoff run signoff/LEVEL.toml --record`` into its own
+folder under ``build/signoff``, and the project's own checks ran on the
+result (section 4). The tile was not laid out again: its RTL and flow
+inputs are those of its sign-off in ``runs/2026-12-26-slice-signoff.rst``.
+
+2 The accumulator
+=================
+
+2.1 Detailed routing
+--------------------
+
+Detailed routing took 2 hours 5 minutes at 14 threads and ended with 0
+violations (19,985 after the first pass, 4,076 after the second, 98 after
+the fourth). On the global-route estimate that the stage reports, setup
+read +3.1 ps at SS and hold +0.6 ps at FF.
+
+2.2 The threshold-swap ECO and the routed ECO stage
+---------------------------------------------------
+
+The first run of the ECO stage read hold at FF at +1.3 ps on its
+extraction. Single-corner sessions on that database and extraction (the
+SDC in each of sign-off's modes, as sign-off loads one corner) read +1.25
+ps at FF in the functional mode, on ``addr_in[0]`` of bank 2's SRAM, and
+26 endpoints under 4 ps, with setup at +10.57 ps at SS. The path into the
+SRAM pin runs from ``g_bank[2].u_bank.in_row[0]`` through two delay cells,
+an ``INVx2`` and an ``OA21x2``, all RVT, so no threshold swap on it could
+add hold.
+
+The routed ECO stage (``flow/xacc/eco_route.tcl`` at commit af0d70f) found
+26 endpoints under its 4 ps margin, added 7 delay cells (24 cells added
+or resized) and took the wires off 48 nets. Its routing session stopped
+once with DRT-1231 on the scan-enable pin of
+``g_bank[5].u_bank.u_record.g_entry[0].value_stored[20]``, which no edit
+had touched; the stage took the wires off that net and routed again. The
+second session read 2,052 violations after its first pass (670 metal
+spacing on M1 and 1,321 on M2) and 2,024 at 90% of its second pass, 50
+minutes in at 14 threads. It was not converging and was stopped.
+
+2.3 Hold and port skew by swaps
+-------------------------------
+
+The ECO stage of the accumulator has three new steps
+(``flow/xacc/eco.tcl``), each a swap of threshold flavour on the routed
+database, and the routed ECO stage's settings file moved to
+``flow/retired``, so that the final stage reads the ECO stage's database:
+
+* an SRAM whose worst input hold is under 4 ps gives the buffer that
+  drives its clock pin alone the faster flavour: bank 2's
+  ``clkbuf_sram_2`` took SLVT and its worst input hold went from +1.25 to
+  +4.85 ps;
+* launching registers are swapped up to 4 ps of hold, where the common
+  target is 2 ps: 43 swaps;
+* a port register more than 45 ps before the mean clock arrival at SS or
+  FF gives its leaf buffer the next slower flavour (section 2.5).
+
+====================================  ==============
+ECO stage, run of record              Figures
+====================================  ==============
+Late-branch swaps                     6
+Early port leaf swaps                 1
+Setup swaps                           27
+Port hold swaps                       245
+SRAM hold swaps                       219
+SRAM clock swaps                      1
+Register hold swaps                   43
+Common hold swaps                     3
+Hold at FF / SS on the extraction     +4.0 / +18.6 ps
+====================================  ==============
+
+The final stage read +10.4 ps setup at SS and +4.0 ps hold at FF, with
+60,178 cells (9,879.8 um2) and clock latency at SS of 382.0 to 493.6 ps.
+The views sessions set the clock-tree paths to the mean arrival (426.4 ps
+at SS, 254.9 at FF, 317.0 at TT) and added the derates to 1,088 input
+checks (49.1, 30.5 and 36.6 ps at most).
+
+2.4 Sign-off
+------------
+
+The first sign-off of this layout, before the early port step, was
+``signoff run signoff/xacc.toml -j 6 --record``. Its items up to ``ir``
+passed but one: clocks failed on port skew in the functional mode at SS,
+48.38 ps against 47.05 ps, ``g_bank[0].u_bank.data_old[48]`` (the end of
+scan chain 0, which drives ``scan_out[0]``) at 387.5 ps against a mean of
+435.9 ps, 2 of 1,062 port registers over. Slack, with setup and hold at
+every corner, passed. That run was stopped in its DRC and gate-level items
+when the ECO stage was run again.
+
+2.5 Early port registers
+------------------------
+
+The two registers over the limit, ``data_old[48]`` and ``data_old[58]`` of
+bank 0, share one leaf of the bank's data branch. With that leaf buffer in
+RVT they stood 40.0 and 39.7 ps before the mean on the flow's extraction
+(48.4 and 48.1 before). The final stage's figures did not change.
+
+2.6 Sign-off of record
+----------------------
+
+``signoff run signoff/xacc.toml -j 7 --record --out build/signoff/xacc``
+on that layout: **SIGNOFF PASS xacc, 28 passed** (not applicable: frozen,
+antenna, rebuilt, levels, faults, record), in 37 minutes beside the top's
+layout:
+
+* setup +12.0 ps at SS (``rec6_ready`` into bank 6's ``ready_copy``);
+  hold +4.0 ps at FF (``g_bank[4].u_bank.u_record.rec_value[7]`` into the
+  scan input of a bank 3 record register), +10.1 ps at TT, +18.6 ps at SS;
+* port skew 41.4 ps at SS, 38.7 ps at TT and 38.5 ps at FF against
+  47.05 ps (0 of 1,062 port registers over); clock-pin slew 35.6 ps at TT;
+* static drop 0.45% (VSS), 55.4 mW on the workload run at TT;
+* DRC, LVS, equivalence, bench (the twelve runs), gate-level simulation
+  (24 items) and mutation (2 items) pass.
+
+3 The top
+=========
+
+3.1 Delay cells on input paths
+------------------------------
+
+On the trial top of ``runs/2026-12-26-fixed-priority.rst``, section 4, the
+worst setup path at SS, ``in_data[109]`` into
+``u_broadcast.g_skid[1].entry[109]``, ran through ten cells that hold
+repair had put in the tree stage (their names, ``hold4250`` to
+``hold8782``, are the tree stage's). On the tree stage's placement
+estimate, the hold of ``in_data[109]`` at FF read +17.6 ps; on the final
+extraction, +90.5 ps. The placement estimate reads the long trunk wires of
+the top's tree several times slower than routed (``wire3904`` 85.2 ps at
+FF estimated against 20.8 ps extracted, ``wire3898`` 93.4 against 23.0),
+and the capture register's clock path has more of them than the
+reference register's: the estimate put the skid register 120 ps after the
+reference register at FF, the extraction 71 ps.
+
+The top now has its own ECO settings (``flow/xeng/eco.tcl``): the common
+ECO's setup swaps, with input paths worked on up to the top's setup
+margin of 25 ps and other endpoints up to 5 ps. On the trial's routed
+database the ECO stage with this step made 39 swaps and read +18.5 ps
+setup at SS, where it read -27.6 ps, with hold unchanged.
+
+TOP LAYOUT: TO BE FILLED
+
+4 Own checks
+============
+
+TO BE FILLED
+
+5 Not run
+=========
+
+TO BE FILLED
+
+6 CI
+====
+
+TO BE FILLED
