@@ -154,19 +154,23 @@ margin of 25 ps and other endpoints up to 5 ps. On the trial's routed
 database the ECO stage with this step made 39 swaps and read +18.5 ps
 setup at SS, where it read -27.6 ps, with hold unchanged.
 
-TOP LAYOUT: TO BE FILLED
+3.2 Layout
+----------
+
+Not finished at this revision of the record.
 
 4 Own checks
 ============
 
-TO BE FILLED
+Not run at this revision of the record.
 
 5 Not run
 =========
 
-TO BE FILLED
+* The top's layout to its end, its sign-off and ``make xeng-views`` on it.
+* The project's own checks on the slice.
 
 6 CI
 ====
 
-TO BE FILLED
+Not run at this revision of the record.
