@@ -3,9 +3,9 @@
    2026-12-27-arbiter-layout.rst : the slice laid out on the arbiter mend
    ============================================================================
 
-==========================================================
+=============================================================
 Run record: the slice laid out on the fixed-priority arbiters
-==========================================================
+=============================================================
 
 1 What was run
 ==============
