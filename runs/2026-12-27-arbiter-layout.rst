@@ -157,7 +157,39 @@ setup at SS, where it read -27.6 ps, with hold unchanged.
 3.2 Layout
 ----------
 
-Not finished at this revision of the record.
+``make -j3 xeng-gds xeng-views`` ran the top from synthesis on the
+accumulator's views of section 2.5 and the tile's signed-off views. From
+the floorplan to the GDS it took 76 minutes beside the accumulator's
+sign-off and CI (a first start on the accumulator's views of section 2.3,
+with the same figures up to global route, was stopped at detailed routing
+when those views changed).
+
+=================  ==========  ==========  ==========  ==========  ==========
+Top                Clock tree  Global      Route       ECO         Final
+                               route
+=================  ==========  ==========  ==========  ==========  ==========
+Setup at SS        -42.1 ps    -35.3 ps    -34.5 ps    +11.7 ps    +11.7 ps
+Hold at FF         +8.7 ps     +9.6 ps     +8.8 ps     -7.9 ps     +2.5 ps
+Cells              21,718      22,736      22,736      22,736      22,888
+=================  ==========  ==========  ==========  ==========  ==========
+
+The tree stage's hold repair added 5,805 buffers for 3,744 endpoints.
+Global routing had no overflow and detailed routing ended with 0
+violations. The ECO stage made 130 setup swaps (158 input endpoints under
+25 ps and 43 others under 5 ps before them) and 15 hold swaps, and read
+its figures on the extraction. The routed ECO stage added 111 hold cells
+(128 endpoints under its margin), 10 port hold cells and 21 hold cells on
+paths from the partitions, rerouted 303 nets in one routing session (256
+violations after the first pass, 0 at the end) and made one register
+swap after routing; the final stage read +11.7 ps setup at SS and +2.5 ps
+hold at FF, clock latency at SS 155.1 to 861.9 ps, utilization 80.7%
+without fill.
+
+``make xeng-views`` wrote ``xeng.lef`` and the three Liberty models; the
+clock-tree paths were set to the mean arrivals (clk 765.0 ps at SS, 483.5
+at FF, 584.9 at TT; rclk 148.0, 87.2 and 109.0 ps) and the derate step
+added the slack difference to 746 input checks (56.4, 34.9 and 42.8 ps at
+most at SS, FF and TT).
 
 4 Own checks
 ============

@@ -8,8 +8,9 @@ partition integrates them in eight SRAM banks behind a crossbar, and the top
 level broadcasts the input, queues the finished visibilities and holds the
 register port. It has 22 SRAMs.
 
-**The RTL of this commit is signed off at the tile only (SIGNOFF PASS
-xtile).** It carries four mends: a slot whose EN, BASE or MERGE changes
+**The RTL of this commit is signed off at the tile and the accumulator
+(SIGNOFF PASS xtile, SIGNOFF PASS xacc); the top is laid out on them and
+is not signed off at this commit.** It carries four mends: a slot whose EN, BASE or MERGE changes
 starts afresh, PERIOD is the start of the period that closed after a
 CADENCE change, the output queue fills to 128 records
 (`runs/2026-12-26-slice-rtl.rst`), and the accumulator's bank arbiters
@@ -18,20 +19,18 @@ does not depend on the traffic before it
 (`runs/2026-12-26-fixed-priority.rst`). The flush walk also skips a slot
 that a table write restarts in the cycle of its check
 (`runs/2026-12-26-slice-signoff.rst`). The tile's RTL is that of its
-sign-off; the accumulator is laid out again on the arbiter mend:
+sign-off; the accumulator was laid out again on the arbiter mend
+(`runs/2026-12-27-arbiter-layout.rst`):
 
 * tile: SIGNOFF PASS, 28 items: +18.5 ps setup at SS, +2.2 ps hold at
   FF, port skew 15.5 ps at TT, static drop 0.42%;
-* accumulator: laid out again from synthesis on this RTL through global
-  routing (+3.2 ps setup at SS and +6.1 ps hold at FF on global-route
-  parasitics, no overflow, 60,178 cells, 57.5%); detailed routing, its
-  ECO stages, views and sign-off have not run on it. Not signed off;
-* top: synthesized only. A trial layout of the top outside the build
-  folder, on the tile's views and on provisional accumulator views of the
-  RTL before the arbiter mend, ran through `make xeng-views`, which wrote
-  the slice's LEF and a Liberty model a corner with both clocks; that top
-  read -28.0 ps of setup at SS on an input path of the broadcast
-  (`runs/2026-12-26-fixed-priority.rst`, section 4). Not signed off.
+* accumulator: SIGNOFF PASS, 28 items: +12.0 ps setup at SS, +4.0 ps
+  hold at FF, port skew 41.4 ps at SS, static drop 0.45%, 60,178 cells;
+* top: laid out on the partitions' views of this RTL to GDS, and `make
+  xeng-views` wrote the slice's LEF and a Liberty model a corner with both
+  clocks; its final stage read +11.7 ps setup at SS and +2.5 ps hold at
+  FF (`runs/2026-12-27-arbiter-layout.rst`, section 3). Not signed off at
+  this commit.
 
 The last sign-off of the accumulator and the top is that of the RTL
 before the mends (commit 240efca, `runs/2026-12-25-free-branch.rst` and
@@ -60,8 +59,8 @@ doc/images/xtile_route.png`).*
 
 ![Accumulator partition after routing](doc/images/xacc_route.png)
 
-*The accumulator partition (260.0 x 108.0 um) after detailed routing in the
-build of `runs/2026-12-24-bit-order.rst`, on an earlier RTL: the eight bank
+*The accumulator partition (260.0 x 108.0 um) after its ECO stage in the
+build of `runs/2026-12-27-arbiter-layout.rst`, signed off: the eight bank
 SRAMs in one row, four each side of the crossbar, the update ports on the
 north and south edges and the record ports on the east edge. Made the same
 way (`make doc/images/xacc_route.png`).*
@@ -75,15 +74,15 @@ views and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS with OCV | 941 ps | sign-off of this commit's RTL: xtile +18.5 ps setup, +2.2 ps hold at FF (`runs/2026-12-26-slice-signoff.rst`). Before the mends: xacc +18.8 ps setup, +2.0 ps hold at FF; top +36.3 ps setup, +3.0 ps hold at FF (+2.1 ps at TT). Before the mends `make flat-timing` passed: setup +28.1 ps at SS, hold +2.0 ps at FF (across the partitions +62.3 ps setup at SS, +2.8 ps hold at FF) | `runs/2026-12-26-slice-signoff.rst`, `runs/2026-12-25-free-branch.rst`, `runs/2026-12-25-trunk.rst` |
+| Core clock at SS with OCV | 941 ps | sign-off of this commit's RTL: xtile +18.5 ps setup, +2.2 ps hold at FF (`runs/2026-12-26-slice-signoff.rst`); xacc +12.0 ps setup, +4.0 ps hold at FF (`runs/2026-12-27-arbiter-layout.rst`). Before the mends: top +36.3 ps setup, +3.0 ps hold at FF (+2.1 ps at TT). Before the mends `make flat-timing` passed: setup +28.1 ps at SS, hold +2.0 ps at FF (across the partitions +62.3 ps setup at SS, +2.8 ps hold at FF) | `runs/2026-12-26-slice-signoff.rst`, `runs/2026-12-27-arbiter-layout.rst`, `runs/2026-12-25-trunk.rst` |
 | Throughput | 2.000 cycles per vector | 2.000 (workload), 2.000 (rollover); 2.000 on a bank-rule table after another table and a flush, as after a core reset, and after stretches of `vis_ready` low (the `changes` run); `make rate-probe` 2.001, 2.000 and 2.000; 2.002 at worst over 60 full slot-major tables | testbench, `make ci`, `runs/2026-12-26-fixed-priority.rst` |
 | Update latency | 6 cycles | 6 cycles on every bank, on the RTL and on the accumulator's final netlist | `make update-latency`, `runs/2026-12-25-free-branch.rst` |
 | Insertion delay, skew | 595 ps, 100 ps | `make clock-insertion`, clk at SS: 594.7 to 757.2 ps, skew 162.5 ps (FF: 376.0 to 484.0 ps, 108.1 ps); rclk passes (172.4 ps, 19.3 ps); neither clk target is met | `runs/2026-12-25-trunk.rst`, section 4 |
-| Port-register spread | 5% of the period (47 ps) | sign-off, worst corner: xtile 15.5 ps at TT (this commit); before the mends xacc 45.0 ps at FF (29.4 ps at SS), top 34.3 ps at SS | `runs/2026-12-26-slice-signoff.rst`, `runs/2026-12-25-free-branch.rst`, `runs/2026-12-25-trunk.rst` |
+| Port-register spread | 5% of the period (47 ps) | sign-off, worst corner: xtile 15.5 ps at TT, xacc 41.4 ps at SS (this commit); before the mends top 34.3 ps at SS | `runs/2026-12-26-slice-signoff.rst`, `runs/2026-12-27-arbiter-layout.rst`, `runs/2026-12-25-trunk.rst` |
 | Utilization | tiles 54%, accumulator 46% | `make design-targets`: xtile 63.7%, xacc 57.3% (both over; the proposed outline for RTL freeze, specification section 4.1, meets both); top 80.2% with no target | `runs/2026-12-25-trunk.rst`, section 4 |
 | SLVT share | at most 28% | `make design-targets`: xtile 6.2%, xacc 7.7%, top 4.0%, slice 6.4% | `runs/2026-12-25-trunk.rst`, section 4 |
-| Static IR drop | 3% (2% top, 1% partitions) | sign-off over each level's supply pins: xtile 0.42% with 26.2 mW (this commit); before the mends xacc 0.16% with 55.4 mW, top 1.13% with 182.7 mW | `runs/2026-12-26-slice-signoff.rst`, `runs/2026-12-25-free-branch.rst`, `runs/2026-12-25-trunk.rst` |
-| Cells | about 110,000 | this commit: synthesis xtile 22,665, routed xtile 26,303 (without fill) (`runs/2026-12-26-slice-signoff.rst`); xacc 60,178 at global route (`runs/2026-12-26-fixed-priority.rst`). Before the mends: synthesis xtile 22,300 (x4), xacc 37,915, about 140,000 with the top; routed without fill xtile 26,058, xacc 60,162, top 22,236 (186,630 in all) | `runs/2026-12-26-slice-signoff.rst`, `runs/2026-12-25-free-branch.rst`, `runs/2026-12-25-trunk.rst` |
+| Static IR drop | 3% (2% top, 1% partitions) | sign-off over each level's supply pins: xtile 0.42% with 26.2 mW, xacc 0.45% with 55.4 mW (this commit); before the mends top 1.13% with 182.7 mW | `runs/2026-12-26-slice-signoff.rst`, `runs/2026-12-27-arbiter-layout.rst`, `runs/2026-12-25-trunk.rst` |
+| Cells | about 110,000 | this commit: synthesis xtile 22,665, routed xtile 26,303 (without fill) (`runs/2026-12-26-slice-signoff.rst`); xacc 60,178 routed (`runs/2026-12-27-arbiter-layout.rst`). Before the mends: synthesis xtile 22,300 (x4), xacc 37,915, about 140,000 with the top; routed without fill xtile 26,058, xacc 60,162, top 22,236 (186,630 in all) | `runs/2026-12-26-slice-signoff.rst`, `runs/2026-12-25-free-branch.rst`, `runs/2026-12-25-trunk.rst` |
 | Scan shift | every chain shifts | xtile (4,090 flops, this commit); before the mends xacc (2 chains, 30,934 bits) and the top (8 chains, 73,564 bits, partitions included) pass on their final netlists | `scripts/scan_shift.sh`, `runs/2026-12-26-slice-signoff.rst`, `runs/2026-12-25-free-branch.rst`, `runs/2026-12-25-trunk.rst` (top) |
 
 ## Layout of the repository
