@@ -45,7 +45,7 @@ full tables. See *Open items*.
 ![The slice after routing](doc/images/xeng_route.png)
 
 *The slice (318.0 x 238.5 um) after its routed ECO stage, in the build of
-`runs/2026-12-25-trunk.rst`: tiles 0 and 1 on the north side, 2 and
+`runs/2026-12-27-arbiter-layout.rst`: tiles 0 and 1 on the north side, 2 and
 3 on the south, the accumulator between them with its M7 crossings, and
 the queue region to its east. Made by `scripts/layout_picture.tcl` from
 the final database (`make doc/images/xeng_route.png`).*
