@@ -191,18 +191,82 @@ at FF, 584.9 at TT; rclk 148.0, 87.2 and 109.0 ps) and the derate step
 added the slack difference to 746 input checks (56.4, 34.9 and 42.8 ps at
 most at SS, FF and TT).
 
+3.3 Sign-off
+------------
+
+``signoff run signoff/xeng.toml -j 8 --record --out build/signoff/xeng``:
+**SIGNOFF FAIL xeng, 28 passed, failed: levels** (not applicable: frozen,
+antenna, rebuilt, faults, record), in 46 minutes beside the project's own
+checks:
+
+* setup +12.9 ps at SS (``vis_ready`` into ``u_output.output_data[51]``);
+  hold +2.5 ps at FF (``g_receive[7].u_queue.port_data[31]`` into an
+  entry of its queue), +8.4 ps at TT;
+* port skew 45.0 ps at SS on clk (``u_output.record_sent``), 30.0 ps at
+  TT and 23.0 ps at FF, against 47.05 ps; rclk 8.6 ps; clock-pin slew
+  42.8 ps at TT;
+* static drop 1.13% (VDD, at the accumulator) against 2%; 183.7 mW;
+* DRC, LVS, equivalence, the bench, gate-level simulation (24 items) and
+  mutation (30 of 30 caught; control 18 of 20, the two listed survivors
+  ``rtl/xeng_registers.sv`` line 244 and ``rtl/xtile_results.sv`` line
+  143) pass;
+* ``levels`` failed on the tile: ``build/signoff/xtile/report.json says
+  PASS, but changed since: rtl/xacc_arbiter.sv, rtl/xacc_crossbar.sv,
+  rtl/xacc.sv``. The tile's sign-off lists the slice's whole RTL, since
+  its bench runs the slice, and it was made before the arbiter mend. The
+  tile's layout inputs did not change (its stage stamps hash its own RTL
+  and flow files, and all read the same), so the tile's sign-off and then
+  the top's were run again.
+
 4 Own checks
 ============
 
-Not run at this revision of the record.
+On the final files of the three levels (the tile's of its sign-off):
+
+* ``make scan-shift SCAN_LEVELS=xacc``: PASS, 2 chains, 30,870 bits.
+  ``make scan-shift SCAN_LEVELS=xeng``: PASS, 8 chains, 73,524 bits, the
+  partitions included.
+* ``make update-latency``: PASS, 6 cycles at worst on every bank, on the
+  RTL and on the accumulator's final netlist.
+* ``make design-targets``: FAIL on utilization, the listed miss: xtile
+  63.1% and xacc 57.1% against 54% and 46%; SLVT xtile 9.3%, xacc 7.5%,
+  top 4.8%, slice 8.2% against 28%; the six channels 11.8 to 12.0 um
+  against 12 um at most.
+* ``make clock-insertion``: FAIL, the listed miss, now further off. clk
+  at SS reaches its 36,710 sinks at 792.3 to 938.8 ps (skew 146.5 ps), at
+  FF at 498.4 to 615.4 ps (117.0 ps), against 595 ps and 100 ps; rclk
+  passes (166.6 to 176.5 ps at SS). The build of
+  ``runs/2026-12-25-trunk.rst`` read 594.7 to 757.2 ps at SS.
+* ``make flat-timing``: FAIL, setup -32.6 ps at SS in the functional
+  mode, 298 endpoints under 0 ps (TNS -4,461.5 ps); across the
+  partitions' edges -15.1 ps (``scan_in[4]`` into the accumulator's
+  chain). Hold passes: +2.2 ps at FF (functional), +2.8 ps (shift), +13.4
+  ps at SS. At FF and in the shift mode setup passes. The build of
+  ``runs/2026-12-25-trunk.rst`` passed at +28.1 ps.
+
+The flat session's worst setup path runs from ``vis_ready`` into
+``u_output.output_data[51]``: the port budget counts there from the
+register nearest the mean arrival of all 36,710 sinks of the flat slice,
+an accumulator register at 870.1 ps at SS, where the top's sign-off
+counts from the top's own sinks (the partitions' clock pins carry one
+mean arrival each in their views), whose reference register stood at
+825.4 ps, 44.7 ps earlier. The same input path read +12.9 ps at the
+top's sign-off. Balancing the top's tree to the partitions' registers, or
+shortening the partitions' own trees, would bring the two budgets
+together; neither was tried.
 
 5 Not run
 =========
 
-* The top's layout to its end, its sign-off and ``make xeng-views`` on it.
-* The project's own checks on the slice.
+* ``make signoff`` as one command.
+* ``make model-murphi`` and the rate probe: the RTL did not change since
+  ``runs/2026-12-26-fixed-priority.rst``.
+* The models that ``make xeng-views`` wrote were not read at a chip level.
 
 6 CI
 ====
 
-Not run at this revision of the record.
+``make ci`` in a clean clone with an empty HOME (``.ci/run``) passed 12 of
+12 at commit 9fa172c, in 19 minutes beside the top's detailed routing
+and routed ECO stage (the bench items 171 to 296 s under that load; at
+the top the mutation item passed with the two listed control survivors).

@@ -19,19 +19,19 @@ xeng,bench_cycles_per_vector,2
 xeng,bench_rollover_cycles_per_vector,2
 xeng,bench_steady_end_ns,19941.2
 xeng,bench_steady_start_ns,14159.7
-xeng,cell_area_um2,3318.87
+xeng,cell_area_um2,3373.29
 xeng,core_area_um2,75631.2
 xeng,die_area_um2,75843
 xeng,excepted_endpoints,336
 xeng,exceptions,8
-xeng,hold_slack_ns,0.002092
+xeng,hold_slack_ns,0.002486
 xeng,max_delays_ns,10.941
 xeng,period_ns,0.941
-xeng,power_mw,182.692
-xeng,setup_slack_ns,0.036291
-xeng,synth_cells,11251
+xeng,power_mw,183.749
+xeng,setup_slack_ns,0.01287
+xeng,synth_cells,11226
 xeng,timed_endpoints,22430
-xeng,wire_length_um,258012
+xeng,wire_length_um,262935
 xtile,bench_cycles_per_vector,2
 xtile,bench_rollover_cycles_per_vector,2
 xtile,bench_steady_end_ns,19941.2

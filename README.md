@@ -9,8 +9,10 @@ level broadcasts the input, queues the finished visibilities and holds the
 register port. It has 22 SRAMs.
 
 **The RTL of this commit is signed off at the tile and the accumulator
-(SIGNOFF PASS xtile, SIGNOFF PASS xacc); the top is laid out on them and
-is not signed off at this commit.** It carries four mends: a slot whose EN, BASE or MERGE changes
+(SIGNOFF PASS xtile, SIGNOFF PASS xacc). The top is laid out on them;
+its sign-off passed 28 items and failed `levels` alone, because the tile's
+sign-off record predates the accumulator's RTL change, so the top is not
+signed off at this commit.** It carries four mends: a slot whose EN, BASE or MERGE changes
 starts afresh, PERIOD is the start of the period that closed after a
 CADENCE change, the output queue fills to 128 records
 (`runs/2026-12-26-slice-rtl.rst`), and the accumulator's bank arbiters
@@ -28,19 +30,21 @@ sign-off; the accumulator was laid out again on the arbiter mend
   hold at FF, port skew 41.4 ps at SS, static drop 0.45%, 60,178 cells;
 * top: laid out on the partitions' views of this RTL to GDS, and `make
   xeng-views` wrote the slice's LEF and a Liberty model a corner with both
-  clocks; its final stage read +11.7 ps setup at SS and +2.5 ps hold at
-  FF (`runs/2026-12-27-arbiter-layout.rst`, section 3). Not signed off at
-  this commit.
+  clocks. SIGNOFF FAIL on `levels` alone, 28 items passed: +12.9 ps setup
+  at SS, +2.5 ps hold at FF, port skew 45.0 ps at SS, static drop 1.13%,
+  183.7 mW; mutation 30 of 30 caught (control 18 of 20). The `levels` item
+  read the tile's sign-off record, which lists the slice's whole RTL
+  (the tile's bench runs the slice) and was made before the accumulator's
+  arbiter files changed (`runs/2026-12-27-arbiter-layout.rst`, section
+  3.3).
 
-The last sign-off of the accumulator and the top is that of the RTL
-before the mends (commit 240efca, `runs/2026-12-25-free-branch.rst` and
-`runs/2026-12-25-trunk.rst`): accumulator +18.8 ps setup at SS, +2.0 ps
-hold at FF, port skew 45.0 ps at FF against 47.05 ps; top, 29 items with
-`levels`, +36.3 ps setup at SS, +3.0 ps hold at FF. The figures of the targets table below
-are of that build unless they name the run of this commit. The project's
-own checks missed some targets of the requirements there: clock insertion
-delay and skew, the partitions' utilization and the input rate on some
-full tables. See *Open items*.
+The last sign-off of the top is that of the RTL before the mends (commit
+240efca, `runs/2026-12-25-trunk.rst`): 29 items with `levels`, +36.3 ps
+setup at SS, +3.0 ps hold at FF. The project's own checks on this
+commit's layout miss flat timing (-32.6 ps setup at SS, where the build of
+that commit passed), clock insertion delay and skew, and the partitions'
+utilization; the input rate misses by a little on some full tables. See
+*Open items*.
 
 ![The slice after routing](doc/images/xeng_route.png)
 
@@ -74,16 +78,16 @@ views and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS with OCV | 941 ps | sign-off of this commit's RTL: xtile +18.5 ps setup, +2.2 ps hold at FF (`runs/2026-12-26-slice-signoff.rst`); xacc +12.0 ps setup, +4.0 ps hold at FF (`runs/2026-12-27-arbiter-layout.rst`). Before the mends: top +36.3 ps setup, +3.0 ps hold at FF (+2.1 ps at TT). Before the mends `make flat-timing` passed: setup +28.1 ps at SS, hold +2.0 ps at FF (across the partitions +62.3 ps setup at SS, +2.8 ps hold at FF) | `runs/2026-12-26-slice-signoff.rst`, `runs/2026-12-27-arbiter-layout.rst`, `runs/2026-12-25-trunk.rst` |
+| Core clock at SS with OCV | 941 ps | sign-off of this commit's RTL: xtile +18.5 ps setup, +2.2 ps hold at FF (`runs/2026-12-26-slice-signoff.rst`); xacc +12.0 ps setup, +4.0 ps hold at FF; top +12.9 ps setup, +2.5 ps hold at FF (its sign-off fails `levels` only). `make flat-timing` fails: setup -32.6 ps at SS on 298 endpoints, hold +2.2 ps at FF (across the partitions -15.1 ps setup, +6.4 ps hold at FF); before the mends it passed at +28.1 ps | `runs/2026-12-26-slice-signoff.rst`, `runs/2026-12-27-arbiter-layout.rst` |
 | Throughput | 2.000 cycles per vector | 2.000 (workload), 2.000 (rollover); 2.000 on a bank-rule table after another table and a flush, as after a core reset, and after stretches of `vis_ready` low (the `changes` run); `make rate-probe` 2.001, 2.000 and 2.000; 2.002 at worst over 60 full slot-major tables | testbench, `make ci`, `runs/2026-12-26-fixed-priority.rst` |
-| Update latency | 6 cycles | 6 cycles on every bank, on the RTL and on the accumulator's final netlist | `make update-latency`, `runs/2026-12-25-free-branch.rst` |
-| Insertion delay, skew | 595 ps, 100 ps | `make clock-insertion`, clk at SS: 594.7 to 757.2 ps, skew 162.5 ps (FF: 376.0 to 484.0 ps, 108.1 ps); rclk passes (172.4 ps, 19.3 ps); neither clk target is met | `runs/2026-12-25-trunk.rst`, section 4 |
-| Port-register spread | 5% of the period (47 ps) | sign-off, worst corner: xtile 15.5 ps at TT, xacc 41.4 ps at SS (this commit); before the mends top 34.3 ps at SS | `runs/2026-12-26-slice-signoff.rst`, `runs/2026-12-27-arbiter-layout.rst`, `runs/2026-12-25-trunk.rst` |
-| Utilization | tiles 54%, accumulator 46% | `make design-targets`: xtile 63.7%, xacc 57.3% (both over; the proposed outline for RTL freeze, specification section 4.1, meets both); top 80.2% with no target | `runs/2026-12-25-trunk.rst`, section 4 |
-| SLVT share | at most 28% | `make design-targets`: xtile 6.2%, xacc 7.7%, top 4.0%, slice 6.4% | `runs/2026-12-25-trunk.rst`, section 4 |
-| Static IR drop | 3% (2% top, 1% partitions) | sign-off over each level's supply pins: xtile 0.42% with 26.2 mW, xacc 0.45% with 55.4 mW (this commit); before the mends top 1.13% with 182.7 mW | `runs/2026-12-26-slice-signoff.rst`, `runs/2026-12-27-arbiter-layout.rst`, `runs/2026-12-25-trunk.rst` |
-| Cells | about 110,000 | this commit: synthesis xtile 22,665, routed xtile 26,303 (without fill) (`runs/2026-12-26-slice-signoff.rst`); xacc 60,178 routed (`runs/2026-12-27-arbiter-layout.rst`). Before the mends: synthesis xtile 22,300 (x4), xacc 37,915, about 140,000 with the top; routed without fill xtile 26,058, xacc 60,162, top 22,236 (186,630 in all) | `runs/2026-12-26-slice-signoff.rst`, `runs/2026-12-25-free-branch.rst`, `runs/2026-12-25-trunk.rst` |
-| Scan shift | every chain shifts | xtile (4,090 flops, this commit); before the mends xacc (2 chains, 30,934 bits) and the top (8 chains, 73,564 bits, partitions included) pass on their final netlists | `scripts/scan_shift.sh`, `runs/2026-12-26-slice-signoff.rst`, `runs/2026-12-25-free-branch.rst`, `runs/2026-12-25-trunk.rst` (top) |
+| Update latency | 6 cycles | 6 cycles on every bank, on the RTL and on the accumulator's final netlist | `make update-latency`, `runs/2026-12-27-arbiter-layout.rst` |
+| Insertion delay, skew | 595 ps, 100 ps | `make clock-insertion`, clk at SS: 792.3 to 938.8 ps, skew 146.5 ps (FF: 498.4 to 615.4 ps, 117.0 ps); rclk passes (176.5 ps, 10.0 ps); neither clk target is met | `runs/2026-12-27-arbiter-layout.rst`, section 4 |
+| Port-register spread | 5% of the period (47 ps) | sign-off, worst corner: xtile 15.5 ps at TT, xacc 41.4 ps at SS, top 45.0 ps at SS (this commit) | `runs/2026-12-26-slice-signoff.rst`, `runs/2026-12-27-arbiter-layout.rst` |
+| Utilization | tiles 54%, accumulator 46% | `make design-targets`: xtile 63.1%, xacc 57.1% (both over; the proposed outline for RTL freeze, specification section 4.1, meets both); top 80.5% with no target | `runs/2026-12-27-arbiter-layout.rst`, section 4 |
+| SLVT share | at most 28% | `make design-targets`: xtile 9.3%, xacc 7.5%, top 4.8%, slice 8.2% | `runs/2026-12-27-arbiter-layout.rst`, section 4 |
+| Static IR drop | 3% (2% top, 1% partitions) | sign-off over each level's supply pins: xtile 0.42% with 26.2 mW, xacc 0.45% with 55.4 mW, top 1.13% with 183.7 mW (this commit) | `runs/2026-12-26-slice-signoff.rst`, `runs/2026-12-27-arbiter-layout.rst` |
+| Cells | about 110,000 | this commit: synthesis xtile 22,665, xacc 37,326, top 11,226; routed without fill xtile 26,303 (x4), xacc 60,178, top 22,888 (188,278 in all) | `runs/2026-12-26-slice-signoff.rst`, `runs/2026-12-27-arbiter-layout.rst` |
+| Scan shift | every chain shifts | xtile (4,090 flops), xacc (2 chains, 30,870 bits) and the top (8 chains, 73,524 bits, partitions included) pass on their final netlists | `scripts/scan_shift.sh`, `runs/2026-12-26-slice-signoff.rst`, `runs/2026-12-27-arbiter-layout.rst` |
 
 ## Layout of the repository
 
@@ -116,8 +120,8 @@ The test command is:
 
     make ci
 
-It runs, in 20 minutes at commit 4489583 beside the accumulator's clock
-tree stage at 4 threads: `signoff run --only
+It runs, in 19 minutes at commit 9fa172c beside the top's detailed
+routing at 8 threads: `signoff run --only
 lock,design,bench` at every level (with mutants at the top), the reference model's self-checks, the
 four-state reset check, synthesis of every level and the accumulator's flow
 through placement, `signoff run --early` at every level and the floorplan
@@ -150,31 +154,33 @@ now gives that chain and the tree paths of the latest port registers the
 SLVT flavour, and the launching registers of the hold misses left the RVT
 flavour; each is a swap of threshold flavour on the routed database, with
 no new placement or routing (`runs/2026-12-25-free-branch.rst`, section
-2). The accumulator's port skew at FF (45.0 ps against 47.05 ps) and its
-hold at FF (+2.0 ps) passed with little margin. The routed ECO stage's
-step that moves late port registers to other leaves, or takes tree
-buffers out, does not finish routing on the accumulator and is not used
-there (run records `runs/2026-12-25-eco-session.rst` and
-`runs/2026-12-25-views-derate.rst`, section 3.3).
+2). On the arbiter mend's layout the accumulator's hold at FF and port skew
+were closed the same way: the SRAM with the worst input hold takes an
+SLVT clock buffer, launching registers are swapped up to 4 ps of hold, and
+the leaf of the two earliest port registers takes RVT
+(`runs/2026-12-27-arbiter-layout.rst`, sections 2.3 to 2.5). The
+accumulator has no routed ECO stage now: on that layout its router read
+2,052 violations after its first pass and about as many in its second,
+and was stopped. Its settings file stands outside the flow in
+`flow/retired/xacc_eco_route.tcl`; it runs in the flow at commit af0d70f
+and before, as `flow/xacc/eco_route.tcl`.
 
 The project's own checks and other open items:
 
-* The accumulator and the top have not been signed off on the RTL of
-  this commit. The accumulator is laid out again on the arbiter mend
-  through global routing; its clock tree stage needed a hold-buffer cap
-  of 40% (`flow/xacc/settings.tcl`). Its layout on the RTL before that
-  mend reached its routed ECO stage, with hold at FF at -4.3 ps in the
-  final stage's session, and two of its routing sessions stopped with
-  DRT-1231 (`runs/2026-12-26-slice-signoff.rst`, section 2.4). The top
-  is synthesized only; its trial on provisional views read -28.0 ps of
-  setup at SS on `in_data[109]` into the broadcast's skid register,
-  through nine hold cells (`runs/2026-12-26-fixed-priority.rst`, section
-  4). The
-  project's own checks other than the tile's scan shift (flat timing,
-  clock insertion, design targets, update latency) have not run on it.
-  The slice's views (`make xeng-views`) have run on a two-clock test block,
-  on the tile, and on the trial top named above, not on a top of this
-  commit's layout.
+* The top is not signed off on this commit: its sign-off passed 28 items
+  and failed `levels`, which found the tile's sign-off record older than
+  the accumulator's arbiter files (`runs/2026-12-27-arbiter-layout.rst`,
+  section 3.3).
+* `make flat-timing` fails on this layout: -32.6 ps of setup at SS on
+  298 endpoints, the worst `vis_ready` into the output registers, where
+  the top's sign-off reads +12.9 ps. In the flat slice the port budgets
+  count from the register nearest the mean arrival of all 36,710 sinks,
+  an accumulator register 44.7 ps after the top's own reference
+  register: the partitions' registers are clocked later than the top's
+  (`make clock-insertion`, below). Balancing the top's tree to the
+  partitions' registers, or shortening the partitions' trees, would bring
+  the budgets together; neither was tried
+  (`runs/2026-12-27-arbiter-layout.rst`, section 4).
 * On the tile of this commit, sign-off's mutation item passes (28 of 30
   caught, control logic 17 of 20, one proved equivalent). Its survivors
   are the upper block buffer's read enable stuck at 1
@@ -195,11 +201,11 @@ The project's own checks and other open items:
   A monitor in a copy of the bench, not kept, read at most 16 cycles over
   the twelve runs.
 * Insertion delay (595 ps) and skew (100 ps) are not met: clk reaches
-  its sinks at 594.7 to 757.2 ps at SS (skew 162.5 ps) on the top of
-  `runs/2026-12-25-trunk.rst` (`make clock-insertion`). The tile's tree
-  takes 342 to 405 ps and the accumulator's 349 to 448 ps from their
-  clock pins, against 310 ps; the trunk reaches the accumulator's pin
-  105 ps before the northern tiles'. Specification, section 3.2, gives
+  its sinks at 792.3 to 938.8 ps at SS (skew 146.5 ps) on this commit's
+  layout (`make clock-insertion`, `runs/2026-12-27-arbiter-layout.rst`,
+  section 4), where the top of `runs/2026-12-25-trunk.rst` read 594.7 to
+  757.2 ps. The accumulator's tree takes 382 to 494 ps at SS from its
+  clock pin, against 310 ps. Specification, section 3.2, gives
   what a fix needs; it has not been tried.
 * The rated input of one vector every two cycles is missed by a little on
   some full tables that keep the bank rule: 2.002 cycles per vector at
@@ -210,9 +216,9 @@ The project's own checks and other open items:
   traffic before a table: a bank-rule table after another table and a
   flush runs as after a core reset, and returns to 2.000 after stretches
   of `vis_ready` low (the `changes` run).
-* At the top, in its sign-off before the mends, two mutants of the control
-  logic survived the bench (sign-off's mutation item passed, 18 of 20
-  control mutants caught, and named them):
+* At the top, in its sign-off of this commit's layout as before the
+  mends, two mutants of the control logic survived the bench (sign-off's
+  mutation item passed, 18 of 20 control mutants caught, and named them):
   `rtl/xeng_registers.sv` line 244 and `rtl/xtile_results.sv` line 143.
   The testbench notes, section 5, give both as changes that no port test
   can see. Each was also made by hand in a copy of the RTL and all 11
@@ -223,8 +229,9 @@ The project's own checks and other open items:
   buffer found no group loaded while another was being prepared in any
   tile or run; that is a simulation, not a proof, and sign-off's own
   proof of that mutant does not finish. No test was added.
-* `make signoff` fails on the two own checks above that miss their
-  targets, clock insertion and design targets (utilization). It ran once,
+* `make signoff` fails on the own checks above that miss their targets,
+  flat timing, clock insertion and design targets (utilization), and it
+  has not run as one command on this commit's layout. It ran once,
   on the build of `runs/2026-12-25-free-branch.rst` with every stage up to
   date, in 91 minutes: SIGNOFF PASS at xtile, xacc and xeng, and
   check-reset-x, scan-shift, update-latency and flat-timing pass. On the
@@ -246,8 +253,15 @@ The project's own checks and other open items:
   folder at 8 threads, passed its first pass without DRT-1231 but with
   2,317 violations (2,179 of them metal spacing on M1 and M2) after
   49 minutes, and was stopped in its second pass
-  (`runs/2026-12-26-fixed-priority.rst`, section 3.2). The cause in the
-  router was not found (`runs/2026-12-25-eco-session.rst`, section 2.2).
+  (`runs/2026-12-26-fixed-priority.rst`, section 3.2). On the arbiter
+  mend's accumulator the session stopped once so, on a bank 5 record
+  register, and the next read 2,052 violations after its first pass and
+  2,024 at 90% of its second (M1 and M2 metal spacing), and was stopped;
+  the accumulator now closes hold by swaps without that stage, and the
+  top's routed ECO stage on this layout ended in one session with 0
+  violations (`runs/2026-12-27-arbiter-layout.rst`, sections 2.2 and
+  3.2). The cause in the router was not found
+  (`runs/2026-12-25-eco-session.rst`, section 2.2).
 * Until commit 70b259c the pins of a bus were placed in the order of
   their handles in memory, which changed with the build folder; that is
   the likely cause of the different placement figures of one stopped
