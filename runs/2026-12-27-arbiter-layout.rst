@@ -218,6 +218,25 @@ checks:
   and flow files, and all read the same), so the tile's sign-off and then
   the top's were run again.
 
+3.4 Sign-off again
+------------------
+
+``signoff run signoff/xtile.toml -j 6 --record --out build/signoff/xtile``
+on the tile's unchanged layout: **SIGNOFF PASS xtile, 28 passed**, in 22
+minutes, with the figures of its earlier sign-off (setup +18.5 ps at SS,
+hold +2.2 ps at FF, port skew 15.5 ps at TT, static drop 0.42%, mutation
+28 of 30). ``signoff run signoff/xeng.toml -j 8 --record --out
+build/signoff/xeng`` was started one minute after it, on the unchanged
+top: **SIGNOFF FAIL xeng, 28 passed, failed: levels**, in 51 minutes, with
+the figures of section 3.3. ``levels`` now read ``xtile: no run of its own
+has judged this GDS``: the tile's run empties its folder as it starts, and
+the top's run read the tile's record while it was gone. The tile's
+report, written 30 minutes before the top's run ended, names the GDS that
+the top reads (the same SHA-256). ``signoff run signoff/xeng.toml --only
+levels --out build/signoff/xeng-levels`` afterwards: levels 2 of 2
+passed (SIGNOFF PARTIAL, one item run). A full run of the top, after the
+tile's, is what SIGNOFF PASS xeng needs.
+
 4 Own checks
 ============
 
@@ -259,6 +278,7 @@ together; neither was tried.
 =========
 
 * ``make signoff`` as one command.
+* A full sign-off run of the top that starts after the tile's has ended.
 * ``make model-murphi`` and the rate probe: the RTL did not change since
   ``runs/2026-12-26-fixed-priority.rst``.
 * The models that ``make xeng-views`` wrote were not read at a chip level.

@@ -221,5 +221,6 @@ Date        Level  Stage reached    RTL           WNS (ps)  TNS      Hold   Over
 2026-12-27  xeng   routed, GDS      same          +11.7     0        +2.5   0      0      3,373      2026-12-27-arbiter-layout
                    (setup swaps;
                    sign-off
-                   fail: levels)
+                   fail: levels,
+                   twice)
 ==========  =====  ===============  ============  ========  =======  =====  =====  =====  =========  ======================

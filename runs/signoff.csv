@@ -27,7 +27,7 @@ xeng,exceptions,8
 xeng,hold_slack_ns,0.002486
 xeng,max_delays_ns,10.941
 xeng,period_ns,0.941
-xeng,power_mw,183.749
+xeng,power_mw,78.7732
 xeng,setup_slack_ns,0.01287
 xeng,synth_cells,11226
 xeng,timed_endpoints,22430
@@ -43,7 +43,7 @@ xtile,excepted_endpoints,0
 xtile,exceptions,2
 xtile,hold_slack_ns,0.002197
 xtile,period_ns,0.941
-xtile,power_mw,26.2439
+xtile,power_mw,26.2672
 xtile,setup_slack_ns,0.018496
 xtile,synth_cells,22665
 xtile,timed_endpoints,17028

@@ -10,8 +10,7 @@ register port. It has 22 SRAMs.
 
 **The RTL of this commit is signed off at the tile and the accumulator
 (SIGNOFF PASS xtile, SIGNOFF PASS xacc). The top is laid out on them;
-its sign-off passed 28 items and failed `levels` alone, because the tile's
-sign-off record predates the accumulator's RTL change, so the top is not
+its sign-off passed 28 items and failed `levels` alone, so the top is not
 signed off at this commit.** It carries four mends: a slot whose EN, BASE or MERGE changes
 starts afresh, PERIOD is the start of the period that closed after a
 CADENCE change, the output queue fills to 128 records
@@ -21,8 +20,8 @@ does not depend on the traffic before it
 (`runs/2026-12-26-fixed-priority.rst`). The flush walk also skips a slot
 that a table write restarts in the cycle of its check
 (`runs/2026-12-26-slice-signoff.rst`). The tile's RTL is that of its
-sign-off; the accumulator was laid out again on the arbiter mend
-(`runs/2026-12-27-arbiter-layout.rst`):
+sign-off, signed off again on this RTL; the accumulator and the top were
+laid out again on the arbiter mend (`runs/2026-12-27-arbiter-layout.rst`):
 
 * tile: SIGNOFF PASS, 28 items: +18.5 ps setup at SS, +2.2 ps hold at
   FF, port skew 15.5 ps at TT, static drop 0.42%;
@@ -32,11 +31,14 @@ sign-off; the accumulator was laid out again on the arbiter mend
   xeng-views` wrote the slice's LEF and a Liberty model a corner with both
   clocks. SIGNOFF FAIL on `levels` alone, 28 items passed: +12.9 ps setup
   at SS, +2.5 ps hold at FF, port skew 45.0 ps at SS, static drop 1.13%,
-  183.7 mW; mutation 30 of 30 caught (control 18 of 20). The `levels` item
-  read the tile's sign-off record, which lists the slice's whole RTL
-  (the tile's bench runs the slice) and was made before the accumulator's
-  arbiter files changed (`runs/2026-12-27-arbiter-layout.rst`, section
-  3.3).
+  183.7 mW; mutation 30 of 30 caught (control 18 of 20). In the first
+  run `levels` found the tile's sign-off record older than the
+  accumulator's arbiter files, which the tile's bench reads; the tile was
+  signed off again (PASS), but the top's second run had started while the
+  tile's run had emptied its folder, and `levels` failed again ("no run of
+  its own has judged this GDS"). `signoff run --only levels` afterwards
+  passed 2 of 2 (`runs/2026-12-27-arbiter-layout.rst`, sections 3.3 and
+  3.4).
 
 The last sign-off of the top is that of the RTL before the mends (commit
 240efca, `runs/2026-12-25-trunk.rst`): 29 items with `levels`, +36.3 ps
@@ -167,10 +169,10 @@ and before, as `flow/xacc/eco_route.tcl`.
 
 The project's own checks and other open items:
 
-* The top is not signed off on this commit: its sign-off passed 28 items
-  and failed `levels`, which found the tile's sign-off record older than
-  the accumulator's arbiter files (`runs/2026-12-27-arbiter-layout.rst`,
-  section 3.3).
+* The top is not signed off on this commit: both of its sign-off runs
+  passed 28 items and failed `levels` (section 3.3 and 3.4 of
+  `runs/2026-12-27-arbiter-layout.rst`); `levels` passes alone now, and a
+  full run after the tile's is needed for SIGNOFF PASS xeng.
 * `make flat-timing` fails on this layout: -32.6 ps of setup at SS on
   298 endpoints, the worst `vis_ready` into the output registers, where
   the top's sign-off reads +12.9 ps. In the flat slice the port budgets
